@@ -82,9 +82,11 @@ rate.
 ``snp_ready`` is a register output. It is low while the core domain is in
 reset, while the trackers are not in power state ON, and while some partition
 has no credit (section 4.8 of the specification). A snapshot of DMRS symbol
-``D`` must be sent between the first beat of symbol ``D`` and the first beat of
-the next DMRS symbol. The rule for which symbol first uses the new weight is in
-section 4.5 of the specification.
+``D`` must be sent from 32 cycles after the first beat of symbol ``D`` until 32
+cycles before the first beat of the next DMRS symbol, one per track. A snapshot
+of a (user, slot) whose beam changes must not be sent from 32 cycles before to
+32 cycles after the first beat of the symbol that takes the change. The rule for
+which symbol first uses the new weight is in section 4.5 of the specification.
 
 4 Combined Output Port
 ======================

@@ -285,9 +285,15 @@ update issues at most every ``ceil(14 / TRK_MULTS)`` cycles. The products by
 ``L``, ``L * L`` and ``m`` are small and have their own logic. The covariance
 does not depend on ``z`` through ``h'``, and is computed behind the weight.
 
+A snapshot for a track that is in flight waits at the issue stage until the
+earlier update of that track has written its state back, so the second update
+reads the new state.
+
 A snapshot is applied with the prediction over ``L`` whatever the updated bit.
-The estimator sends one snapshot per track per DMRS symbol, between the first
-lane beat of that DMRS symbol and the first lane beat of the next one. A second
+The estimator sends one snapshot per track per DMRS symbol, from 32 cycles
+after the first beat of that DMRS symbol at ``smp_data`` until 32 cycles before
+the first beat of the next DMRS symbol. The updated bit is set at the state
+write-back. A second
 snapshot for the same track in that time is applied as if it belonged to the
 next DMRS symbol.
 
@@ -364,7 +370,10 @@ pending table. At the same moment the valid bits of the 16 tracks of each
 (user, slot) whose beam changed are cleared, so their weights are zero until a
 snapshot of the new beam initializes them. An update of such a track that is in
 flight at that moment completes without setting the valid bit, and its weight
-write is dropped.
+write is dropped. The bank that the lanes read in the symbol that takes the
+change was written for the old beam, so the partition keeps the mask of changed
+slots for that symbol and the lanes use a zero weight for those slots in every
+subband until the next swap.
 
 4.7 Weight Latency
 ------------------
@@ -391,11 +400,16 @@ handshake and returned when the tracker issues the update. ``snp_ready`` is
 registered from the credits left after the current cycle's handshake and
 returns. It is high only while every partition has at least one credit, so no
 accepted snapshot is dropped and no snapshot waits for more than one update.
+
 The interface asks the estimator to rotate the partitions (``user[3:2]``) from
-one snapshot to the next. A DMRS symbol's 1,024 snapshots in that order finish
-in about 1,024 + 24 cycles, within the 2,000-cycle target. In any other order
-they are all accepted within the latency target, but take up to four times as
-long.
+one snapshot to the next. In that order a partition receives a snapshot every
+fourth cycle. The port keeps one snapshot per cycle only if a credit comes back
+to ``snp_ready`` within four cycles of its handshake, which needs the update to
+issue three cycles after the handshake. Each cycle of the credit loop beyond four
+costs about a quarter of the rate. A DMRS symbol's 1,024 snapshots finish within
+the 2,000-cycle target with a loop of up to six cycles. The measured figure is
+given with the testbench results. In any other order the snapshots are all
+accepted within the latency target, but take up to four times as long.
 
 While a partition is in reset, the snapshots for it in the top's pipeline are
 discarded and its credits are reloaded to two. ``snp_ready`` stays low until
