@@ -1,0 +1,515 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py    Test vector generator for the ULC testbench
+# ============================================================================
+
+import argparse
+import os
+import sys
+from math import isqrt
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ulc_model as ulc  # noqa: E402
+
+# The case folders are generated files. Regenerate all of them with
+# python3 model/gen_cases.py from the repository root.
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(REPO, 'tests', 'cases')
+
+FULL_SYMBOL = 3276
+
+# ============================================================================
+# Random numbers
+# ============================================================================
+
+
+class SplitMix:
+    """64-bit splitmix generator, so that vectors do not depend on Python."""
+
+    def __init__(self, seed):
+        self.state = seed & (2**64 - 1)
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & (2**64 - 1)
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & (2**64 - 1)
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & (2**64 - 1)
+        return z ^ (z >> 31)
+
+    def below(self, limit):
+        return (self.next() >> 11) % limit
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def bit(self):
+        return self.next() >> 63
+
+    def shuffle(self, items):
+        for i in range(len(items) - 1, 0, -1):
+            j = self.below(i + 1)
+            items[i], items[j] = items[j], items[i]
+        return items
+
+# ============================================================================
+# Channel
+# ============================================================================
+
+
+class Channel:
+    """Per-track channel turning at a constant Doppler rate.
+
+    Integer arithmetic only (scale 2^-15), so the vectors are the same on
+    every host.
+    """
+
+    def __init__(self, seed, strong_users=(), noise=1000):
+        self.rng = SplitMix(seed)
+        self.noise = noise
+        self.strong_users = set(strong_users)
+        self.user_rate = [self._rate() for _ in range(ulc.USERS)]
+        self.tracks = {}
+
+    def _rate(self):
+        magnitude = self.rng.between(1000, 3600)
+        return magnitude if self.rng.bit() else -magnitude
+
+    def _start(self, user):
+        high = 30000 if user in self.strong_users else 22000
+        low = 26000 if user in self.strong_users else 7000
+        while True:
+            h_i = self.rng.between(-high, high)
+            h_q = self.rng.between(-high, high)
+            if low * low <= h_i * h_i + h_q * h_q <= high * high:
+                return h_i, h_q
+
+    def at(self, user, slot, subband, beam, time):
+        key = (user, slot, subband, beam)
+        if key not in self.tracks:
+            sine = self.user_rate[user] + self.rng.between(-150, 150)
+            cosine = isqrt((1 << 30) - sine * sine)
+            self.tracks[key] = ((cosine, sine), [self._start(user)])
+        (cosine, sine), history = self.tracks[key]
+        while len(history) <= time:
+            h_i, h_q = history[-1]
+            history.append((ulc.rnd(h_i * cosine - h_q * sine, 15),
+                            ulc.rnd(h_i * sine + h_q * cosine, 15)))
+        return history[time]
+
+    def measure(self, user, slot, subband, beam, time):
+        h_i, h_q = self.at(user, slot, subband, beam, time)
+        spread = self.noise
+        n_i = sum(self.rng.between(-spread, spread) for _ in range(3))
+        n_q = sum(self.rng.between(-spread, spread) for _ in range(3))
+        return ulc.sat16(h_i + n_i), ulc.sat16(h_q + n_q)
+
+# ============================================================================
+# Case construction
+# ============================================================================
+
+
+def subband_tracks(subband):
+    return [(user, slot, subband)
+            for user in range(ulc.USERS) for slot in range(ulc.SLOTS)]
+
+
+def all_tracks():
+    return [(user, slot, subband) for subband in range(ulc.SUBBANDS)
+            for user in range(ulc.USERS) for slot in range(ulc.SLOTS)]
+
+
+def rotated(tracks):
+    """Reorder tracks so that the partition changes with every snapshot."""
+    buckets = [[] for _ in range(ulc.PARTITIONS)]
+    for track in tracks:
+        buckets[track[0] >> 2].append(track)
+    order = []
+    while any(buckets):
+        for bucket in buckets:
+            if bucket:
+                order.append(bucket.pop(0))
+    return order
+
+
+class Case:
+    def __init__(self, name, trk_cfg, seed, amplitude=2047, strong_users=()):
+        self.name = name
+        self.rng = SplitMix(seed)
+        self.channel = Channel(seed * 7919 + 1, strong_users)
+        self.amplitude = amplitude
+        self.layout = []
+        self.writes = []
+        self.snapshots = []
+        self.beam_table = ulc.reset_beam_table()
+        self.pending_beams = []
+        self.counts = {}
+        self.spacing = ulc.spacing_value(trk_cfg & 0xF)
+        self.write(0, ulc.ADDR_TRK_CFG, trk_cfg)
+
+    # ------------------------------------------------------------------------
+    # Stream layout
+    # ------------------------------------------------------------------------
+
+    def symbol(self, dmrs, subcarriers):
+        self.layout.append((bool(dmrs), subcarriers))
+
+    def start(self, index):
+        return sum(count for _, count in self.layout[:index]) * 8
+
+    def write(self, index, address, data):
+        self.writes.append((index, address, data))
+
+    def settings(self, noise, q_h, q_dh, p_dh):
+        self.write(0, ulc.ADDR_NOISE, noise)
+        self.write(0, ulc.ADDR_PROC_NOISE, (q_dh << 16) | q_h)
+        self.write(0, ulc.ADDR_INIT_COV, p_dh)
+
+    def beam(self, index, user, slot, beam):
+        self.write(index, ulc.ADDR_BEAM_TABLE + 16 * user + 4 * slot, beam)
+        if index == 0:
+            self.beam_table[4 * user + slot] = beam
+        else:
+            self.pending_beams.append((index, user, slot, beam))
+
+    def beam_at(self, beat, user, slot):
+        entry = self.beam_table[4 * user + slot]
+        for index, u, s, beam in self.pending_beams:
+            if (u, s) == (user, slot) and index < beat:
+                entry = beam
+        return entry
+
+    # ------------------------------------------------------------------------
+    # Snapshots
+    # ------------------------------------------------------------------------
+
+    def snapshot(self, beat, track, time=None):
+        """Queue one snapshot from beat on.
+
+        The channel time is by default L times the number of earlier
+        snapshots of the track, the DMRS symbol that the tracker assumes.
+        """
+        user, slot, subband = track
+        count = self.counts.get(track, 0)
+        self.counts[track] = count + 1
+        if time is None:
+            time = count * self.spacing
+        beam = self.beam_at(beat, user, slot)
+        z_i, z_q = self.channel.measure(user, slot, subband, beam, time)
+        data = ((ulc.track_index(user, slot, subband) << 32)
+                | ulc.join_pair(z_i, z_q, 16))
+        self.snapshots.append((beat, data))
+
+    def group(self, beat, tracks, time=None):
+        for track in tracks:
+            self.snapshot(beat, track, time)
+
+    # ------------------------------------------------------------------------
+    # Samples
+    # ------------------------------------------------------------------------
+
+    def random_beams(self):
+        a = self.amplitude
+        return [(self.rng.between(-a - 1, a), self.rng.between(-a - 1, a))
+                for _ in range(ulc.BEAMS)]
+
+    def beats(self, overrides=None):
+        overrides = overrides or {}
+        beats = []
+        for index, (dmrs, count) in enumerate(self.layout):
+            for subcarrier in range(count):
+                beams = self.random_beams()
+                forced = overrides.get((index, subcarrier), {})
+                for beam, value in forced.items():
+                    beams[beam] = value
+                for beat in range(ulc.BEATS_PER_SUBCARRIER):
+                    data = 0
+                    for lane in range(4):
+                        i_part, q_part = beams[4 * beat + lane]
+                        packed = ulc.join_pair(i_part, q_part, 12)
+                        data |= packed << (24 * lane)
+                    first = subcarrier == 0 and beat == 0
+                    # smp_dmrs counts only with smp_sos, so drive noise else
+                    flag = int(dmrs) if first else self.rng.bit()
+                    beats.append((int(first), flag, data))
+        return beats
+
+    def sorted_snapshots(self):
+        return sorted(self.snapshots, key=lambda item: item[0])
+
+# ============================================================================
+# Saturating samples
+# ============================================================================
+
+
+def saturating_overrides(case, picks):
+    """Beam values that drive chosen users hard against sat16.
+
+    picks holds (symbol, subcarrier, user, sign). The beams of the user are
+    set to full scale with the phase of its weights, so the real part of its
+    combined sample overflows.
+    """
+    skeleton = []
+    for index, (dmrs, count) in enumerate(case.layout):
+        for subcarrier in range(count):
+            for beat in range(ulc.BEATS_PER_SUBCARRIER):
+                first = subcarrier == 0 and beat == 0
+                skeleton.append((int(first), int(dmrs) if first else 0, 0))
+    model = ulc.UlcModel(skeleton, case.sorted_snapshots(), case.writes)
+
+    overrides = {}
+    for index, subcarrier, user, sign in picks:
+        table = model.symbols[index].beam_table
+        subband = ulc.subband_of(subcarrier)
+        beams = overrides.setdefault((index, subcarrier), {})
+        for slot in range(ulc.SLOTS):
+            options = model.track_weights(index, user, slot, subband)
+            w_i, w_q = sorted(options)[0]
+            x_i = 2047 if (w_i >= 0) == (sign > 0) else -2048
+            x_q = -2048 if (w_q >= 0) == (sign > 0) else 2047
+            beams[table[4 * user + slot]] = (x_i, x_q)
+    return overrides
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+
+def realistic_settings(case):
+    # R matches the snapshot noise (about 0.03 rms), the process noise is
+    # small and P_DH allows a Doppler step of about 0.04 per symbol.
+    case.settings(noise=0x0040, q_h=0x0010, q_dh=0x0200, p_dh=0x6000)
+
+
+def build_workload():
+    case = Case('workload', 0x202, seed=101, strong_users=(3, 9, 14))
+    realistic_settings(case)
+
+    # Slot 0 keeps its reset beam, so that the first snapshots, which may
+    # still be in flight at the first swap, are not on a changed entry.
+    for user in range(ulc.USERS):
+        for slot in range(1, ulc.SLOTS):
+            case.beam(0, user, slot, case.rng.below(ulc.BEAMS))
+
+    case.symbol(True, 200)
+    case.symbol(False, 200)
+    case.symbol(True, FULL_SYMBOL)
+    case.symbol(False, 200)
+
+    first = sorted(all_tracks(), key=lambda t: (
+        0 if t[1] == 0 and t[2] <= 1 else 1, t[2], t[1], t[0] & 3))
+    case.group(case.start(0) + 40, rotated(first))
+
+    # Subband 0 goes last, clear of the updated-bit clear at the swap.
+    second = sorted(all_tracks(), key=lambda t: (15 - t[2], t[1], t[0] & 3))
+    case.group(case.start(2) + 40, rotated(second))
+
+    picks = []
+    for index, subcarriers in ((1, (40, 41, 150)), (2, (60, 1500, 3100)),
+                               (3, (20, 21, 180))):
+        for number, subcarrier in enumerate(subcarriers):
+            user = (3, 9, 14)[number]
+            picks.append((index, subcarrier, user, 1 if number % 2 else -1))
+    return case, saturating_overrides(case, picks)
+
+
+def build_burst():
+    case = Case('burst', 0x103, seed=202, amplitude=1023)
+    realistic_settings(case)
+
+    case.symbol(True, 400)
+    case.symbol(False, 200)
+
+    beat = case.start(0) + 40
+    for part in (0, 3):
+        tracks = [(4 * part + low, slot, 0)
+                  for low in range(4) for slot in range(ulc.SLOTS)]
+        case.group(beat, tracks)
+    tracks = sorted(all_tracks(), key=lambda t: (t[2], t[1], t[0] & 3))
+    case.group(beat, rotated(tracks))
+    return case, {}
+
+
+def build_straddle():
+    case = Case('straddle', 0x204, seed=303)
+    realistic_settings(case)
+    for user in range(ulc.USERS):
+        for slot in range(ulc.SLOTS):
+            case.beam(0, user, slot, case.rng.below(ulc.BEAMS))
+
+    for index in range(7):
+        case.symbol(index in (0, 4), 200)
+    start = case.start
+
+    # track groups in subband 0
+    tracks = subband_tracks(0)
+    collide = [t for t in tracks if t[0] % 4 == 0]
+    rest = case.rng.shuffle([t for t in tracks if t[0] % 4 != 0])
+    early, middle = rest[:20], rest[20:32]
+    unsure, late = rest[32:40], rest[40:48]
+    early_a, early_b = early[:10], early[10:]
+
+    def collisions(symbol):
+        # The sweep meets address a about 2a + 28 cycles after the first
+        # beat. Each partition gets its own offset so that some update is in
+        # flight when the sweep arrives, whatever the pipeline depth.
+        for slot in range(ulc.SLOTS):
+            for part in range(ulc.PARTITIONS):
+                address = 16 * slot
+                case.snapshot(start(symbol) + 2 * address + 6 + 5 * part,
+                              (4 * part, slot, 0))
+
+    # period of DMRS symbol 0
+    case.group(start(0) + 40, rotated(collide + early))
+    case.group(start(1) + 600, rotated(middle))
+    case.group(start(2) - 24, rotated(unsure))
+    case.group(start(2) + 300, rotated(late))
+    case.group(start(2) + 600, rotated(early))
+    collisions(3)
+
+    # period of DMRS symbol 4
+    case.group(start(4) + 40, rotated(early_a + unsure))
+    collisions(5)
+    case.group(start(5) + 600, rotated(middle))
+    case.group(start(6) + 300, rotated(early_b + late))
+    return case, {}
+
+
+def build_beam():
+    case = Case('beam', 0x302, seed=404)
+    realistic_settings(case)
+
+    for index in range(4):
+        case.symbol(index in (0, 2), 200)
+
+    tracks = rotated(subband_tracks(0))
+    case.group(case.start(0) + 40, tracks)
+
+    # Two entries change, and one is rewritten with its own value.
+    write_at = case.start(2) - 400
+    case.beam(write_at, 5, 2, 23)
+    case.beam(write_at, 10, 1, 4)
+    case.beam(write_at, 7, 3, ulc.reset_beam_table()[4 * 7 + 3])
+
+    case.group(case.start(2) + 40, tracks, time=2)
+    return case, {}
+
+
+BUILDERS = {
+    'workload': build_workload,
+    'burst':    build_burst,
+    'straddle': build_straddle,
+    'beam':     build_beam,
+}
+
+# ============================================================================
+# Files
+# ============================================================================
+
+
+def write_lines(path, values, digits):
+    with open(path, 'w') as handle:
+        for value in values:
+            handle.write('%0*x\n' % (digits, value))
+
+
+def write_case(folder, beats, snapshots, writes, expected):
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, 'len.hex'),
+                (len(beats), len(snapshots), len(expected), len(writes)), 8)
+    write_lines(os.path.join(folder, 'cfg.hex'),
+                ((index << 48) | (address << 32) | data
+                 for index, address, data in writes), 18)
+    write_lines(os.path.join(folder, 'smp.hex'),
+                ((dmrs << 97) | (sos << 96) | data
+                 for sos, dmrs, data in beats), 25)
+    write_lines(os.path.join(folder, 'snp.hex'),
+                ((beat << 42) | data for beat, data in snapshots), 16)
+    write_lines(os.path.join(folder, 'cmb.hex'),
+                ((check << 65) | (sos << 64) | data
+                 for check, sos, data in expected), 17)
+
+
+def read_lines(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def read_case(folder):
+    """Return beats, snapshots, writes and expected beats of a case folder."""
+    lengths = read_lines(os.path.join(folder, 'len.hex'))
+    writes = [(v >> 48, (v >> 32) & 0xFFFF, v & 0xFFFFFFFF)
+              for v in read_lines(os.path.join(folder, 'cfg.hex'))]
+    beats = [((v >> 96) & 1, (v >> 97) & 1, v & (2**96 - 1))
+             for v in read_lines(os.path.join(folder, 'smp.hex'))]
+    snapshots = [(v >> 42, v & (2**42 - 1))
+                 for v in read_lines(os.path.join(folder, 'snp.hex'))]
+    expected = [((v >> 65) & 1, (v >> 64) & 1, v & (2**64 - 1))
+                for v in read_lines(os.path.join(folder, 'cmb.hex'))]
+    counts = [len(beats), len(snapshots), len(expected), len(writes)]
+    if lengths != counts:
+        raise ValueError('%s: len.hex %s does not match %s'
+                         % (folder, lengths, counts))
+    return beats, snapshots, writes, expected
+
+# ============================================================================
+# Report
+# ============================================================================
+
+
+def statistics(expected):
+    values = []
+    for check, sos, data in expected:
+        if check:
+            values.extend(ulc.signed(data >> shift, 16)
+                          for shift in (48, 32, 16, 0))
+    total = max(len(values), 1)
+    saturated = sum(1 for v in values if v in (32767, -32768))
+    large = sum(1 for v in values if abs(v) > 16383)
+    checked = sum(1 for item in expected if item[0])
+    return {
+        'checked': checked,
+        'unchecked': len(expected) - checked,
+        'saturated': saturated,
+        'large': large,
+        'samples': total,
+    }
+
+
+def generate(name, out_dir, verbose=True):
+    case, overrides = BUILDERS[name]()
+    beats = case.beats(overrides)
+    snapshots = case.sorted_snapshots()
+    expected = ulc.simulate(beats, snapshots, case.writes)
+    write_case(os.path.join(out_dir, name), beats, snapshots, case.writes,
+               expected)
+    stats = statistics(expected)
+    if not verbose:
+        return stats
+    symbols = ', '.join('%s%d' % ('D' if dmrs else '', count)
+                        for dmrs, count in case.layout)
+    print('%-9s symbols %-28s snapshots %5d  beats %6d  checked %6d  '
+          'unchecked %4d  saturated %d/%d  above 2^14 %d'
+          % (name, symbols, len(snapshots), len(expected), stats['checked'],
+             stats['unchecked'], stats['saturated'], stats['samples'],
+             stats['large']))
+    return stats
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description='Write the ULC test cases. The folders under tests/cases '
+                    'are generated by this script.')
+    parser.add_argument('--out', default=CASES_DIR,
+                        help='folder that receives the case folders')
+    parser.add_argument('cases', nargs='*', default=list(BUILDERS),
+                        help='cases to write (default: all)')
+    args = parser.parse_args()
+    for name in args.cases:
+        if name not in BUILDERS:
+            parser.error('unknown case %s' % name)
+        generate(name, args.out)
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,396 @@
+# ============================================================================
+# test_model.py    Self-checks of the ULC reference model
+# ============================================================================
+
+import cmath
+import filecmp
+import os
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases  # noqa: E402
+import ulc_model as ulc  # noqa: E402
+
+CASES_DIR = os.environ.get('ULC_CASES', gen_cases.CASES_DIR)
+CASE_NAMES = ('workload', 'burst', 'straddle', 'beam')
+LINE_DIGITS = {'len.hex': 8, 'cfg.hex': 18, 'smp.hex': 25,
+               'snp.hex': 16, 'cmb.hex': 17}
+
+SETTINGS = {'spacing': 2, 'noise': 0x40, 'q_h': 0x10,
+            'q_dh': 0x200, 'p_dh': 0x6000}
+
+
+def mismatches(expected, actual):
+    """Return the indices of beats that differ where the check flag asks."""
+    if len(expected) != len(actual):
+        return ['length %d != %d' % (len(expected), len(actual))]
+    bad = []
+    for index, (want, got) in enumerate(zip(expected, actual)):
+        check, sos, data = want
+        if sos != got[1] or check != got[0] or (check and data != got[2]):
+            bad.append(index)
+    return bad
+
+# ============================================================================
+# Arithmetic
+# ============================================================================
+
+
+class Arithmetic(unittest.TestCase):
+    def test_rounding_floors_negative_ties(self):
+        self.assertEqual(ulc.rnd(32, 6), 1)
+        self.assertEqual(ulc.rnd(-32, 6), 0)
+        self.assertEqual(ulc.rnd(-33, 6), -1)
+        self.assertEqual(ulc.rnd(-96, 6), -1)
+        self.assertEqual(ulc.rnd(-7, 0), -7)
+
+    def test_saturation(self):
+        self.assertEqual(ulc.sat16(40000), 32767)
+        self.assertEqual(ulc.sat16(-40000), -32768)
+        self.assertEqual(ulc.usat16(-1), 0)
+        self.assertEqual(ulc.usat16(70000), 65535)
+        self.assertEqual(ulc.sat10(600), 511)
+        self.assertEqual(ulc.sat10(-600), -512)
+
+    def test_reciprocal_table(self):
+        for s in range(2, 1 << 17):
+            rec, n = ulc.reciprocal(s)
+            self.assertTrue(0 <= n <= 15)
+            estimate = rec * s * 2.0 ** (n - 31)
+            self.assertTrue(1.0 - 2.0 ** -14 <= estimate <= 1.0 + 2.0 ** -8, s)
+        self.assertEqual(ulc.reciprocal(0), ulc.reciprocal(2))
+        self.assertEqual(ulc.reciprocal(1 << 16), (1 << 15, 0))
+
+    def test_state_word_round_trip(self):
+        state = ulc.TrackState(-5, 7, -32768, 32767, 65535, 1, -2, 3)
+        word = ulc.pack_state(state)
+        self.assertEqual(word >> 112, 0xFFFB)
+        self.assertEqual(ulc.unpack_state(word), state)
+
+# ============================================================================
+# Tracker
+# ============================================================================
+
+
+class Tracker(unittest.TestCase):
+    def test_initialization(self):
+        word = ulc.track_update(0x1234, (1000, -2000), False, SETTINGS)
+        state = ulc.unpack_state(word)
+        self.assertEqual((state.hI, state.hQ, state.dhI, state.dhQ),
+                         (1000, -2000, 0, 0))
+        # p11 = R + rnd(L*L*P_DH, 8) + Q_H, p12 = rnd(L*P_DH, 4)
+        self.assertEqual(state.p11, 0x40 + 384 + 0x10)
+        self.assertEqual(state.p12I, 3072)
+        self.assertEqual(state.p12Q, 0)
+        self.assertEqual(state.p22, 0x6000 + 0x200)
+
+    def test_packed_measurement(self):
+        packed = ulc.join_pair(-3, 4, 16)
+        self.assertEqual(ulc.track_update(0, packed, False, SETTINGS),
+                         ulc.track_update(0, (-3, 4), False, SETTINGS))
+
+    def test_zero_spacing_is_one(self):
+        cfg = dict(SETTINGS, spacing=0)
+        word = ulc.track_update(0, (100, 100), False, cfg)
+        self.assertEqual(word, ulc.track_update(0, (100, 100), False,
+                                                dict(SETTINGS, spacing=1)))
+
+    def test_follows_float_kalman_filter(self):
+        self.assertLess(self.float_deviation(SETTINGS), 1e-3)
+
+    @staticmethod
+    def float_deviation(cfg):
+        """Largest gap between the integer tracker and a float filter."""
+        spacing = cfg['spacing']
+        noise = cfg['noise'] / 2**16
+        q_h, q_dh = cfg['q_h'] / 2**16, cfg['q_dh'] / 2**24
+        rng = gen_cases.SplitMix(7)
+        start = 0.5 * cmath.exp(0.3j)
+        word, valid = 0, False
+        h = dh = p12 = 0j
+        p11 = p22 = 0.0
+        worst = 0.0
+        for step in range(10):
+            true = start * cmath.exp(0.16j * step)
+            z_i = round(true.real * 2**15) + rng.between(-900, 900)
+            z_q = round(true.imag * 2**15) + rng.between(-900, 900)
+            word = ulc.track_update(word, (z_i, z_q), valid, cfg)
+            z = complex(z_i, z_q) / 2**15
+            if valid:
+                predicted = h + spacing * dh
+                error = z - predicted
+                total = p11 + noise
+                k1, k2 = p11 / total, p12.conjugate() / total
+                h, dh = predicted + k1 * error, dh + k2 * error
+                p11u, p12u = k1 * noise, k2.conjugate() * noise
+                p22u = p22 - (k2 * p12).real
+            else:
+                h, dh = z, 0j
+                p11u, p12u, p22u = noise, 0j, cfg['p_dh'] / 2**24
+            p11 = p11u + 2 * spacing * p12u.real + spacing**2 * p22u + q_h
+            p12 = p12u + spacing * p22u
+            p22 = p22u + q_dh
+            valid = True
+
+            state = ulc.unpack_state(word)
+            gaps = (
+                abs(complex(state.hI, state.hQ) / 2**15 - h),
+                abs(complex(state.dhI, state.dhQ) / 2**15 - dh),
+                abs(state.p11 / 2**16 - p11) / p11,
+                abs(state.p22 / 2**24 - p22) / p22,
+                abs(complex(state.p12I, state.p12Q) / 2**20 - p12) / abs(p12),
+            )
+            worst = max(worst, max(gaps[:2]) * 4, max(gaps[2:]) / 20)
+        return worst
+
+    def test_float_comparison_catches_wrong_settings(self):
+        # Feed the integer tracker a spacing that the float filter does not
+        # use, so the comparison must report a large gap.
+        wrong = dict(SETTINGS, spacing=3)
+        deviation = self.float_deviation_with(wrong, SETTINGS['spacing'])
+        self.assertGreater(deviation, 1e-3)
+
+    def float_deviation_with(self, integer_cfg, float_spacing):
+        original = ulc.track_update
+
+        def patched(word, z, valid, cfg):
+            return original(word, z, valid, integer_cfg)
+        ulc.track_update = patched
+        try:
+            return self.float_deviation(dict(SETTINGS, spacing=float_spacing))
+        finally:
+            ulc.track_update = original
+
+# ============================================================================
+# Weights and lanes
+# ============================================================================
+
+
+class Lanes(unittest.TestCase):
+    def word(self, h, dh):
+        return ulc.pack_state(ulc.TrackState(h[0], h[1], dh[0], dh[1],
+                                             0, 0, 0, 0))
+
+    def test_weight_negates_after_rounding(self):
+        self.assertEqual(ulc.weight(self.word((32, 32), (0, 0)), 1), (1, -1))
+        self.assertEqual(ulc.weight(self.word((-32, -32), (0, 0)), 1), (0, 0))
+
+    def test_weight_extrapolates_and_saturates(self):
+        word = self.word((6400, -6400), (640, 640))
+        self.assertEqual(ulc.weight(word, 2), (120, 80))
+        self.assertEqual(ulc.weight(self.word((32767, -32768),
+                                              (32767, -32768)), 31),
+                         (511, 511))
+
+    def test_extrapolation_counts(self):
+        self.assertEqual(ulc.extrapolation(0, 4, True), 1)
+        self.assertEqual(ulc.extrapolation(1, 4, False), 6)
+        self.assertEqual(ulc.extrapolation(15, 15, False), 31)
+        self.assertEqual(ulc.extrapolation(3, 0, False), 5)
+
+    def test_combine(self):
+        samples = [(100, -50), (0, 0), (2047, -2048), (-1, 1)]
+        weights = [(256, 0), (511, -512), (0, 0), (3, 4)]
+        acc_i = 100 * 256 + (-1 * 3 - 1 * 4)
+        acc_q = -50 * 256 + (-1 * 4 + 1 * 3)
+        self.assertEqual(ulc.combine(samples, weights, 2),
+                         (ulc.rnd(acc_i, 7), ulc.rnd(acc_q, 7)))
+        packed = [ulc.join_pair(i, q, 12) for i, q in samples]
+        self.assertEqual(ulc.combine(packed, weights, 2),
+                         ulc.combine(samples, weights, 2))
+
+    def test_combine_saturates(self):
+        # acc = 4 * 511 * (2047 + 2048) for I and -4 * 511 for Q
+        weights = [(511, 511)] * 4
+        self.assertEqual(ulc.combine([(2047, -2048)] * 4, weights, 0),
+                         (32767, -64))
+        self.assertEqual(ulc.combine([(-2048, 2047)] * 4, weights, 1),
+                         (-32768, -32))
+        self.assertEqual(ulc.combine([(2047, -2048)] * 4, weights, 3),
+                         (32696, -8))
+
+# ============================================================================
+# Block model
+# ============================================================================
+
+
+def stream(layout, value=(100, 0)):
+    """Beats of the given (dmrs, subcarriers) symbols, all beams equal."""
+    data = 0
+    for lane in range(4):
+        data |= ulc.join_pair(value[0], value[1], 12) << (24 * lane)
+    beats = []
+    for dmrs, count in layout:
+        for index in range(count * 8):
+            beats.append((int(index == 0), int(dmrs and index == 0), data))
+    return beats
+
+
+def snapshot(beat, user, slot, subband, z):
+    return beat, (ulc.track_index(user, slot, subband) << 32) | \
+        ulc.join_pair(z[0], z[1], 16)
+
+
+class BlockModel(unittest.TestCase):
+    layout = [(True, 160), (False, 160), (False, 160)]
+
+    def user_zero(self, output, symbol):
+        first = symbol * 160 * 8
+        return [output[first + 8 * sc] for sc in range(160)]
+
+    def test_symbol_zero_is_silent(self):
+        beats = stream(self.layout)
+        output = ulc.simulate(beats, [snapshot(8, 0, 0, 0, (16384, 0))], [])
+        self.assertTrue(all(data == 0 and check
+                            for check, _, data in output[:1280]))
+        self.assertEqual([sos for _, sos, _ in output].count(1), 3)
+
+    def test_included_snapshot(self):
+        beats = stream(self.layout)
+        output = ulc.simulate(beats, [snapshot(1280 - 32 - 2, 0, 0, 0,
+                                               (16384, 0))], [])
+        combined = ulc.combine([(100, 0)] * 4, [(256, 0)] + [(0, 0)] * 3, 2)
+        expected = (ulc.join_pair(*combined, 16) << 32)
+        self.assertEqual(self.user_zero(output, 1),
+                         [(1, 1, expected)] + [(1, 0, expected)] * 159)
+
+    def test_late_snapshot_is_unchecked_once(self):
+        beats = stream(self.layout)
+        output = ulc.simulate(beats, [snapshot(1270, 0, 0, 0,
+                                               (16384, 0))], [])
+        self.assertTrue(all(check == 0 for check, _, _ in
+                            self.user_zero(output, 1)))
+        self.assertTrue(all(check == 1 for check, _, _ in output[1281:1288]))
+        self.assertTrue(all(check == 1 and data for check, _, data in
+                            self.user_zero(output, 2)))
+
+    def test_snapshot_after_first_beat_waits(self):
+        beats = stream(self.layout)
+        output = ulc.simulate(beats, [snapshot(1281, 0, 0, 0,
+                                               (16384, 0))], [])
+        self.assertTrue(all(check == 1 and data == 0 for check, _, data in
+                            self.user_zero(output, 1)))
+
+    def test_short_symbol_refused(self):
+        with self.assertRaises(ValueError):
+            ulc.simulate(stream([(True, 100), (False, 160)]), [], [])
+
+    def test_beam_write_too_late_refused(self):
+        write = (1280 - 40, ulc.ADDR_BEAM_TABLE, 3)
+        with self.assertRaises(ValueError):
+            ulc.simulate(stream(self.layout), [], [write])
+
+# ============================================================================
+# Generated cases
+# ============================================================================
+
+
+class Straddle(unittest.TestCase):
+    """Extrapolation counts of the straddle case, derived by hand."""
+
+    @classmethod
+    def setUpClass(cls):
+        case, overrides = gen_cases.build_straddle()
+        cls.snapshots = case.sorted_snapshots()
+        cls.model = ulc.UlcModel(case.beats(overrides), cls.snapshots,
+                                 case.writes)
+
+    def states(self, user, slot):
+        track = ulc.track_index(user, slot, 0)
+        return [word for word, _ in self.model.chains[track]]
+
+    def single(self, symbol, user, slot):
+        options = self.model.track_weights(symbol, user, slot, 0)
+        self.assertEqual(len(options), 1)
+        return next(iter(options))
+
+    def test_collision_tracks(self):
+        for part in range(4):
+            for slot in range(4):
+                user = 4 * part
+                words = self.states(user, slot)
+                self.assertEqual(len(words), 4)
+                self.assertEqual(self.single(3, user, slot),
+                                 ulc.weight(words[1], 3))
+                self.assertEqual(self.single(4, user, slot),
+                                 ulc.weight(words[2], 4))
+                self.assertEqual(self.single(5, user, slot),
+                                 ulc.weight(words[2], 5))
+                self.assertEqual(self.single(6, user, slot),
+                                 ulc.weight(words[3], 2))
+
+    def test_not_updated_tracks_look_ahead(self):
+        late = set()
+        for beat, data in self.snapshots:
+            if beat >= 6 * 1600:
+                late.add(ulc.snapshot_track(data))
+        looked_ahead = 0
+        for track in late:
+            user, slot = track >> 6, (track >> 4) & 3
+            words = self.states(user, slot)
+            self.assertEqual(self.single(6, user, slot),
+                             ulc.weight(words[-2], 6))
+            if ulc.unpack_state(words[-2]).dhI:
+                looked_ahead += 1
+        self.assertGreaterEqual(looked_ahead, 5)
+
+
+class Cases(unittest.TestCase):
+    def test_cases_match_model(self):
+        for name in CASE_NAMES:
+            folder = os.path.join(CASES_DIR, name)
+            beats, snapshots, writes, expected = gen_cases.read_case(folder)
+            actual = ulc.simulate(beats, snapshots, writes)
+            bad = mismatches(expected, actual)
+            self.assertEqual(bad[:10], [], name)
+
+    def test_mismatch_detects_corruption(self):
+        folder = os.path.join(CASES_DIR, 'beam')
+        beats, snapshots, writes, expected = gen_cases.read_case(folder)
+        actual = ulc.simulate(beats, snapshots, writes)
+        self.assertEqual(mismatches(expected, actual), [])
+        index = next(i for i, item in enumerate(expected)
+                     if item[0] and item[2])
+        check, sos, data = expected[index]
+        expected[index] = (check, sos, data ^ 1)
+        self.assertEqual(mismatches(expected, actual), [index])
+
+    def test_files_are_plain_hex(self):
+        total = 0
+        for name in CASE_NAMES:
+            folder = os.path.join(CASES_DIR, name)
+            for file_name, digits in LINE_DIGITS.items():
+                path = os.path.join(folder, file_name)
+                total += os.path.getsize(path)
+                with open(path) as handle:
+                    for line in handle:
+                        text = line.rstrip('\n')
+                        self.assertEqual(len(text), digits, path)
+                        int(text, 16)
+            lengths = gen_cases.read_lines(os.path.join(folder, 'len.hex'))
+            self.assertEqual(len(lengths), 4)
+        self.assertLess(total, 6 * 2**20)
+
+    def test_generator_is_repeatable(self):
+        with tempfile.TemporaryDirectory() as first, \
+                tempfile.TemporaryDirectory() as second:
+            for out in (first, second):
+                gen_cases.generate('beam', out, verbose=False)
+                gen_cases.generate('straddle', out, verbose=False)
+            for name in ('beam', 'straddle'):
+                files = sorted(LINE_DIGITS)
+                match, mismatch, errors = filecmp.cmpfiles(
+                    os.path.join(first, name), os.path.join(second, name),
+                    files, shallow=False)
+                self.assertEqual(match, files)
+                match, mismatch, errors = filecmp.cmpfiles(
+                    os.path.join(first, name), os.path.join(CASES_DIR, name),
+                    files, shallow=False)
+                self.assertEqual(match, files, name)
+
+
+if __name__ == '__main__':
+    unittest.main()
