@@ -53,6 +53,12 @@ scan_out            out  20     chain outputs
 
 In functional operation ``test_mode`` and ``scan_en`` are low.
 
+The external delays are 500 ps on the ``smp_`` inputs and 625 ps on the
+``snp_`` inputs, and 560 ps on ``snp_ready``, the ``cmb_`` outputs and
+``ctrl_phase``, all against ``clk``. The ``s_axi_`` inputs and outputs and
+``pwr_req`` have 1,250 ps against ``clk_ctrl``. A BUFx2_ASAP7_75t_R drives
+every input and every output carries 4 fF.
+
 2 Sample Port
 =============
 
@@ -202,7 +208,7 @@ Update whose write comes after the swap     Its weight write is dropped, the swe
 BIST start while snapshots are in flight    DRAIN first, then BIST
 Snapshot read-back during BIST              Zero and SLVERR
 ``PWR_CTRL`` write during a transition      Held until the state is OFF or ON
-``pwr_good`` falls in any state from REQ    Power failure, state FAIL
+``pwr_good`` falls in RESET to BIST         Power failure, state FAIL
 Beam-table write during a symbol            Applied at the next symbol, tracks
                                             of the changed entry invalidated
 Write and read accepted in one cycle        The write first

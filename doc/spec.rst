@@ -111,8 +111,8 @@ A reset of one domain alone does the following.
   arrives after the core reset ends.
 
 No port accepts a transfer while the logic behind it is in reset.
-``snp_ready`` is low while the core domain is in reset and while any partition
-is not in state ON (section 6). Sample beats during the core reset are
+``snp_ready`` is low while the core domain is in reset and while the power
+controller is not in state ON (section 6). Sample beats during the core reset are
 discarded. The ``s_axi_`` ready outputs are low while the control domain is in
 reset.
 
@@ -449,7 +449,8 @@ the outputs that each holds.
 =========  =========  ========  ==============  =========  ===========================
 State      pwr_req    clocks    part. reset     isolation  Leaves when
 =========  =========  ========  ==============  =========  ===========================
-OFF        0          off       held            on         ``ON`` requested and
+OFF        0          off       held            on         ``ON`` requested,
+                                                           ``FAIL`` clear and
                                                            ``pwr_good`` seen low
 REQ        1          off       held            on         ``pwr_good`` seen high
 RESET      1          on        held            on         16 core cycles have passed
@@ -472,8 +473,8 @@ clear and the BIST result while the results are still isolated. ``test_mode``
 opens both groups. The partition clocks run in states RESET, CLEAR, ON, DRAIN and
 BIST.
 
-A fall of ``pwr_good`` seen in any state from REQ on, once ``pwr_good`` has been
-seen high, is a power failure. The controller isolates the partitions within 10
+A fall of ``pwr_good`` seen in state RESET, CLEAR, ON, DRAIN or BIST is a power
+failure. In DOWN and FAIL the fall is the expected end of the session. The controller isolates the partitions within 10
 core cycles of the pin (two synchronizer stages and one register on
 ``clk_ctrl``), holds them in reset, stops their clocks, lowers ``pwr_req``, sets
 ``PWR_STATUS.FAIL`` and enters FAIL. It never raises ``pwr_req`` again before
@@ -553,11 +554,11 @@ VSS pins on M6. The top routes to M7. M8 and M9 carry power from the bumps.
 The planned cell counts are listed below. ``TRK_MULTS`` is planned at 4 and
 accepted from 3 to 6.
 
+=========  =============  ==================================================
+Level      Planned cells  Main contributors
 =========  ============  ===================================================
-Level      Planned cells Main contributors
-=========  ============  ===================================================
-ulc_part   23,500        tracker and multipliers, two MAC lanes, extrapolator
-ulc_top    16,500        staging, crossbar, feed, snapshot path, collection,
-                         control, power control, clamps
-block      110,500       four partitions and the top
-=========  ============  ===================================================
+ulc_part   23,500         tracker and multipliers, two MAC lanes, extrapolator
+ulc_top    16,500         staging, crossbar, feed, snapshot path, collection,
+                          control, power control, clamps
+block      110,500        four partitions and the top
+=========  =============  ==================================================
