@@ -556,7 +556,7 @@ accepted from 3 to 6.
 
 =========  =============  ==================================================
 Level      Planned cells  Main contributors
-=========  ============  ===================================================
+=========  =============  ==================================================
 ulc_part   23,500         tracker and multipliers, two MAC lanes, extrapolator
 ulc_top    16,500         staging, crossbar, feed, snapshot path, collection,
                           control, power control, clamps
