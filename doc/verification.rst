@@ -1,0 +1,333 @@
+==========================================================
+ULC Verification: Top-Level Testbench
+==========================================================
+
+1 Testbench
+===========
+
+The testbench ``ulc_tb`` instantiates ``ulc_top`` once as ``dut`` with its
+default parameters and checks it at the pins only. It is built with Verilator 5
+(``--binary --timing``) together with the RTL, the kit cells and the
+behavioural SRAM models, and is run once per plusargs entry from the
+repository root with ``+period_ns`` last. A run passes when its last line is
+``BENCH PASS``. Any mismatch prints ``BENCH FAIL`` with the reason, the cycle
+and the time, and ends the run. Every run has a watchdog in core cycles.
+
+The bench consists of the modules below.
+
+=====================  ========================================================
+Module                 Function
+=====================  ========================================================
+``ulc_tb``             clock, resets, sample and snapshot sources, output
+                       checker, register shadow, pin checks and the runs
+``ulc_axi_master``     AXI4-Lite master with random back-pressure on B and R,
+                       and the protocol monitor of the control port
+``ulc_board``          VDD_TRK supply: ``pwr_good`` follows ``pwr_req`` after
+                       a rise and a fall delay, and can collapse on demand
+=====================  ========================================================
+
+1.1 Timing
+----------
+
+The core clock period is read from ``+period_ns`` (1.25 ns by default). All
+inputs are driven on the falling edge of ``clk`` and all outputs are sampled
+on the rising edge, so no check depends on the order of processes in one time
+step. ``ctrl_phase`` tells the master and its monitor which rising edges are
+control edges. The bench does not generate ``clk_ctrl``.
+
+The control port is used by several processes at once (case register writes,
+read-back, random traffic and the run itself). They queue on one server
+process that owns the master and checks every response, so the checking code
+is generated once.
+
+1.2 Output Checking
+-------------------
+
+The bench frames the sample stream exactly as the block must. A subcarrier is
+complete after eight beats that follow an ``smp_sos`` beat without another
+``smp_sos`` beat in between. Beats before the first ``smp_sos`` after reset and
+incomplete subcarriers are dropped. Every complete subcarrier is queued with
+the cycle of its last beat and one of the rules below.
+
+==========  ===================================================================
+Rule        Expected combined data
+==========  ===================================================================
+case        ``cmb.hex`` of the case, compared where the check bit is set
+zero        all users zero (trackers off, first symbol after a power-up, or
+            no snapshot since a power-up or BIST)
+bench       one track per user initialized from invalid in a DMRS symbol and
+            combined in the next symbol, computed by the bench from the
+            formulas of the specification (weight ``sat10(rnd(z, 6))``,
+            conjugated, complex MAC, ``rnd(acc, 5 + SHIFT)``)
+any         not compared, framing and latency only
+==========  ===================================================================
+
+For every subcarrier the checker requires eight consecutive beats with
+``cmb_valid``, ``cmb_sos`` exactly on beat 0 of the first subcarrier of a
+symbol, and the same latency from the last sample beat to beat 7 as every
+earlier subcarrier of the run, at most 30 cycles. A beat with no subcarrier
+pending, a missing subcarrier or a gap inside the eight beats fails the run.
+
+Around an event that isolates the partitions, a window applies to the
+subcarriers by the cycle of their last beat. From 32 cycles before the event
+each user may read its expected value or zero, and after the documented
+isolation delay every user must read zero. The window ends when the bench
+starts a new stream.
+
+A symbol whose ``smp_sos`` beat arrives within four cycles after the release
+of ``rst_n`` is optional. It must appear whole at the fixed latency or not at
+all.
+
+1.3 Snapshot Buffer
+-------------------
+
+The bench keeps the last four measurements accepted for each of the 1,024
+tracks, with their handshake cycles. A ``SNAPSHOT`` read must return the last
+measurement accepted before its address handshake or any later one. With the
+port idle it must return exactly the last one. Entries not written since the
+last power-up, BIST or ``rst_n`` are not compared.
+
+1.4 Registers and Pins
+----------------------
+
+A shadow of every writable register is updated from the write strobes and the
+field masks of the register map and reset by either reset. Every read of a
+static register is compared with it. ``PWR_STATUS.GOOD`` is compared when
+``pwr_good`` has been stable for 8 cycles before the address handshake, and
+``SYMBOLS`` when the sample port has been idle for 64 cycles.
+
+The pin checks below are active in every run. Cycles are counted from the
+first rising edge that sees the pin change.
+
+==============================================  ===============================
+Check                                           Window
+==============================================  ===============================
+s_axi ready and valid outputs low               ``rst_n`` low +4 to release +16,
+                                                ``ctrl_rst_n`` low +6 to
+                                                release +4
+``pwr_req`` low                                 ``rst_n`` +4, ``ctrl_rst_n`` +8,
+                                                ``pwr_good`` collapse +10, until
+                                                the next power request
+``snp_ready`` low                               ``rst_n`` +4, ``ctrl_rst_n`` +12,
+                                                collapse +12, ``PWR_CTRL.ON``
+                                                cleared or BIST started +8
+                                                after the write response, and
+                                                whenever ``pwr_good`` has been
+                                                low for 12 cycles
+``cmb_valid`` low                               ``rst_n`` low +4 to release
+``ctrl_phase`` alternates                       8 cycles after ``rst_n`` release
+``pwr_req`` rises only with ``pwr_good`` low    always (board)
+for at least 2 cycles
+s_axi ready and valid rise only after a         always (monitor)
+control edge
+==============================================  ===============================
+
+The protocol monitor also requires ``awready`` equal to ``wready``, high for
+one control cycle and only with both ``awvalid`` and ``wvalid``, one
+transaction at a time, responses held with stable data until accepted, no
+response without an open transaction and only OKAY or SLVERR.
+
+2 Runs
+======
+
+The runs are listed below. The short case is the first two symbols of
+``beam`` (3,200 beats), which initializes and checks the subband-0 tracks of
+all users.
+
+============  ==================================================================
+Run           Plusargs
+============  ==================================================================
+workload      ``+test=workload``
+burst         ``+test=burst``
+straddle      ``+test=straddle``
+beam          ``+test=beam``
+reset_core    ``+test=reset_core``
+reset_ctrl    ``+test=reset_ctrl``
+reset_min     ``+test=reset_min +seed=1``
+power         ``+test=power``
+bist          ``+test=bist``
+axi           ``+test=axi``
+gaps          ``+test=gaps``
+============  ==================================================================
+
+2.1 Case Runs
+-------------
+
+*workload*, *straddle* and *beam* stream their case after reset, the
+start-of-case register writes and a power-up, with the other register writes
+issued on the control port when the stream reaches their beat. The run checks
+every combined beat, that every snapshot is accepted, ``SYMBOLS``, a
+read-back of all written ``SNAPSHOT`` entries (workload) and every register at
+the end.
+
+*burst* streams its case while a second process reads ``SNAPSHOT`` entries,
+mostly of the track accepted last, during the burst. It requires at least 32
+such reads, the 1,024 rotated snapshots within 2,000 cycles and, at the end,
+the exact last measurement in all 1,024 entries. The read-back proves that no
+accepted snapshot is lost, including tracks of subbands that the case output
+does not use.
+
+*gaps* streams ``straddle`` with a gap on 15 % of the cycles (no gap within 64
+beats before an ``smp_sos`` beat, where the check flags of the case assume a
+gapless stream) and 13 beats without ``smp_sos`` in front of the case. Inputs
+of every port carry random values while their valid is low in all runs.
+
+2.2 Reset Runs
+--------------
+
+*reset_core* streams the short case with the trackers ON, random snapshots at
+full rate and register traffic, starts a ``BEAM_TABLE`` write and asserts
+``rst_n`` for 24 cycles three cycles later. In the first cycle after the
+release it presents a snapshot, a write and a read of ``NOISE`` in the same
+cycle, and a stream that starts with ``smp_sos``. It checks the pin windows,
+the write taken before the read and the read returning the new value, the
+snapshot never accepted, all user outputs zero, every register at its reset
+value, state OFF, and then runs the short case with a power-up while
+``pwr_good`` of the previous session is still high (board fall delay 5 us).
+
+*reset_ctrl* holds the snapshot port back-pressured by full-rate random
+snapshots and asserts ``ctrl_rst_n`` for 12 cycles. The stream continues.
+Every subcarrier must still be combined, all users zero from 16 cycles after
+the reset. The first-cycle accesses are repeated on ``TRK_CFG``. The
+trackers are then powered up in mid-traffic before the old supply has gone
+down, ``snp_ready`` must return within 64 cycles of state ON, and the short
+case must pass.
+
+*reset_min* uses the minimum lengths (``rst_n`` 8 ``clk`` cycles,
+``ctrl_rst_n`` 4 ``clk_ctrl`` cycles) alone and together. For each of the three
+kinds the reset starts in every cycle of a ``BEAM_TABLE`` write and of a
+``SNAPSHOT`` read (each from a random start state of up to 400 cycles of random
+samples with gaps and partial subcarriers, random snapshots and random register
+traffic, with the trackers off, powering up or ON), in each of the 24 cycles
+after ``pwr_good`` rises and in 24 cycles around the end of the power-up, and
+at 3 random moments. After each reset the control port must answer within 200
+cycles, ``PWR_CTRL``, ``TRK_CFG``, ``NOISE``, ``PROC_NOISE``, ``INIT_COV`` and
+the ``BEAM_TABLE`` entry written last must read their reset values, state OFF
+must be read, the trackers must power up with ``snp_ready`` back, and a DMRS
+symbol with four snapshots must read zero. Every fourth recovery instead checks
+8 tracks with the bench's own expectation in the following symbol. The board
+uses 100 ns and 200 ns.
+
+2.3 Power and BIST Runs
+-----------------------
+
+*power* performs, in this order:
+
+* ``PWR_CTRL.ON`` cleared in mid-case. Users read zero 10 cycles after
+  ``pwr_req`` falls. Power-up in mid-traffic, then two more symbols with no
+  snapshot must read zero, then the short case passes.
+* ``pwr_good`` collapsed while ON (board 50 ns, 300 ns). ``pwr_req`` low and
+  users zero within 10 cycles, ``snp_ready`` low within 12, ``PWR_STATUS``
+  FAIL set with GOOD clear, no power request for 3 us with ``ON`` still set,
+  FAIL kept by writes without a 1 in bit 8, then cleared by W1C, which starts
+  the power-up. The short case then passes without a further power cycle.
+* ``pwr_good`` collapsed in state CLEAR, with the same FAIL behaviour.
+* A quick off-on request with a 3 us fall delay. While the old supply is up
+  the state may read only ON, DRAIN or DOWN, and ``pwr_req`` may not rise.
+  The block must reach ON without another write, after the supply has gone
+  down.
+* ``PWR_CTRL.ON`` set during DOWN and cleared during REQ (rise delay 2 us).
+  Both writes must be held. The block passes CLEAR and returns to OFF.
+* The short case with the default delays (200 ns, 1 us).
+
+*bist* starts BIST with the trackers OFF and during a power-up (REFUSED
+only), then in mid-case with valid tracks. It checks BUSY after the start,
+state BIST, ``snp_ready`` low in state BIST, zero and SLVERR for ``SNAPSHOT``
+reads taken while the state reads BIST, ``BIST_STATUS`` equal to DONE alone at
+the end with state ON, zero outputs for two symbols after the test, and the
+short case without a power cycle.
+
+*axi* reads the whole map at reset (unmapped addresses return zero and
+SLVERR), writes every writable register with full and random strobes, writes
+all read-only and unmapped addresses (SLVERR, no effect), presents a write and
+a read in one cycle four times, presents AW up to 4 control cycles before W
+and W before AW, runs 300 random accesses with 70 % back-pressure on B and R,
+counts three symbols in ``SYMBOLS`` and clears ``PWR_STATUS.FAIL`` after a
+collapse.
+
+3 Coverage of Review Findings
+=============================
+
+The review findings are covered by the runs below.
+
+=====  =====================================================  ===================
+Item   Finding                                                Runs
+=====  =====================================================  ===================
+DR-1   unwritten weight banks read after power-up             power, reset_min,
+                                                              bist, every case
+DR-2   snapshot back-pressure, no loss, latency               burst, workload,
+                                                              reset_ctrl
+DR-3   ``rst_n`` stops ``clk_ctrl``, control reset missed     reset_core,
+                                                              reset_min
+DR-5   isolation after a fall of ``pwr_good``                 power, axi
+DR-6   extrapolation index across a DMRS (updated bit)        straddle, gaps
+DR-7   sweep read between weight write and write-back         straddle, gaps
+DR-8   full-load power window                                 workload (figures)
+DR-10  snapshot forwarding and buffer read-back               burst, workload
+R2-1   partition reset loses snapshot credits                 reset_ctrl,
+                                                              reset_min
+R2-2   track in flight across the swap skipped by the sweep   straddle, gaps
+R2-3   control registers unclocked during ``rst_n``           reset_core,
+                                                              reset_min
+R2-4   quick off-on accepts the old ``pwr_good``              power, reset_core,
+                                                              reset_ctrl
+R2-5   beam change leaves the old channel state valid         beam
+R2-6   BIST overwrites track state, valid bits stay set       bist
+=====  =====================================================  ===================
+
+4 Figures
+=========
+
+The figures printed by the runs are listed below.
+
+===============================  ===========  =================================
+Figure                           Run          Content
+===============================  ===========  =================================
+``symbol_cycles``                workload     first sample beat of the
+                                              3,276-subcarrier symbol to its
+                                              last combined beat, limit 28,571
+``combine_latency_cycles``       workload     largest latency from beat 7 at
+                                              ``smp_data`` to beat 7 at
+                                              ``cmb_data``, limit 30
+``full_load_from_ns``            workload     handshake of snapshot 1,024
+``full_load_to_ns``              workload     handshake of snapshot 2,047 plus
+                                              24 cycles (weight latency)
+``snapshot_set_cycles``          workload,    first presentation to last
+                                 burst        handshake of 1,024 rotated
+                                              snapshots, limit 2,000
+``snapshot_readbacks``           burst        ``SNAPSHOT`` reads during the
+                                              burst
+``snapshot_entries_checked``     workload,    entries read back exactly
+                                 burst
+``reset_cases``                  reset_min    resets applied
+``random_snapshots``             reset_min    snapshots accepted in the random
+                                              start states
+``power_up_cycles``              power        ``PWR_CTRL.ON`` write to
+                                              ``snp_ready`` high
+``bist_cycles``                  bist         start write to DONE read
+``axi_transactions``             axi          completed transactions
+===============================  ===========  =================================
+
+The full-load window opens with the first snapshot of the second DMRS set, when
+every user is combined with valid weights, and closes when the last update of
+that set has written its weight. The run fails if the window runs past the
+sample stream.
+
+5 Limits
+========
+
+The tracker effect of a snapshot shows in the output only for subbands that a
+later symbol of the case reaches. In ``burst``, ``beam`` and ``straddle`` this
+is subband 0. Loss of the other snapshots is caught by the ``SNAPSHOT``
+read-back, which proves the port and the buffer but not the forward path to
+the partition. In ``workload`` the full symbol uses the weights of all 1,024
+tracks of the first set.
+
+The delays allowed for the reset synchronizers and for isolation (section 1.4)
+are bounds chosen from the two-stage synchronizers of the specification.
+Only the isolation delay after a fall of ``pwr_good`` is specified (10
+cycles). The scan ports are tied off and scan is not exercised.
+
+``tests/faults/sram_stuck_bit.patch`` holds bit 10 of every
+``fakeram7_256x32`` word at 0. With it applied the *bist* run must fail with
+``BIST_STATUS.FAIL`` bits 16 to 19 set.
