@@ -129,7 +129,11 @@ together for one cycle. A read is accepted with ``s_axi_arready``. If a write
 and a read can both be accepted in the same cycle, the write is taken first.
 Bytes whose ``s_axi_wstrb`` bit is low are left unchanged. A write to an
 address that holds no writable register has no effect and returns SLVERR. A read
-of an address that holds no register returns zero and SLVERR.
+of an address that holds no register returns zero and SLVERR. A read of
+``BIST_CTRL`` returns zero and OKAY. Address bits 1:0 are ignored.
+``s_axi_awready`` and ``s_axi_wready`` are high only while both valids are
+high, and no read is accepted between a write's address handshake and its
+response, nor a write during a read.
 
 No ready or valid output of the port is high while the control domain is in
 reset, or from the assertion of ``rst_n`` until the control-domain reset ends.
@@ -156,7 +160,7 @@ Address    Name         Type  Reset       Fields
 0x020      BIST_CTRL    WO    0           [0] START, write 1 to start
 0x024      BIST_STATUS  RO    0           [0] BUSY, [1] DONE, [2] REFUSED,
                                           [31:16] FAIL, one bit per macro
-0x028      SYMBOLS      RO    0           symbols since reset, wraps
+0x028      SYMBOLS      RO    0           ``smp_sos`` beats accepted, wraps
 0x100      BEAM_TABLE   RW    see text    64 entries, [4:0] beam
 to 0x1FC
 0x1000     SNAPSHOT     RO    undefined   1,024 entries, the last measurement of
@@ -182,7 +186,7 @@ entry are invalidated then (section 4.6 of the specification).
 measurement accepted for track ``t`` of partition ``p`` as ``{I, Q}``. A read
 waits for a cycle in which no snapshot is written into that buffer, and returns
 the measurement of the last snapshot accepted before its address handshake, or
-of a later one. An entry never written since the last BIST or power-up is
+of a later one. An entry never written since the last ``rst_n``, BIST or power-up is
 undefined. A read while BIST is running returns zero and SLVERR.
 
 ``BIST_STATUS.FAIL`` bit 16 + k is set when macro ``k`` fails. Macros 0 to 3 are

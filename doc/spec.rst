@@ -91,7 +91,10 @@ also resets the divider enable register, which stops ``clk_ctrl`` while it is
 active. The control-domain reset is therefore generated in the core domain. It
 is held from the synchronized ``rst_n`` until ``clk_ctrl`` has made eight
 rising edges after the core reset ends. ``ctrl_rst_n`` is synchronized on
-``clk_ctrl`` and extends the same control-domain reset.
+``clk_ctrl`` and extends the same control-domain reset, which is held until
+``clk_ctrl`` has made eight rising edges after the synchronized ``ctrl_rst_n``
+is released. After a fall of ``ctrl_rst_n`` the partitions are isolated and
+``pwr_req`` is low within 16 core cycles.
 
 From the cycle in which the synchronized ``rst_n`` is asserted until the
 control-domain reset ends, a core-domain flag forces isolation on, forces
@@ -354,7 +357,8 @@ state after the last update whose weight write came before the swap into
 ``n + 1``. A snapshot accepted at ``snp_`` 32 or more cycles before the first
 beat of symbol ``n + 1`` at ``smp_data`` is included, and one accepted after
 that beat is not, when the first subcarrier of ``n + 1`` arrives in eight
-consecutive cycles. Between the two either result is correct.
+consecutive cycles. Between the two, and for a snapshot accepted in the cycle
+of that first beat, either result is correct.
 
 After every partition reset the extrapolator writes zero into all 128 words of
 both banks and only then raises ``part_ready``. The top releases isolation only
@@ -475,7 +479,8 @@ BIST.
 
 A fall of ``pwr_good`` seen in state RESET, CLEAR, ON, DRAIN or BIST is a power
 failure. In DOWN and FAIL the fall is the expected end of the session. The controller isolates the partitions within 10
-core cycles of the pin (two synchronizer stages and one register on
+core cycles of the pin and lowers ``pwr_req`` within the same time (two
+synchronizer stages and one register on
 ``clk_ctrl``), holds them in reset, stops their clocks, lowers ``pwr_req``, sets
 ``PWR_STATUS.FAIL`` and enters FAIL. It never raises ``pwr_req`` again before
 ``pwr_good`` has been seen low, so a new session always starts from a supply
