@@ -1,0 +1,89 @@
+// ============================================================================
+// ulc_mac_lane.v    One MAC lane: complex 12x10 multiply-accumulate
+// ============================================================================
+// sample and first are taken from the partition input register (cycle F),
+// weight is the weight bank output in cycle F+1, result is valid in cycle
+// F+4 for a last beat in cycle F.
+module ulc_mac_lane (
+    input         clk,
+    input  [23:0] sample,
+    input         first,
+    input  [19:0] weight,
+    input  [1:0]  shift,
+    output [31:0] result
+);
+
+    // beat alignment
+    reg  [23:0] sample_delay;
+    reg  [23:0] sample_reg;
+    reg  [19:0] weight_reg;
+    reg  [2:0]  first_delay;
+
+    // multiplier stage 1
+    reg  signed [18:0] real_low;
+    reg  signed [17:0] real_high;
+    reg  signed [18:0] imag_low;
+    reg  signed [17:0] imag_high;
+
+    // accumulators
+    reg  signed [24:0] acc_real;
+    reg  signed [24:0] acc_imag;
+
+    wire signed [11:0] x_real;
+    wire signed [11:0] x_imag;
+    wire signed [5:0]  w_real_low;
+    wire signed [4:0]  w_real_high;
+    wire signed [5:0]  w_imag_low;
+    wire signed [4:0]  w_imag_high;
+    wire signed [24:0] round_const;
+    wire signed [24:0] acc_real_base;
+    wire signed [24:0] acc_imag_base;
+    wire signed [24:0] real_shifted;
+    wire signed [24:0] imag_shifted;
+    wire [15:0] real_result;
+    wire [15:0] imag_result;
+
+    assign x_real = sample_reg[23:12];
+    assign x_imag = sample_reg[11:0];
+    assign w_real_low = {1'b0, weight_reg[14:10]};
+    assign w_real_high = weight_reg[19:15];
+    assign w_imag_low = {1'b0, weight_reg[4:0]};
+    assign w_imag_high = weight_reg[9:5];
+
+    always @(posedge clk) begin
+        sample_delay <= sample;
+        sample_reg <= sample_delay;
+        weight_reg <= weight;
+        first_delay <= {first_delay[1:0], first};
+        real_low <= x_real * w_real_low - x_imag * w_imag_low;
+        real_high <= x_real * w_real_high - x_imag * w_imag_high;
+        imag_low <= x_real * w_imag_low + x_imag * w_real_low;
+        imag_high <= x_real * w_imag_high + x_imag * w_real_high;
+        acc_real <= acc_real_base + $signed({real_high, 5'd0}) + real_low;
+        acc_imag <= acc_imag_base + $signed({imag_high, 5'd0}) + imag_low;
+    end
+
+    // round, shift and saturate
+    assign round_const = 25'sd16 <<< shift;
+    assign acc_real_base = first_delay[2] ? round_const : acc_real;
+    assign acc_imag_base = first_delay[2] ? round_const : acc_imag;
+    assign real_shifted = acc_real >>> (5 + shift);
+    assign imag_shifted = acc_imag >>> (5 + shift);
+    assign real_result = ulc_sat16(real_shifted);
+    assign imag_result = ulc_sat16(imag_shifted);
+    assign result = {real_result, imag_result};
+
+    function automatic [15:0] ulc_sat16;
+        input signed [24:0] value;
+        begin
+            if (value > 25'sd32767) begin
+                ulc_sat16 = 16'h7fff;
+            end else if (value < -25'sd32768) begin
+                ulc_sat16 = 16'h8000;
+            end else begin
+                ulc_sat16 = value[15:0];
+            end
+        end
+    endfunction
+
+endmodule
