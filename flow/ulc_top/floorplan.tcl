@@ -1,0 +1,105 @@
+# ============================================================================
+# floorplan.tcl    Top outline, partitions, snapshot buffers and taps
+# ============================================================================
+
+set block [ord::get_db_block]
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Fix a macro with its lower left corner at x, y in um
+proc fix_macro {name x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The four partitions stand in a row along the north edge. The band under them
+# is set by the 42 um snapshot buffers, a 2 um halo over them and 4.5 um of
+# rows for the clamps and feed registers, 180 rows in all. The die is as wide
+# as the row of partitions and as tall as the band and a partition.
+
+set partitions {}
+set buffers {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        ulc_part        { lappend partitions [$inst getName] }
+        fakeram7_256x32 { lappend buffers [$inst getName] }
+    }
+}
+set partitions [lsort $partitions]
+set part_master [[$block findInst [lindex $partitions 0]] getMaster]
+set part_width  [microns [$part_master getWidth]]
+set part_height [microns [$part_master getHeight]]
+
+set margin      1.080
+set site_width  0.054
+set row_height  0.270
+set band_rows   180
+set part_gap    [expr {80 * $site_width}]
+
+set band_height [expr {$band_rows * $row_height}]
+set core_width  [expr {4 * $part_width + 3 * $part_gap + 2 * $site_width * 20}]
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil(($band_height + $part_height) / $row_height - 1e-6) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+utl::info FLW 201 [format "Partition %.3f x %.3f um, band %.2f um, die %.3f x %.3f um." \
+    $part_width $part_height $band_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core_x0 $margin
+set core_y0 $margin
+set core_y1 [expr {$margin + $core_height}]
+set part_y0 [expr {$core_y1 - $part_height}]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# u_part0 in the west. The gaps hold no rows: they are narrower than the two
+# halos that cut the rows around the partitions.
+
+set part_x0 {}
+foreach part $partitions {
+    regexp {(\d+)$} $part -> index
+    set x [expr {$core_x0 + 20 * $site_width + $index * ($part_width + $part_gap)}]
+    lappend part_x0 $x
+    fix_macro $part $x $part_y0
+}
+
+# ----------------------------------------------------------------------------
+# Snapshot buffers
+# ----------------------------------------------------------------------------
+# Each buffer stands on the south edge of the core under its partition, just
+# west of the partition's clock pin, with its pins facing west to the forward
+# registers under the partition's snapshot pins.
+
+set buffer_width 8.36
+foreach buffer $buffers {
+    regexp {gen_part\\?\[(\d+)} $buffer -> index
+    set x [expr {[lindex $part_x0 $index] + 0.44 * $part_width - $buffer_width}]
+    set x [expr {round($x / $site_width) * $site_width}]
+    fix_macro $buffer $x $core_y0
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# Rows are cut 2 um around every macro. Taps every 25 um keep every cell
+# within the kit's 30 um of a tap.
+
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2.0 -halo_width_y 2.0

@@ -1,0 +1,65 @@
+# ============================================================================
+# place.tcl    Timing-driven placement of the top with setup repair
+# ============================================================================
+
+set stage_db $::env(LEVEL_DIR)/2_floorplan.odb
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+
+read_sdc_strict $::env(SDC_FUNC)
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+remove_buffers
+buffer_ports -inputs -outputs
+
+global_placement -timing_driven -routability_driven \
+    -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+# The top's long wires run from the centre to the partitions at both ends,
+# so setup is repaired here at the real clock and not left to the tree stage.
+
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.txt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+    -format end -digits 1 > $reports/3_place_setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -digits 1 > $reports/3_place_hold.txt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+check_constrained
+check_macros
+check_supply_pins
+check_grids $::env(SUPPLY_NETS)
+
+write_db $level_dir/3_place.odb
+write_def $level_dir/3_place.def
