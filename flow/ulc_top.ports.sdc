@@ -41,6 +41,16 @@ set control_outputs [get_ports {s_axi_* pwr_req} -filter "direction == output"]
 set_output_delay {*}$control_outside -max 1250 $control_outputs
 set_output_delay {*}$control_outside -min 0    $control_outputs
 
+# The control-reset flag (u_clocking.control_release, output net control_rst_n)
+# gates these outputs from the clk domain. It changes only on clk edges that
+# are also clk_ctrl edges, apart from the assertion of rst_n, which is
+# asynchronous to the master anyway, so its paths to them have a full
+# clk_ctrl period. An assertion in ulc_clocking.v checks that it never changes
+# on the other clk edges.
+set release_flag [get_cells {control_rst_n*}]
+set_multicycle_path 2 -setup -start -from $release_flag -to $control_outputs
+set_multicycle_path 1 -hold -start -from $release_flag -to $control_outputs
+
 # ----------------------------------------------------------------------------
 # clk: scan ports
 # ----------------------------------------------------------------------------

@@ -64,18 +64,32 @@ module ulc_clocking (
     );
 
     // The control registers are reset only on clk_ctrl edges, so the reset is
-    // held over eight of them after the core reset ends. The same register is
-    // the flag that forces isolation, pwr_req and the AXI handshakes off.
+    // held over eight of them after both the core reset and the synchronized
+    // ctrl_rst_n end. The same register is the flag that forces isolation,
+    // pwr_req and the AXI handshakes off.
     always @(posedge clk) begin
-        if (!core_release) begin
+        if (!core_release || !ctrl_sync_q) begin
             control_edge_count <= 4'd0;
         end else if (divider_enable && control_edge_count != CONTROL_RESET_EDGES) begin
             control_edge_count <= control_edge_count + 4'd1;
         end
     end
 
+    // The flag changes only on clk edges that are also clk_ctrl edges, except
+    // when the core reset asserts, so the control outputs that it gates have a
+    // full clk_ctrl period (a multicycle path in the SDC).
     always @(posedge clk) begin
-        control_release <= core_sync_q && ctrl_sync_q && control_edge_count == CONTROL_RESET_EDGES;
+        if (!core_sync_q) begin
+            control_release <= 1'b0;
+        end else if (divider_enable) begin
+            control_release <= ctrl_sync_q && control_edge_count == CONTROL_RESET_EDGES;
+        end
+    end
+
+    always @(posedge clk) begin
+        if ($past(core_sync_q) && !$past(divider_enable)) begin
+            assert (control_release == $past(control_release));
+        end
     end
 
     // partition clock gates

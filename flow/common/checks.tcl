@@ -1,0 +1,133 @@
+# ============================================================================
+# checks.tcl    Stage checks that stop the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# A name in the SDC that matches nothing is an error here, not a warning.
+# The queries are held strict only while the SDC is read, because the tools'
+# own procedures also query with patterns that may match nothing.
+proc read_sdc_strict {file} {
+    set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach command $commands {
+        rename ::$command ::loose_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [::loose_COMMAND {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                utl::error FLW 110 "COMMAND $args matches nothing."
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message options]
+    foreach command $commands {
+        rename ::$command {}
+        rename ::loose_$command ::$command
+    }
+    if {$failed} {
+        return -options $options $message
+    }
+}
+
+# check_setup reports but always returns 0, so its report is read instead.
+proc check_constrained {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+        -no_input_delay -loops -generated_clocks
+    set report [string trim [sta::redirect_string_end]]
+    if {$report ne ""} {
+        puts $report
+        utl::error FLW 111 "check_setup is not clean."
+    }
+    utl::info FLW 112 "check_setup is clean."
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Placed and fixed, inside the core, on the manufacturing grid, apart.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set grid  [expr {max(1, [$tech getManufacturingGrid])}]
+    set core  [$block getCoreArea]
+    set boxes {}
+    set faults 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            utl::warn FLW 120 "$name is not fixed ([$inst getPlacementStatus])."
+            incr faults
+        }
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            utl::warn FLW 121 "$name lies outside the core."
+            incr faults
+        }
+        lassign [$inst getOrigin] ox oy
+        if {$ox % $grid || $oy % $grid} {
+            utl::warn FLW 122 "$name is off the manufacturing grid."
+            incr faults
+        }
+        foreach {other ob} $boxes {
+            lassign $ob a0 b0 a1 b1
+            if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+                utl::warn FLW 123 "$name overlaps $other."
+                incr faults
+            }
+        }
+        lappend boxes $name [list $x0 $y0 $x1 $y1]
+    }
+    if {$faults} {
+        utl::error FLW 124 "$faults macro faults."
+    }
+    utl::info FLW 125 "[expr {[llength $boxes] / 2}] macros are legal."
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+# Every supply pin is on a net of its kind.
+proc check_supply_pins {} {
+    set faults 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            set kind [[$term getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} {
+                continue
+            }
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                utl::warn FLW 130 "[$inst getName]/[[$term getMTerm] getName] is not on a $kind net."
+                incr faults
+            }
+        }
+    }
+    if {$faults} {
+        utl::error FLW 132 "$faults supply pins are not connected."
+    }
+    utl::info FLW 133 "Every supply pin is connected."
+}
+
+# Each grid reaches every placed cell and macro.
+proc check_grids {nets} {
+    set faults 0
+    foreach name $nets {
+        if {[catch {check_power_grid -net $name} message]} {
+            utl::warn FLW 131 "$name: $message"
+            incr faults
+        }
+    }
+    if {$faults} {
+        utl::error FLW 134 "$faults supply grids are not connected."
+    }
+    utl::info FLW 135 "Grids $nets reach every instance."
+}

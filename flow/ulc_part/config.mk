@@ -1,0 +1,6 @@
+# ============================================================================
+# config.mk    Partition settings of the layout flow
+# ============================================================================
+
+ulc_part_ENV := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 PLACE_DENSITY=0.62 \
+                SUPPLY_NETS='VDD_TRK VSS'

@@ -1,0 +1,88 @@
+# ============================================================================
+# floorplan.tcl    Partition outline, SRAMs and tap cells
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The height gives the block its planned aspect of about 2.5:1. With a core
+# area A per partition, four partitions 10 um apart and a 50 um band below,
+# (4 A / h + 30) / (h + 50) = 2.5 gives h = 124 um for A = 12,540 um2, so
+# 459 rows. That leaves about 38 um of rows under the state SRAM (84 um) for
+# the MAC lanes. The width follows from 54% utilization of cells and macros
+# over the core.
+set utilization 0.54
+set core_height [expr {459 * 0.270}]
+set site_width  0.054
+set margin      1.080
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_width [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
+utl::info FLW 140 [format "Cells %.0f um2, macros %.0f um2, core %.3f x %.3f um." \
+    $cell_area $macro_area $core_width $core_height]
+
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# Both stand flush with the north edge and with their side of the core, so no
+# short row is left beside them. The state SRAM is mirrored to face its pins
+# east, the weight pair faces them west, and the tracker lies between.
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+set state_sram [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+set weight_banks [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] {get_full_name $cell}]]
+
+set state_height 84.0
+place_macro -macro_name [get_full_name $state_sram] -orientation MY -exact \
+    -location [list $core_x0 [expr {$core_y1 - $state_height}]]
+
+set bank_width  16.72
+set bank_height 21.6
+set bank_gap    1.08
+set top $core_y1
+foreach bank $weight_banks {
+    place_macro -macro_name $bank -orientation R0 -exact \
+        -location [list [expr {$core_x1 - $bank_width}] [expr {$top - $bank_height}]]
+    set top [expr {$top - $bank_height - $bank_gap}]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Taps and keep-outs
+# ----------------------------------------------------------------------------
+
+# Rows are cut 2 um around each SRAM. Taps every 25 um keep every cell within
+# the kit's 30 um of a tap.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2.0 -halo_width_y 2.0
