@@ -19,14 +19,14 @@ module ulc_crossbar (
     output reg         xbar_valid,
     output reg         xbar_first,
     output reg [2:0]   xbar_beat,
-    output reg [3:0]   feed_valid,
-    output reg [3:0]   feed_sos,
-    output reg [3:0]   feed_dmrs,
-    output reg [11:0]  feed_beat,
-    output reg [15:0]  feed_subband,
-    output reg [95:0]  feed_sample0,
-    output reg [95:0]  feed_sample1,
-    output reg [63:0]  inv_mask
+    output     [3:0]   feed_valid,
+    output     [3:0]   feed_sos,
+    output     [3:0]   feed_dmrs,
+    output     [11:0]  feed_beat,
+    output     [15:0]  feed_subband,
+    output     [95:0]  feed_sample0,
+    output     [95:0]  feed_sample1,
+    output     [63:0]  inv_mask
 );
 
     localparam [3:0] SETTLE_CYCLES = 4'd15;
@@ -161,32 +161,50 @@ module ulc_crossbar (
     end
 
     // feed registers
-    integer part;
+    genvar part;
 
-    always @(posedge clk) begin
-        for (part = 0; part < 4; part = part + 1) begin
-            if (!core_rst_n) begin
-                feed_valid[part]          <= 1'b0;
-                feed_sos[part]            <= 1'b0;
-                feed_dmrs[part]           <= 1'b0;
-                feed_beat[3*part +: 3]    <= 3'd0;
-                feed_subband[4*part +: 4] <= 4'd0;
-            end else begin
-                feed_valid[part]          <= xbar_valid;
-                feed_sos[part]            <= xbar_valid && xbar_first && xbar_beat == 3'd0;
-                feed_dmrs[part]           <= xbar_dmrs;
-                feed_beat[3*part +: 3]    <= xbar_beat;
-                feed_subband[4*part +: 4] <= xbar_subband;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : gen_feed
+            reg         valid;
+            reg         sos;
+            reg         dmrs;
+            reg  [2:0]  beat;
+            reg  [3:0]  subband;
+            reg  [23:0] sample0;
+            reg  [23:0] sample1;
+            reg  [15:0] mask;
+
+            always @(posedge clk) begin
+                if (!core_rst_n) begin
+                    valid   <= 1'b0;
+                    sos     <= 1'b0;
+                    dmrs    <= 1'b0;
+                    beat    <= 3'd0;
+                    subband <= 4'd0;
+                end else begin
+                    valid   <= xbar_valid;
+                    sos     <= xbar_valid && xbar_first && xbar_beat == 3'd0;
+                    dmrs    <= xbar_dmrs;
+                    beat    <= xbar_beat;
+                    subband <= xbar_subband;
+                end
             end
-        end
-    end
 
-    always @(posedge clk) begin
-        for (part = 0; part < 4; part = part + 1) begin
-            feed_sample0[24*part +: 24] <= xbar_sample[48*part +: 24];
-            feed_sample1[24*part +: 24] <= xbar_sample[48*part + 24 +: 24];
-            inv_mask[16*part +: 16]     <= beam_changed[16*part +: 16];
+            always @(posedge clk) begin
+                sample0 <= xbar_sample[48*part +: 24];
+                sample1 <= xbar_sample[48*part + 24 +: 24];
+                mask    <= beam_changed[16*part +: 16];
+            end
+
+            assign feed_valid[part]            = valid;
+            assign feed_sos[part]              = sos;
+            assign feed_dmrs[part]             = dmrs;
+            assign feed_beat[3*part +: 3]      = beat;
+            assign feed_subband[4*part +: 4]   = subband;
+            assign feed_sample0[24*part +: 24] = sample0;
+            assign feed_sample1[24*part +: 24] = sample1;
+            assign inv_mask[16*part +: 16]     = mask;
         end
-    end
+    endgenerate
 
 endmodule

@@ -75,9 +75,9 @@ module ulc_snapshot_path (
             wire [1:0]  credit_left;
             wire        buffer_read;
 
-            assign take         = port_accept && port_part == part;
+            assign take               = port_accept && port_part == part;
             assign buffer_write[part] = take;
-            assign credit_left  = part_rst_n ? credit - {1'b0, take} + {1'b0, snp_issue[part]} : CREDITS;
+            assign credit_left        = part_rst_n ? credit - {1'b0, take} + {1'b0, snp_issue[part]} : CREDITS;
 
             always @(posedge clk) begin
                 if (!core_rst_n || !part_rst_n) begin
@@ -90,7 +90,7 @@ module ulc_snapshot_path (
             // The handshake at the pins is decoded here, in the same cycle,
             // so that a partition whose last credit it takes drops snp_ready
             // at once. The credit itself is counted from the port register.
-            assign pin_take         = snp_valid && snp_ready && snp_data[41:40] == part;
+            assign pin_take          = snp_valid && snp_ready && snp_data[41:40] == part;
             assign credit_ok[part]   = pin_take ? credit_left[1] : credit_left != 2'd0;
             assign credit_full[part] = credit == CREDITS;
 
@@ -102,8 +102,8 @@ module ulc_snapshot_path (
                 end
             end
 
-            assign fwd_track[8*part +: 8]   = track;
-            assign fwd_meas[32*part +: 32]  = meas;
+            assign fwd_track[8*part +: 8]  = track;
+            assign fwd_meas[32*part +: 32] = meas;
 
             // snapshot buffer
             assign buffer_read = read_issue && read_part == part;
