@@ -1975,6 +1975,11 @@ module ulc_tb;
                 iterations = iterations + 1;
             end
         end
+
+        // The last check starts from a power cycle, because the checks
+        // above leave initialized tracks behind.
+        power_off();
+        power_on();
         mini_check(8);
         print_figure("reset_cases", iterations);
         print_figure("random_snapshots", random_accepted);
