@@ -1,4 +1,6 @@
-// March C- memory BIST engine
+// ============================================================================
+// ulc_mbist.v    March C- memory BIST engine
+// ============================================================================
 // up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 module ulc_mbist #(
     parameter ADDR_BITS = 8,

@@ -1,4 +1,6 @@
-// 128x64 SRAM wrapper with BIST multiplexer
+// ============================================================================
+// ulc_sram_128x64.v    128x64 SRAM wrapper with the BIST multiplexer
+// ============================================================================
 module ulc_sram_128x64 (
     input          clk,
     input          ce,

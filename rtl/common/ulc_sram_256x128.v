@@ -1,4 +1,6 @@
-// 256x128 SRAM wrapper with BIST multiplexer
+// ============================================================================
+// ulc_sram_256x128.v    256x128 SRAM wrapper with the BIST multiplexer
+// ============================================================================
 module ulc_sram_256x128 (
     input          clk,
     input          ce,

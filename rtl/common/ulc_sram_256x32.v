@@ -1,4 +1,6 @@
-// 256x32 SRAM wrapper with BIST multiplexer
+// ============================================================================
+// ulc_sram_256x32.v    256x32 SRAM wrapper with the BIST multiplexer
+// ============================================================================
 module ulc_sram_256x32 (
     input          clk,
     input          ce,

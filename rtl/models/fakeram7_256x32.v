@@ -1,4 +1,6 @@
-// Behavioural simulation model of the fakeram7_256x32 macro (LEF pins).
+// ============================================================================
+// fakeram7_256x32.v    Behavioural simulation model of the macro (LEF pins)
+// ============================================================================
 // A write overwrites the word; a word never written reads as X.
 // ce_in low: rd_out holds. Read during write returns the old word.
 module fakeram7_256x32 (

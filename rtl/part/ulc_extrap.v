@@ -1,12 +1,8 @@
 // ============================================================================
 // ulc_extrap.v    Sweep and weight computation conj(h + m * dh)
 // ============================================================================
-// The sweep reads the state of all 256 tracks after every swap in the free
-// cycles of the state port, skipping none: it waits at a track in flight.
-// Weights of updates and of the sweep share one two-stage weight unit whose
-// second stage is the read cycle of the read-modify-write; an update enters
-// it at a fixed stage, and a sweep weight enters only where it cannot
-// delay an update.
+// Updates enter the weight unit at a fixed stage; the sweep fills the
+// gaps and waits at tracks in flight.
 module ulc_extrap (
     input              clk,
     input              rst_n,
@@ -34,12 +30,12 @@ module ulc_extrap (
     input      [4:0]   update_m,
     input      [7:0]   update_track,
     input              update_bank,
-    // weight request
+    // read-modify-write: request, then weight in the next cycle
     output             request_valid,
     output     [6:0]   request_word,
     output             request_lane,
     output             request_bank,
-    output     [19:0]  request_weight
+    output     [19:0]  write_weight
 );
 
     // ------------------------------------------------------------------------
@@ -117,17 +113,16 @@ module ulc_extrap (
     end
 
     // ------------------------------------------------------------------------
-    // Weight unit stage 1: x = h + m * dh with rounding
+    // Weight unit stage 1: x = h + m * dh, read-modify-write read
     // ------------------------------------------------------------------------
 
     reg  signed [15:0]  weight_i;
     reg  signed [15:0]  weight_q;
-    reg  [7:0]          weight_track;
-    reg                 weight_bank;
 
     wire [31:0]         unit_h;
     wire [31:0]         unit_dh;
     wire [4:0]          unit_m;
+    wire [7:0]          unit_track;
     wire signed [5:0]   unit_factor;
     wire signed [21:0]  sum_i;
     wire signed [21:0]  sum_q;
@@ -135,6 +130,7 @@ module ulc_extrap (
     assign unit_h = update_valid ? update_h : held_h;
     assign unit_dh = update_valid ? update_dh : held_dh;
     assign unit_m = update_valid ? update_m : held_m;
+    assign unit_track = update_valid ? update_track : held_track;
     assign unit_factor = {1'b0, unit_m};
 
     always @(posedge clk) begin
@@ -152,12 +148,15 @@ module ulc_extrap (
     always @(posedge clk) begin
         weight_i <= sum_i[21:6];
         weight_q <= sum_q[21:6];
-        weight_track <= update_valid ? update_track : held_track;
-        weight_bank <= update_valid ? update_bank : idle_bank;
     end
 
+    assign request_valid = update_valid | held_grant;
+    assign request_word = {unit_track[3:0], unit_track[7], unit_track[5:4]};
+    assign request_lane = unit_track[6];
+    assign request_bank = update_valid ? update_bank : idle_bank;
+
     // ------------------------------------------------------------------------
-    // Weight unit stage 2: saturate, read-modify-write read
+    // Weight unit stage 2: saturate, read-modify-write write
     // ------------------------------------------------------------------------
 
     function automatic [9:0] sat10;
@@ -173,10 +172,6 @@ module ulc_extrap (
         end
     endfunction
 
-    assign request_valid = weight_busy;
-    assign request_word = {weight_track[3:0], weight_track[7], weight_track[5:4]};
-    assign request_lane = weight_track[6];
-    assign request_bank = weight_bank;
-    assign request_weight = {sat10(weight_i), sat10(weight_q)};
+    assign write_weight = {sat10(weight_i), sat10(weight_q)};
 
 endmodule

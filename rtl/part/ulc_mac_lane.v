@@ -1,9 +1,7 @@
 // ============================================================================
 // ulc_mac_lane.v    One MAC lane: complex 12x10 multiply-accumulate
 // ============================================================================
-// sample and first are taken from the partition input register (cycle F),
-// weight is the weight bank output in cycle F+1, result is valid in cycle
-// F+4 for a last beat in cycle F.
+// Inputs in cycle F (weight in F+1), result in F+4 after a last beat.
 module ulc_mac_lane (
     input         clk,
     input  [23:0] sample,
@@ -19,11 +17,9 @@ module ulc_mac_lane (
     reg  [19:0] weight_reg;
     reg  [2:0]  first_delay;
 
-    // multiplier stage 1
-    reg  signed [18:0] real_low;
-    reg  signed [17:0] real_high;
-    reg  signed [18:0] imag_low;
-    reg  signed [17:0] imag_high;
+    // complex product
+    reg  signed [22:0] real_product;
+    reg  signed [22:0] imag_product;
 
     // accumulators
     reg  signed [24:0] acc_real;
@@ -31,10 +27,8 @@ module ulc_mac_lane (
 
     wire signed [11:0] x_real;
     wire signed [11:0] x_imag;
-    wire signed [5:0]  w_real_low;
-    wire signed [4:0]  w_real_high;
-    wire signed [5:0]  w_imag_low;
-    wire signed [4:0]  w_imag_high;
+    wire signed [9:0]  w_real;
+    wire signed [9:0]  w_imag;
     wire signed [24:0] round_const;
     wire signed [24:0] acc_real_base;
     wire signed [24:0] acc_imag_base;
@@ -45,22 +39,18 @@ module ulc_mac_lane (
 
     assign x_real = sample_reg[23:12];
     assign x_imag = sample_reg[11:0];
-    assign w_real_low = {1'b0, weight_reg[14:10]};
-    assign w_real_high = weight_reg[19:15];
-    assign w_imag_low = {1'b0, weight_reg[4:0]};
-    assign w_imag_high = weight_reg[9:5];
+    assign w_real = weight_reg[19:10];
+    assign w_imag = weight_reg[9:0];
 
     always @(posedge clk) begin
         sample_delay <= sample;
         sample_reg <= sample_delay;
         weight_reg <= weight;
         first_delay <= {first_delay[1:0], first};
-        real_low <= x_real * w_real_low - x_imag * w_imag_low;
-        real_high <= x_real * w_real_high - x_imag * w_imag_high;
-        imag_low <= x_real * w_imag_low + x_imag * w_real_low;
-        imag_high <= x_real * w_imag_high + x_imag * w_real_high;
-        acc_real <= acc_real_base + $signed({real_high, 5'd0}) + real_low;
-        acc_imag <= acc_imag_base + $signed({imag_high, 5'd0}) + imag_low;
+        real_product <= x_real * w_real - x_imag * w_imag;
+        imag_product <= x_real * w_imag + x_imag * w_real;
+        acc_real <= acc_real_base + real_product;
+        acc_imag <= acc_imag_base + imag_product;
     end
 
     // round, shift and saturate

@@ -1,9 +1,7 @@
 // ============================================================================
 // ulc_mult17.v    Shared 17x17 signed multiplier with addend, two stages
 // ============================================================================
-// Operands are captured at edge k; the low and high partial products are
-// formed in stage 1; stage 2 adds them and the addend c, which is presented
-// in the cycle after edge k+1; the product is valid after edge k+2.
+// Operands at edge k, addend c after edge k+1, result after edge k+2.
 module ulc_mult17 (
     input                    clk,
     input      signed [16:0] a,
@@ -14,21 +12,13 @@ module ulc_mult17 (
 
     reg signed [16:0] a_reg;
     reg signed [16:0] b_reg;
-    reg signed [26:0] low_part;
-    reg signed [24:0] high_part;
-
-    wire signed [9:0] b_low;
-    wire signed [7:0] b_high;
-
-    assign b_low = {1'b0, b_reg[8:0]};
-    assign b_high = b_reg[16:9];
+    reg signed [33:0] full_product;
 
     always @(posedge clk) begin
         a_reg <= a;
         b_reg <= b;
-        low_part <= a_reg * b_low;
-        high_part <= a_reg * b_high;
-        product <= $signed({high_part, 9'd0}) + low_part + c;
+        full_product <= a_reg * b_reg;
+        product <= full_product + c;
     end
 
 endmodule

@@ -87,7 +87,7 @@ module ulc_part #(
         inv_mask_reg <= inv_mask;
         snp_track_reg <= snp_track;
         snp_meas_reg <= snp_meas;
-        cfg_spacing_reg <= cfg_spacing;
+        cfg_spacing_reg <= (cfg_spacing == 4'd0) ? 4'd1 : cfg_spacing;
         cfg_shift_reg <= cfg_shift;
         cfg_noise_reg <= cfg_noise;
         cfg_q_h_reg <= cfg_q_h;
@@ -106,12 +106,10 @@ module ulc_part #(
     wire           swap;
     wire           dmrs_swap;
     wire           lane_bank_now;
-    wire [3:0]     spacing_value;
 
     assign swap = feed_valid_reg & feed_sos_reg;
     assign dmrs_swap = swap & feed_dmrs_reg;
     assign lane_bank_now = lane_bank ^ swap;
-    assign spacing_value = (cfg_spacing_reg == 4'd0) ? 4'd1 : cfg_spacing_reg;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -229,7 +227,7 @@ module ulc_part #(
     wire [6:0]     request_word;
     wire           request_lane;
     wire           request_bank;
-    wire [19:0]    request_weight;
+    wire [19:0]    write_weight;
     wire           clear_busy;
     wire           clear_done;
 
@@ -242,7 +240,7 @@ module ulc_part #(
         .snp_track         (snp_track_reg),
         .snp_meas          (snp_meas_reg),
         .issue             (issue),
-        .spacing           (spacing_value),
+        .spacing           (cfg_spacing_reg),
         .noise             (cfg_noise_reg),
         .q_h               (cfg_q_h_reg),
         .q_dh              (cfg_q_dh_reg),
@@ -278,7 +276,7 @@ module ulc_part #(
         .rst_n             (reset_n),
         .swap              (swap),
         .symbol_k          (symbol_k),
-        .spacing           (spacing_value),
+        .spacing           (cfg_spacing_reg),
         .idle_bank         (!lane_bank),
         .clear_busy        (clear_busy),
         .state_port_free   (state_port_free),
@@ -301,7 +299,7 @@ module ulc_part #(
         .request_word      (request_word),
         .request_lane      (request_lane),
         .request_bank      (request_bank),
-        .request_weight    (request_weight)
+        .write_weight      (write_weight)
     );
 
     ulc_weight_writer u_weight_writer (
@@ -314,7 +312,7 @@ module ulc_part #(
         .request_word   (request_word),
         .request_lane   (request_lane),
         .request_bank   (request_bank),
-        .request_weight (request_weight),
+        .write_weight   (write_weight),
         .bank0_rdata    (bank0_rdata),
         .bank1_rdata    (bank1_rdata),
         .bank0_ce       (bank0_ce),

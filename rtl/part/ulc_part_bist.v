@@ -1,8 +1,7 @@
 // ============================================================================
 // ulc_part_bist.v    Memory BIST of the state SRAM and both weight banks
 // ============================================================================
-// The three macros are tested in parallel. bist_mode hands the macros to the
-// engines from the start until the partition reset that follows the test.
+// The three macros are tested in parallel; bist_mode holds until reset.
 module ulc_part_bist (
     input              clk,
     input              rst_n,

@@ -1,13 +1,9 @@
 // ============================================================================
 // ulc_tracker.v    Kalman tracker: issue, update pipeline, write-back
 // ============================================================================
-// Stage s of an update is the cycle s+1 after its issue (state read) cycle.
-// Every value register is loaded once per update at a fixed stage and is
-// read at most three stages later, which holds because issues are at least
-// three cycles apart. Issues are either II cycles apart (a multiple of II
-// while an earlier update is in flight) or ISSUE_FREE cycles or more, so
-// the modulo schedule of the products on the shared multipliers never
-// collides and the state write-back never meets an issue.
+// Stage s is the cycle s+1 after the issue; issues are at least II cycles
+// apart, each multiplier's operations lie within II stages, and a value
+// register lives three stages.
 module ulc_tracker #(
     parameter TRK_MULTS = 4
 ) (
@@ -19,7 +15,7 @@ module ulc_tracker #(
     input      [31:0]  snp_meas,
     output             issue,
     // settings
-    input      [3:0]   spacing,
+    input      [3:0]   spacing,      // L, 1 to 15
     input      [15:0]  noise,
     input      [15:0]  q_h,
     input      [15:0]  q_dh,
@@ -60,7 +56,6 @@ module ulc_tracker #(
 
     localparam ISSUE_INTERVAL = (14 + TRK_MULTS - 1) / TRK_MULTS;
     localparam STAGE_WB = 16;
-    localparam ISSUE_FREE = STAGE_WB + 2;
     localparam NUM_OPS = 14;
 
     // product operations
@@ -102,8 +97,7 @@ module ulc_tracker #(
         end
     endfunction
 
-    // multiplier of each operation: operations of one residue class
-    // (stage modulo II) take multipliers 0, 1, 2, ...
+    // multiplier of each operation, by residue class
     function automatic integer op_mult;
         input integer op;
         integer other;
@@ -186,12 +180,8 @@ module ulc_tracker #(
     reg  [7:0]          spacing_square;
     reg  signed [16:0]  noise_negative;
 
-    wire [3:0]          spacing_value;
-
-    assign spacing_value = (spacing == 4'd0) ? 4'd1 : spacing;
-
     always @(posedge clk) begin
-        spacing_square <= spacing_value * spacing_value;
+        spacing_square <= spacing * spacing;
         noise_negative <= -$signed({1'b0, noise});
     end
 
@@ -205,8 +195,8 @@ module ulc_tracker #(
     reg                 queue1_valid;
     reg  [7:0]          queue1_track;
     reg  [31:0]         queue1_meas;
-    reg  [4:0]          issue_gap;
-    reg  [2:0]          issue_phase;
+    reg  [2:0]          issue_gap;
+    reg                 write_back_late;
     reg  [STAGE_WB:0]   stage_valid;
 
     wire                candidate_valid;
@@ -219,10 +209,10 @@ module ulc_tracker #(
     assign candidate_valid = queue0_valid | snp_valid;
     assign candidate_track = queue0_valid ? queue0_track : snp_track;
     assign candidate_meas = queue0_valid ? queue0_meas : snp_meas;
-    assign slot_free = (issue_gap == ISSUE_FREE) | (issue_phase == 3'd0);
+    assign slot_free = (issue_gap >= ISSUE_INTERVAL);
     assign issue = candidate_valid & slot_free & !candidate_in_flight;
     assign issue_track = candidate_track;
-    assign write_back = stage_valid[STAGE_WB];
+    assign write_back = (stage_valid[STAGE_WB] & !issue) | write_back_late;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -252,23 +242,18 @@ module ulc_tracker #(
         end
     end
 
-    // issue slot
+    // issue slot, write-back yields to an issue
     always @(posedge clk) begin
         if (!rst_n) begin
-            issue_gap <= ISSUE_FREE;
-            issue_phase <= 3'd0;
-        end else if (issue) begin
-            issue_gap <= 5'd1;
-            issue_phase <= 3'd1;
+            issue_gap <= ISSUE_INTERVAL;
+            write_back_late <= 1'b0;
         end else begin
-            if (issue_gap != ISSUE_FREE) begin
-                issue_gap <= issue_gap + 5'd1;
+            if (issue) begin
+                issue_gap <= 3'd1;
+            end else if (issue_gap < ISSUE_INTERVAL) begin
+                issue_gap <= issue_gap + 3'd1;
             end
-            if (issue_phase == ISSUE_INTERVAL - 1) begin
-                issue_phase <= 3'd0;
-            end else begin
-                issue_phase <= issue_phase + 3'd1;
-            end
+            write_back_late <= stage_valid[STAGE_WB] & issue;
         end
     end
 
@@ -316,7 +301,7 @@ module ulc_tracker #(
     assign sweep_updated_bit = track_updated[sweep_track];
 
     // ------------------------------------------------------------------------
-    // In-flight table: context c holds the update in stages 3c to 3c+2
+    // In-flight table, three stages per context
     // ------------------------------------------------------------------------
 
     reg  [7:0]          context_track [0:5];
@@ -339,7 +324,7 @@ module ulc_tracker #(
             if (ctx < 5) begin : gen_live
                 assign context_live[ctx] = |stage_valid[3*ctx+2:3*ctx];
             end else begin : gen_live_last
-                assign context_live[ctx] = |stage_valid[STAGE_WB:3*ctx];
+                assign context_live[ctx] = (|stage_valid[STAGE_WB:3*ctx]) | write_back_late;
             end
             assign context_hit[ctx] = swap & inv_mask[context_track[ctx][7:4]];
             assign candidate_match[ctx] = context_live[ctx] & (context_track[ctx] == candidate_track);
@@ -506,8 +491,8 @@ module ulc_tracker #(
     // stage 1
     assign gain_sum = {1'b0, state_p11} + {1'b0, noise};
     assign gain_clamped = (gain_sum < 17'd2) ? 17'd2 : gain_sum;
-    assign h_pred_i = state_h_i + $signed({1'b0, spacing_value}) * state_dh_i;
-    assign h_pred_q = state_h_q + $signed({1'b0, spacing_value}) * state_dh_q;
+    assign h_pred_i = state_h_i + $signed({1'b0, spacing}) * state_dh_i;
+    assign h_pred_q = state_h_q + $signed({1'b0, spacing}) * state_dh_q;
 
     // stage 2
     assign gain_normalized = gain_denominator << norm_shift;
@@ -557,7 +542,7 @@ module ulc_tracker #(
     wire [4:0]          round_k1_bit;
     wire [4:0]          round_k2_bit;
 
-    // gain post-processing on multiplier 0, stages 5 (K1), 6 (K2I), 7 (K2Q)
+    // gain rounding, stages 5 to 7
     assign gain_k1_mode = stage_valid[5];
     assign gain_post_shift = gain_k1_mode ? (5'd15 - norm_shift_b) : (5'd20 - norm_shift_b);
     assign gain_post_value = mult_product[0] >>> gain_post_shift;
@@ -633,13 +618,14 @@ module ulc_tracker #(
     reg  [15:0]         pred_p22_sq;
     reg  [15:0]         pred_p22_lin;
     reg  [15:0]         p11_upd;
-    reg  [15:0]         p12_next_i;
-    reg  [15:0]         p12_next_q;
     reg  signed [16:0]  pred_p12;
     reg  [31:0]         dh_new_c;
     reg  [15:0]         p11_next;
     reg  [15:0]         p22_next;
+    reg  [15:0]         p12_next_i;
+    reg  [15:0]         p12_next_q;
     reg  [31:0]         h_new_d;
+    reg  [31:0]         dh_new_d;
 
     wire signed [33:0]  p22_upd_value;
     wire [23:0]         p22_sq_product;
@@ -651,8 +637,8 @@ module ulc_tracker #(
 
     assign p22_upd_value = (op_product[OP_P22B] - op_product[OP_P22A]) >>> 11;
     assign p22_sq_product = spacing_square * p22_upd + 24'd128;
-    assign p22_lin_product = spacing_value * p22_upd + 20'd8;
-    assign p12_lin_product = $signed({1'b0, spacing_value, 1'b0}) * $signed(p12_upd_i) + 22'sd8;
+    assign p22_lin_product = spacing * p22_upd + 20'd8;
+    assign p12_lin_product = $signed({1'b0, spacing, 1'b0}) * $signed(p12_upd_i) + 22'sd8;
     assign p12_next_i_value = $signed(p12_upd_i) + $signed({2'b00, pred_p22_lin});
     assign p11_next_value = $signed({4'd0, p11_upd}) + pred_p12 + $signed({4'd0, pred_p22_sq}) + $signed({4'd0, q_h});
     assign p22_next_value = $signed({2'b00, p22_upd}) + $signed({2'b00, q_dh});
@@ -670,19 +656,20 @@ module ulc_tracker #(
         end
         if (stage_valid[13]) begin
             p11_upd <= context_init[4] ? noise : usat16(op_product[OP_P11] >>> 16);
-            p12_next_i <= sat16(p12_next_i_value);
-            p12_next_q <= p12_upd_q;
             pred_p12 <= p12_lin_product[20:4];
             dh_new_c <= dh_new;
         end
         if (stage_valid[14]) begin
             p11_next <= usat16(p11_next_value);
             p22_next <= usat16(p22_next_value);
+            p12_next_i <= sat16(p12_next_i_value);
+            p12_next_q <= p12_upd_q;
             h_new_d <= h_new_c;
+            dh_new_d <= dh_new_c;
         end
     end
 
-    assign state_wdata = {h_new_d, dh_new_c, p11_next, p22_next, p12_next_i, p12_next_q};
+    assign state_wdata = {h_new_d, dh_new_d, p11_next, p22_next, p12_next_i, p12_next_q};
 
     // ------------------------------------------------------------------------
     // Operands

@@ -1,11 +1,8 @@
 // ============================================================================
 // ulc_weight_writer.v    Weight bank ports: lanes, read-modify-write, clear
 // ============================================================================
-// The lanes own the bank that they read (lane_bank, including a swap in the
-// current cycle); the other bank takes one read-modify-write at a time, the
-// read in the request cycle and the write in the next one. A write whose
-// bank has become the lanes' bank is dropped. After reset both banks are
-// written with zero before clear_done rises.
+// The lanes own lane_bank; a write whose bank has become the lanes' bank
+// is dropped. The weight of a request comes in its write cycle.
 module ulc_weight_writer (
     input              clk,
     input              rst_n,
@@ -18,7 +15,7 @@ module ulc_weight_writer (
     input      [6:0]   request_word,
     input              request_lane,
     input              request_bank,
-    input      [19:0]  request_weight,
+    input      [19:0]  write_weight,
     // banks
     input      [63:0]  bank0_rdata,
     input      [63:0]  bank1_rdata,
@@ -42,7 +39,6 @@ module ulc_weight_writer (
     reg  [6:0]          write_word;
     reg                 write_lane;
     reg                 write_bank;
-    reg  [19:0]         write_weight;
 
     wire                read_go;
     wire                write_go;
@@ -82,7 +78,6 @@ module ulc_weight_writer (
         write_word <= request_word;
         write_lane <= request_lane;
         write_bank <= request_bank;
-        write_weight <= request_weight;
     end
 
     assign old_word = write_bank ? bank1_rdata : bank0_rdata;
