@@ -335,15 +335,42 @@ module ulc_part #(
     wire           lane_first;
     wire [31:0]    lane0_result;
     wire [31:0]    lane1_result;
+    wire [15:0]    symbol_mask_now;
+    wire [19:0]    lane0_weight;
+    wire [19:0]    lane1_weight;
+
+    reg  [15:0]    symbol_mask;
+    reg            lane0_masked;
+    reg            lane1_masked;
 
     assign lane_word = lane_bank_delay ? bank1_rdata : bank0_rdata;
     assign lane_first = (feed_beat_reg[1:0] == 2'd0);
+
+    // Slots whose beam changed at this swap read a zero weight for the whole
+    // symbol, because the bank was written for the old beam.
+    assign symbol_mask_now = swap ? inv_mask_reg : symbol_mask;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            symbol_mask <= 16'd0;
+        end else if (swap) begin
+            symbol_mask <= inv_mask_reg;
+        end
+    end
+
+    always @(posedge clk) begin
+        lane0_masked <= symbol_mask_now[{feed_beat_reg[2], 1'b0, feed_beat_reg[1:0]}];
+        lane1_masked <= symbol_mask_now[{feed_beat_reg[2], 1'b1, feed_beat_reg[1:0]}];
+    end
+
+    assign lane0_weight = lane0_masked ? 20'd0 : lane_word[19:0];
+    assign lane1_weight = lane1_masked ? 20'd0 : lane_word[39:20];
 
     ulc_mac_lane u_lane0 (
         .clk    (clk),
         .sample (feed_sample0_reg),
         .first  (lane_first),
-        .weight (lane_word[19:0]),
+        .weight (lane0_weight),
         .shift  (cfg_shift_reg),
         .result (lane0_result)
     );
@@ -352,7 +379,7 @@ module ulc_part #(
         .clk    (clk),
         .sample (feed_sample1_reg),
         .first  (lane_first),
-        .weight (lane_word[39:20]),
+        .weight (lane1_weight),
         .shift  (cfg_shift_reg),
         .result (lane1_result)
     );
