@@ -68,6 +68,13 @@ module ulc_extrap (
     assign read_stale = issue & (issue_track == read_track);
     assign step_updated = {1'b0, symbol_k} + 5'd1;
 
+    // no sweep read of a track in flight
+    always @(posedge clk) begin
+        if (rst_n && sweep_read) begin
+            assert (!sweep_in_flight);
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             sweep_active <= 1'b0;
