@@ -69,7 +69,8 @@
       "+test=reset_min +seed=1",
       "+test=power",
       "+test=bist",
-      "+test=axi"
+      "+test=axi",
+      "+test=gaps"
     ]
   },
   "spec": "doc/spec.rst",
