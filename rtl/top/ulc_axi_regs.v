@@ -96,7 +96,6 @@ module ulc_axi_regs (
     wire        read_snapshot;
     wire        write_execute;
     wire        writable;
-    wire [319:0] beam_reset;
 
     // port registers
     always @(posedge clk_ctrl) begin
@@ -118,14 +117,20 @@ module ulc_axi_regs (
         end
     end
 
-    // beam table reset values
+    // beam table
     genvar entry;
 
     generate
         for (entry = 0; entry < 64; entry = entry + 1) begin : gen_entry
             localparam integer RESET_BEAM = (2 * (entry / 4) + entry % 4) % 32;
 
-            assign beam_reset[5*entry +: 5] = RESET_BEAM[4:0];
+            always @(posedge clk_ctrl) begin
+                if (!control_rst_n) begin
+                    beam_pending[5*entry +: 5] <= RESET_BEAM[4:0];
+                end else if (write_execute && write_beam && wstrb_q[0] && write_entry == entry) begin
+                    beam_pending[5*entry +: 5] <= wdata_q[4:0];
+                end
+            end
         end
     endgenerate
 
@@ -230,7 +235,6 @@ module ulc_axi_regs (
             cfg_q_h      <= 16'h0010;
             cfg_q_dh     <= 16'h0010;
             cfg_p_dh     <= 16'h1000;
-            beam_pending <= beam_reset;
             s_axi_bresp  <= OKAY;
         end else begin
             fail_clear  <= write_execute && write_word == WORD_PWR_STATUS && wstrb_q[1] && wdata_q[8];
@@ -270,9 +274,6 @@ module ulc_axi_regs (
                 end
                 if (write_word == WORD_INIT_COV && wstrb_q[1]) begin
                     cfg_p_dh[15:8] <= wdata_q[15:8];
-                end
-                if (write_beam && wstrb_q[0]) begin
-                    beam_pending[5*write_entry +: 5] <= wdata_q[4:0];
                 end
             end
         end
