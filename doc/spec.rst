@@ -290,15 +290,15 @@ does not depend on ``z`` through ``h'``, and is computed behind the weight.
 
 A snapshot for a track that is in flight waits at the issue stage until the
 earlier update of that track has written its state back, so the second update
-reads the new state.
+reads the new state. The state write-back yields one cycle to an issue.
 
 A snapshot is applied with the prediction over ``L`` whatever the updated bit.
 The estimator sends one snapshot per track per DMRS symbol, from 32 cycles
 after the first beat of that DMRS symbol at ``smp_data`` until 32 cycles before
 the first beat of the next DMRS symbol. The updated bit is set at the state
-write-back. A second
-snapshot for the same track in that time is applied as if it belonged to the
-next DMRS symbol.
+write-back. An update that issues before the swap into a DMRS symbol and writes
+back after it does not set the updated bit. A second snapshot for the same
+track in that time is applied as if it belonged to the next DMRS symbol.
 
 4.4 Weights
 -----------
@@ -351,6 +351,12 @@ The hazards between the two are settled as follows.
   word and its write in consecutive cycles, so two writes to one word are never
   in flight together. Update writes go before sweep writes.
 * The lanes own the bank that they read. No write reaches it after the swap.
+* An update that issues in the swap cycle belongs to the symbol before it.
+* A sweep weight whose state read comes before a later issue of an update of
+  the same track is discarded, and that update writes the weight.
+
+The sweep finishes within 1,280 cycles of the swap when the snapshots rotate
+the partitions, so a symbol of 160 subcarriers is long enough.
 
 As a result the weight used for a track in symbol ``n + 1`` is computed from the
 state after the last update whose weight write came before the swap into
@@ -384,17 +390,25 @@ subband until the next swap.
 
 The weight latency is counted from the snapshot's handshake at ``snp_valid``
 and ``snp_ready`` to the write of the new weight into the weight bank. The
-target is 24 cycles. The budget at ``TRK_MULTS = 4`` is given below.
+target is 24 cycles. The pipeline at ``TRK_MULTS = 3``, the value set for the
+block, is given below. The latency is 21 cycles in the worst case and 16 cycles
+without a wait. At ``TRK_MULTS = 4`` the wait is 3 cycles and the total 19.
 
 =========================================================  ======
 Stage                                                      Cycles
 =========================================================  ======
-Port register, forward stage, partition input, state read  4
-Wait for the issue slot, one update ahead                  4
-Innovation, gain, state update, extrapolated weight        12
-Weight word read and write                                 2
-Total (margin 2)                                           22
+Port register, forward register, partition input register  2
+Issue and state read                                       1
+Wait for the issue slot, one update ahead                  5
+State, gains, channel and increment update                 11
+Extrapolated weight                                        1
+Weight word read and write                                 1
+Total (margin 3)                                           21
 =========================================================  ======
+
+The latency assumes distinct tracks. A snapshot for a track whose update is in
+flight waits, with the snapshots behind it, until that update's state
+write-back (up to 17 cycles).
 
 4.8 Snapshot Credits
 --------------------
@@ -412,7 +426,9 @@ to ``snp_ready`` within four cycles of its handshake, which needs the update to
 issue three cycles after the handshake. Each cycle of the credit loop beyond four
 costs about a quarter of the rate. A DMRS symbol's 1,024 snapshots finish within
 the 2,000-cycle target with a loop of up to six cycles. The measured figure is
-given with the testbench results. In any other order the snapshots are all
+given with the testbench results: 1,024 snapshots in 1,024 cycles at
+``TRK_MULTS = 4`` and in 1,278 cycles at ``TRK_MULTS = 3``, where an update
+issues every 5 cycles. In any other order the snapshots are all
 accepted within the latency target, but take up to four times as long.
 
 While a partition is in reset, the snapshots for it in the top's pipeline are
@@ -567,3 +583,28 @@ ulc_top    16,500         staging, crossbar, feed, snapshot path, collection,
                           control, power control, clamps
 block      110,500        four partitions and the top
 =========  =============  ==================================================
+
+The first synthesis of the partition gave the counts below (flat Yosys
+synthesis at SS, before placement, with about 2,500 buffers that placement
+removes). Values of ``TRK_MULTS`` with the same issue interval
+``ceil(14 / TRK_MULTS)`` build the same number of multipliers,
+``ceil(14 / II)``, so 6 builds 5.
+
+==========  ===============  ===========  ==============  ====================
+TRK_MULTS   Issue interval   Cells        Weight latency  1,024 snapshots
+==========  ===============  ===========  ==============  ====================
+3           5                32,986       21 cycles       1,278 cycles
+4           4                35,852       19 cycles       1,024 cycles
+5, 6        3                37,498       18 cycles       not measured
+==========  ===============  ===========  ==============  ====================
+
+``TRK_MULTS`` is set to 3, the value nearest the planned size that still meets
+the 24-cycle weight budget and the 2,000-cycle update target. The partition
+stays about 40% above its plan at every value. The two MAC lanes take about
+8,200 cells against the planned 5,000, the valid and updated bits with their
+256-way read and write take about 3,000, and most enabled registers are built
+with a multiplexer because synthesis turns their constant branches into
+synchronous resets and then infers only five clock gates. The cell counts in
+this section come from the synthesis runs recorded in ``runs/``. The weight
+latencies come from the partition's unit simulations and are not yet measured
+by a committed check.

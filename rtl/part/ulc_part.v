@@ -3,7 +3,7 @@
 // ============================================================================
 // Every input and output is registered at the partition edge.
 module ulc_part #(
-    parameter TRK_MULTS = 4
+    parameter TRK_MULTS = 3
 ) (
     input          clk,
     input          rst_n,

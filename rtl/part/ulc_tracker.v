@@ -5,7 +5,7 @@
 // apart, each multiplier's operations lie within II stages, and a value
 // register lives three stages.
 module ulc_tracker #(
-    parameter TRK_MULTS = 4
+    parameter TRK_MULTS = 3
 ) (
     input              clk,
     input              rst_n,
