@@ -2263,6 +2263,18 @@ module ulc_tb;
         end
         check_all_registers();
 
+        // an idle write channel that shows a register's address writes nothing
+        for (int i = 1; i < 5; i++) begin
+            u_axi.awaddr = rw[i];
+            u_axi.wdata = ~((i == 1) ? sh_trk_cfg : (i == 2) ? sh_noise : (i == 3) ? sh_proc_noise : sh_init_cov);
+            u_axi.wstrb = 4'hF;
+            wait_cycles(24);
+        end
+        u_axi.awaddr = A_BEAM + 13'(4 * $urandom_range(63));
+        u_axi.wdata = $urandom;
+        wait_cycles(24);
+        check_all_registers();
+
         // writes that must be refused
         cp_write(A_ID, 32'hFFFFFFFF, 4'hF, ok);
         cp_write(A_BIST_STATUS, 32'hFFFFFFFF, 4'hF, ok);
