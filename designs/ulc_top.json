@@ -94,7 +94,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/ulc_top/config.mk",
     "sdc": [
       "flow/ulc_top.func.sdc"
     ]

@@ -7,27 +7,38 @@ ULC Implementation Runs
 
 The partition ``ulc_part`` is built by ``make part-place`` with the flow in
 ``flow/``, at 1.25 ns, corners SS (setup) and FF (hold), 5% derates and 25/8 ps
-of uncertainty. Timing at placement uses ideal clocks. The runs are listed
-below in order. Slacks are in ps, utilization counts cells, taps and macros
+of uncertainty. The top ``ulc_top`` is built by ``make top-place`` on the
+partition's abstract and timing views, with the same corners and margins.
+Timing at placement uses ideal clocks. The runs are listed below in order. Slacks are in ps, utilization counts cells, taps and macros
 over the core, and overflow is the share of global-routing tiles that the
 placer's congestion estimate marks as overflowed. No run has been routed yet,
-so there is no DRC count.
+so there is no DRC count (n/a).
 
-=========  ===============  ================  ======  =====  ======  =========  =====  ================
-Run        Netlist          Stage reached     WNS     TNS    Hold    Overflow   Util.  Core (um)
-=========  ===============  ================  ======  =====  ======  =========  =====  ================
-standin    stand-in, 19.4k  placement         +6.4    0      -12.1   0.38%      54%    82.0 x 104.0
-part-1     RTL, 36.8k       placement         +74.2   0      -0.4    n/a        53.5%  120.6 x 104.0
-part-2     RTL, 37.1k       placement         +89.0   0      -0.3    n/a        53%    120.6 x 104.0
-part-3     RTL, 37.1k       placement         +76.9   0      -0.3    0.22%      53.4%  101.4 x 123.9
-part-4     RTL, 35.3k       placement (CI)    +87.0   0      -0.2    0.22%      53.4%  98.3 x 123.9
-=========  ===============  ================  ======  =====  ======  =========  =====  ================
+=========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
+Run        Netlist          Stage reached     WNS     TNS    Hold    Overflow   DRC    Util.  Core (um)
+=========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
+standin    stand-in, 19.4k  placement         +6.4    0      -12.1   0.38%      n/a    54%    82.0 x 104.0
+part-1     RTL, 36.8k       placement         +74.2   0      -0.4    n/a        n/a    53.5%  120.6 x 104.0
+part-2     RTL, 37.1k       placement         +89.0   0      -0.3    n/a        n/a    53%    120.6 x 104.0
+part-3     RTL, 37.1k       placement         +76.9   0      -0.3    0.22%      n/a    53.4%  101.4 x 123.9
+part-4     RTL, 35.3k       placement (CI)    +87.0   0      -0.2    0.22%      n/a    53.4%  98.3 x 123.9
+top-1      RTL, 22.7k       placement         +236.5  0      -0.3    0.51%      n/a    76%    420.6 x 174.7
+top-2      RTL, 22.7k       placement         +185.0  0      -0.3    n/a        n/a    76%    n/a
+top-3      RTL, 22.7k       placement         +197.4  0      -0.3    0.58%      n/a    76%    405.6 x 174.7
+=========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
 changed between the runs part-1 to part-4, so their netlists differ. Run
 part-4 is the first clean run of ``.ci/run``, which took 559 s, and its
 placement kept 21.9% of the cells in SLVT.
+
+The top runs count the top's own cells, and their utilization counts the
+partitions as macros. Run top-1 read partition views whose clock-to-output
+arcs were 390 ps too short, so its slack is not valid (see
+``top_first_place.rst``). Run top-2 had the corrected views, and run top-3
+the partition at TRK_MULTS = 3, whose narrower abstract (97.6 um) gives a
+die of 407.8 x 176.9 um. The overflow and core of run top-2 were not kept.
 
 2 Records
 =========
@@ -41,9 +52,13 @@ Record                               Subject
 ``part_floorplan_height.rst``        core height from the block's aspect
 ``part_flow_checks.rst``             stage checks and check_floorplan seen to fail
 ``part_early.rst``                   early sign-off of the partition and the top
+``ulc_top_early_ir.rst``             early static drop of the top, bump map
+``top_first_place.rst``              first placement of the top on the partition views
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
 ``part_place.png`` the placed partition of run part-4 (state SRAM in the west,
 weight banks in the north-east, tracker flops blue, extrapolator green, lane 0
-orange, lane 1 magenta, gates olive).
+orange, lane 1 magenta, gates olive). ``top_place.png`` is the placed top of
+run top-3 (partitions and snapshot buffers grey, staging and crossbar blue,
+snapshot path green, collection orange, control red, gates olive).

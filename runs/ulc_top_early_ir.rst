@@ -7,7 +7,7 @@ ulc_top: Early Static IR Estimate
 
 The static drop of the top was estimated on the first placed floorplan with
 OpenROAD's ``analyze_power_grid``, one run for each of VDD, VDD_TRK and VSS.
-The run is ``make -f Makefile -f flow/ulc_top/top.mk top-early-ir``
+The run is ``make top-early-ir``
 (``flow/ulc_top/ir.tcl``). The partitions were a stand-in abstract of 94.18 x
 106.11 um with the pin order and M6 supply straps of the partition floorplan,
 because the partition's own abstract did not exist yet. The figures are an

@@ -1,7 +1,7 @@
 # ============================================================================
 # ulc_top.toml    Sign-off configuration of the combiner top level
 # ============================================================================
-include = "signoff/ulc_top.limits.toml"
+include = ["signoff/ulc_top.limits.toml", "flow/ulc_top/bumps.toml"]
 design  = "designs/ulc_top.json"
 
 [files]
@@ -67,6 +67,14 @@ name  = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bump feed points, [power] sources, are written with the top's early
+# drop run (make top-bumps) into flow/ulc_top/bumps.toml, which is included
+# above, so that they follow the die.
+
+# ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
@@ -90,3 +98,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# A stuck bit in the snapshot buffers must make the bist run fail.
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench"

@@ -14,14 +14,18 @@ lef_files = os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
 # Units by instance name, first match wins
 # Flat synthesis keeps the unit in register names only, so gates show as other.
 units = [
-    ("macro",   r"u_mem$",            0x404040),
-    ("tracker", r"^u_tracker\.",      0x2f6fd0),
-    ("extrap",  r"^u_extrap\.|^u_weight_writer\.", 0x20a060),
-    ("lane0",   r"^u_lane0\.",        0xe07020),
-    ("lane1",   r"^u_lane1\.",        0xc02060),
-    ("bist",    r"^u_bist\.",         0x9060c0),
-    ("tap",     r"^TAP_|^PHY_",       0xb0b0b0),
-    ("other",   r".",                 0xd0c060),
+    ("macro",     r"u_mem$|^u_part\d$",                        0x404040),
+    ("tracker",   r"^u_tracker\.",                             0x2f6fd0),
+    ("extrap",    r"^u_extrap\.|^u_weight_writer\.",           0x20a060),
+    ("lane0",     r"^u_lane0\.",                               0xe07020),
+    ("lane1",     r"^u_lane1\.",                               0xc02060),
+    ("bist",      r"^u_bist\.|^u_top_bist\.",                  0x9060c0),
+    ("staging",   r"^u_sample_in\.|^u_crossbar\.|^u_sequencer\.", 0x2f6fd0),
+    ("snapshot",  r"^u_snapshot_path\.",                       0x20a060),
+    ("collect",   r"^u_collect\.",                             0xe07020),
+    ("control",   r"^u_axi_regs\.|^u_power_ctrl\.|^u_clocking\.", 0xc02060),
+    ("tap",       r"^TAP_|^PHY_",                              0xb0b0b0),
+    ("other",     r".",                                        0xd0c060),
 ]
 
 sizes = {}
@@ -95,5 +99,7 @@ for source, colour in (("100/0", 0x000000), ("101/0", 0xff0000)):
     props.dither_pattern = 1 if source.startswith("100") else 0
     view.insert_layer(view.end_layers(), props)
 view.zoom_fit()
-view.save_image(png_file, 760, 680)
+# A wide die keeps the width and loses height.
+height = min(680, round(760 * (die[3] - die[1]) / (die[2] - die[0])) + 40)
+view.save_image(png_file, 760, height)
 os.remove(picture)

@@ -37,13 +37,20 @@ foreach inst [$block getInsts] {
 
 # Clock gates
 # Synthesis ties their test enable low. In shift every gate must pass clk.
+# A gate of the RTL whose test enable is a port (test_mode at the top) keeps
+# it, because that port must hold the gate open in capture as well as shift.
 set gates 0
+set kept 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
     set test [$inst findITerm SE]
     set tie  [$test getNet]
+    if {$tie ne "NULL" && [llength [$tie getBTerms]]} {
+        incr kept
+        continue
+    }
     $test disconnect
     $test connect $scan_enable
     if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
@@ -54,4 +61,4 @@ foreach inst [$block getInsts] {
     incr gates
 }
 
-utl::info FLW 101 "Scan: $swapped flops swapped to SDFH, $gates clock gates joined to scan_en."
+utl::info FLW 101 "Scan: $swapped flops swapped to SDFH, $gates clock gates joined to scan_en, $kept left on their port."

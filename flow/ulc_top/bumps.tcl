@@ -11,7 +11,6 @@
 
 set bump_pitch 50.0
 set bump_pad   16.0
-set bump_x0    22.0
 set bump_rows {
     25.0  {VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS}
     75.0  {VDD_TRK VSS     VDD_TRK VSS     VDD_TRK VSS     VDD_TRK VSS}
@@ -20,10 +19,12 @@ set bump_rows {
 
 # {net x y} for every bump
 proc bump_list {} {
-    global bump_pitch bump_x0 bump_rows
+    global bump_pitch bump_rows
+    set block [ord::get_db_block]
+    set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
     set bumps {}
     foreach {y nets} $bump_rows {
-        set x $bump_x0
+        set x [expr {($die_width - ([llength $nets] - 1) * $bump_pitch) / 2}]
         foreach net $nets {
             lappend bumps [list $net $x $y]
             set x [expr {$x + $bump_pitch}]
