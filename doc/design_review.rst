@@ -113,8 +113,9 @@ Fix           The bump map and the strap widths are set from an early static
               revised, but never so that the sum exceeds 2.4%. The budget and
               the bump rows are given in section 6.4 of the specification and
               the power layers in section 8.
-Covered by    The early static IR run (planned) and signoff check ir at both
-              levels.
+Covered by    The early static IR runs recorded in the run records (estimates,
+              still far over the budget), and signoff check ir at both levels
+              (planned).
 ============  ================================================================
 
 2.5 DR-5 Isolation Delay After a Supply Failure
@@ -179,8 +180,10 @@ Fix           A track is in flight from its state read until its state
               write-back, see R2-2). A second snapshot of a track in flight
               waits at the issue stage for the same write-back (section
               4.3).
-Covered by    Testbench run straddle (sweep collision) and an RTL assertion
-              (planned).
+Covered by    Testbench run straddle (sweep collision) and an RTL assertion in
+              the extrapolator that no sweep read hits a track in flight.
+              Mutant 28 (a stuck in-flight match of one context) survives the
+              bench, so the collision is not yet shown to be exercised.
 ============  ================================================================
 
 2.8 DR-8 Power of the IR Workload
@@ -196,8 +199,8 @@ Severity      Medium
 Fix           The power window covers DMRS updates back to back, overlapping
               combining, with every user active (section 6.4 of the
               specification).
-Covered by    The full-load window of testbench run workload and the
-              ``[power]`` window of signoff (planned).
+Covered by    The full-load window of testbench run workload, which the
+              ``[power]`` window of both sign-off configurations takes.
 ============  ================================================================
 
 2.9 DR-9 Waveform of the Control Clock

@@ -569,6 +569,38 @@ control clock gate sit in the west.
 The partitions route M1 to M6 with M5 and M6 straps, and have their VDD_TRK and
 VSS pins on M6. The top routes to M7. M8 and M9 carry power from the bumps.
 
+The partition's outline is derived from its placed cell area. With the cells
+after scan insertion (about 4,400 um2 at ``TRK_MULTS = 4``) and the SRAMs
+(2,127 um2) at 54% utilization the core is about 12,200 um2. Its height comes
+from the block's aspect of 2.5:1. With four partitions in a row and a band of
+about 50 um, ``(4 A / h + 30) / (h + 50) = 2.5`` gives ``h`` of about 124 um
+(459 rows of 0.27 um), so the core is about 98 x 124 um and the partition,
+with a 1.08 um margin, about 100 x 126 um. The state SRAM (mirrored, pins
+east) stands in the north-west corner and the two weight banks (pins west) are
+stacked in the north-east corner, flush with the core edges and with a 2 um
+keep-out.
+
+The top's die follows the partition's LEF. Its width is that of the four
+partitions, the gaps between them and 2.16 um at each side. Its height is that
+of a partition, the band and 1.08 um margins. The band is 48.6 um (180 rows):
+the 42 um snapshot buffer, a 2 um halo and 4.5 um of rows for the clamps and
+feed registers. Each snapshot buffer stands on the south edge of the core under
+its partition with its pins facing west. The south pins lie at 30 to 50%
+(``smp_``), 53 to 62% (``snp_``) and 76 to 96% (``cmb_``) of the die width.
+The first placed top (run top-3) has a die of 407.8 x 176.9 um, a ratio of
+2.3:1, with gaps of under 2 um between the partitions.
+
+8.1 Partition Port Budgets
+--------------------------
+
+Every input and output of ``ulc_part`` is registered on both sides of the
+partition edge. The top's share of each path is 60% of the period, counted
+from the mean clock arrival at the partition's registers: 750 ps in functional
+mode and 6,000 ps in scan shift, for inputs and outputs alike. The minimum
+delay on both sides is 0 ps. The partition keeps 1,250 - 750 - 25 = 475 ps for
+a path from pin to register or register to pin. Ports are driven by
+BUFx2_ASAP7_75t_R and loaded with 4 fF.
+
 9 Sizes
 =======
 

@@ -331,3 +331,26 @@ cycles). The scan ports are tied off and scan is not exercised.
 ``tests/faults/sram_stuck_bit.patch`` holds bit 10 of every
 ``fakeram7_256x32`` word at 0. With it applied the *bist* run must fail with
 ``BIST_STATUS.FAIL`` bits 16 to 19 set.
+
+6 Mutants
+=========
+
+``make test`` runs the mutants of the sign-off command on these runs. The last
+run caught 26 of 30 mutants over all modules and 14 of 20 in control logic,
+both at the bar. The survivors below are open, and each needs a better test.
+
+=========  ===================================================================
+Mutant     Change that no run detects
+=========  ===================================================================
+0          updated-bit guard of a write-back across a DMRS swap, partition 3
+21         status clamp enable inverted on one bit of partition 1
+25         snapshot queue load condition inverted in the tracker, partition 0
+28         in-flight match of the sweep stuck at 0, context 0, partition 2
+95         March element drain condition inverted in a BIST engine
+96         second operation flag of a BIST engine stuck at 1
+104        FAIL state term of the supply-off output inverted
+105        stage-valid term of the tracker's channel pipeline inverted
+106        track register of the forward stage of partition 3 loaded always
+107        BIST-active term of the top's fail flag inverted
+=========  ===================================================================
+

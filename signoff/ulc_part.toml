@@ -4,6 +4,12 @@
 include = "signoff/ulc_part.limits.toml"
 design  = "designs/ulc_part.json"
 
+# Full-load power window: every user combined while the second DMRS set of
+# 1,024 updates runs back to back.
+power.workload = "test=workload"
+power.from_ns  = "full_load_from_ns"
+power.to_ns    = "full_load_to_ns"
+
 [files]
 synth = "build/ulc_part/1_synth.v"
 odb   = "build/ulc_part/6_final.odb"

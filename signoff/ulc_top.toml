@@ -4,6 +4,12 @@
 include = ["signoff/ulc_top.limits.toml", "flow/ulc_top/bumps.toml"]
 design  = "designs/ulc_top.json"
 
+# Full-load power window: every user combined while the second DMRS set of
+# 1,024 updates runs back to back.
+power.workload = "test=workload"
+power.from_ns  = "full_load_from_ns"
+power.to_ns    = "full_load_to_ns"
+
 [files]
 synth = "build/ulc_top/1_synth.v"
 odb   = "build/ulc_top/6_final.odb"
