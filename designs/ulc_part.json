@@ -77,6 +77,10 @@
     {
       "name": "fakeram7_128x64",
       "model": "rtl/models/fakeram7_128x64.v"
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": "rtl/models/fakeram7_256x32.v"
     }
   ],
   "platform": "asap7",

@@ -616,16 +616,17 @@ ulc_top    16,500         staging, crossbar, feed, snapshot path, collection,
 block      110,500        four partitions and the top
 =========  =============  ==================================================
 
-The first synthesis of the partition gave the counts below (flat Yosys
-synthesis at SS, before placement, with about 2,500 buffers that placement
-removes). Values of ``TRK_MULTS`` with the same issue interval
+Synthesis of the partition gave the counts below (flat Yosys synthesis at SS,
+before placement, with about 2,500 buffers that placement removes). The count
+at 3 comes from run part-5. The others come from the RTL revision before the
+beam-change mask, which added a few dozen cells. Values of ``TRK_MULTS`` with the same issue interval
 ``ceil(14 / TRK_MULTS)`` build the same number of multipliers,
 ``ceil(14 / II)``, so 6 builds 5.
 
 ==========  ===============  ===========  ==============  ====================
 TRK_MULTS   Issue interval   Cells        Weight latency  1,024 snapshots
 ==========  ===============  ===========  ==============  ====================
-3           5                32,986       21 cycles       1,278 cycles
+3           5                33,875       21 cycles       1,278 cycles
 4           4                35,852       19 cycles       1,024 cycles
 5, 6        3                37,498       18 cycles       not measured
 ==========  ===============  ===========  ==============  ====================

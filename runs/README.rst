@@ -22,6 +22,7 @@ part-1     RTL, 36.8k       placement         +74.2   0      -0.4    n/a        
 part-2     RTL, 37.1k       placement         +89.0   0      -0.3    n/a        n/a    53%    120.6 x 104.0
 part-3     RTL, 37.1k       placement         +76.9   0      -0.3    0.22%      n/a    53.4%  101.4 x 123.9
 part-4     RTL, 35.3k       placement (CI)    +87.0   0      -0.2    0.22%      n/a    53.4%  98.3 x 123.9
+part-5     RTL, 33.9k       placement (CI)    +94.9   0      -0.3    0.10%      n/a    54%    95.5 x 123.9
 top-1      RTL, 22.7k       placement         +236.5  0      -0.3    0.51%      n/a    76%    420.6 x 174.7
 top-2      RTL, 22.7k       placement         +185.0  0      -0.3    n/a        n/a    76%    n/a
 top-3      RTL, 22.7k       placement         +197.4  0      -0.3    0.58%      n/a    76%    405.6 x 174.7
@@ -31,7 +32,9 @@ The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
 changed between the runs part-1 to part-4, so their netlists differ. Run
 part-4 is the first clean run of ``.ci/run``, which took 559 s, and its
-placement kept 21.9% of the cells in SLVT.
+placement kept 21.9% of the cells in SLVT. Run part-5 is the partition at
+``TRK_MULTS = 3`` in the clean run of ``.ci/run`` on the committed tree, which
+took 768 s with the mutants of the bench running beside the flow.
 
 The top runs count the top's own cells, and their utilization counts the
 partitions as macros. Run top-1 read partition views whose clock-to-output

@@ -29,13 +29,13 @@ estimates.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition WNS +94.9 ps at placement (TRK_MULTS = 3) | `doc/spec.rst` section 9 | open (placement only) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition WNS +94.9 ps at placement (TRK_MULTS = 3) | runs part-5 | open (placement only) |
 | Top level at 1.25 ns | WNS no worse than -62 ps at placement | WNS +197.4 ps, TNS 0 at placement | runs top-3 | open (placement only) |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
 | Weight latency | 24 cycles | 21 cycles (TRK_MULTS = 3) | partition unit simulation, no committed check | open |
 | DMRS update of 1,024 tracks | 2,000 cycles | 1,278 cycles (TRK_MULTS = 3) | bench workload | met |
-| Partition size | 23,500 cells planned | 32,986 cells at synthesis (TRK_MULTS = 3) | `doc/spec.rst` section 9 | over plan |
+| Partition size | 23,500 cells planned | 33,875 cells at synthesis (TRK_MULTS = 3) | runs part-5 | over plan |
 | Top size | 16,500 cells planned | 22,588 cells at synthesis | top synthesis of the trial netlist | over plan |
 | Partition utilization | 54% | 53.4% placed | runs part-4 | met |
 | Channels between partitions | 10 um | under 2 um (core 405.6 um wide for four partitions of 100.44 um) | runs top-3 | met, no script measures it yet |
