@@ -23,14 +23,14 @@ Clock trees, routing, GDS, the full `signoff` runs and the hand-off views are
 not built yet, so every sign-off check after placement is open and listed in
 `signoff/pending`. The RTL is not frozen.
 
-The figures below come from commit 8564c33 and the runs named in the
-table. Figures that rest on the SRAMs' typical-only timing views are
-estimates.
+The figures below come from commit 0ee3498, whose clean CI run gave the bench
+figures and run part-5, and from the runs named in the table. Figures that
+rest on the SRAMs' typical-only timing views are marked as estimates.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition WNS +94.9 ps at placement (TRK_MULTS = 3) | runs part-5 | open (placement only) |
-| Top level at 1.25 ns | WNS no worse than -62 ps at placement | WNS +197.4 ps, TNS 0 at placement | runs top-3 | open (placement only) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition WNS +94.9 ps at placement (TRK_MULTS = 3) | runs part-5 | open (placement only, estimate) |
+| Top level at 1.25 ns | WNS no worse than -62 ps at placement | WNS +197.4 ps, TNS 0 at placement | runs top-3 | open (placement only, estimate) |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
 | Weight latency | 24 cycles | 21 cycles (TRK_MULTS = 3) | partition unit simulation, no committed check | open |
