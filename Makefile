@@ -17,7 +17,7 @@ export FLOW_HOME PLATFORM_DIR NUM_CORES
 # Typical Liberty, for the hardened blocks' typical views only
 LIBS_TT := $(call cell_libs,TT)
 
-export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LIBS_WC LIBS_TT LIBS_BC DONT_USE_CELLS
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LIBS_WC LIBS_TT LIBS_BC DONT_USE_CELLS VT_TAGS
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -34,7 +34,7 @@ ulc_part_RTL        ?= $(sort $(wildcard rtl/common/*.v rtl/common/*.sv rtl/part
 ulc_part_PARAMS     := TRK_MULTS=$(TRK_MULTS)
 ulc_part_BLACKBOXES :=
 ulc_part_BLACKBOX_PARAMS :=
-ulc_part_VIEW_STAGE := PLACE
+ulc_part_VIEW_STAGE := FINAL
 
 # The top sees each partition as a hardened block, and lays it out from the
 # partition's views.
@@ -56,7 +56,7 @@ LEVEL_SCRIPTS     = $(wildcard $(foreach step,floorplan pins pdn place,flow/$(1)
                              flow/$(1)/config.mk)
 FLOORPLAN_SCRIPTS = $(OPEN_SCRIPTS) flow/common/floorplan.tcl flow/common/scan.tcl \
                     flow/common/checks.tcl $(LEVEL_SCRIPTS)
-PLACE_SCRIPTS     = $(OPEN_SCRIPTS) flow/common/place.tcl flow/common/checks.tcl \
+PLACE_SCRIPTS     = $(OPEN_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
                     $(LEVEL_SCRIPTS)
 VIEW_SCRIPTS      = $(OPEN_SCRIPTS) flow/common/views.tcl flow/common/checks.tcl
 
@@ -85,6 +85,26 @@ view_session = $(call level_env,$(1)) VIEW_CORNER=$(2) VIEW_DIR=$($(1)_DIR) \
     openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
     -log $($(1)_DIR)/logs/views_$(2).log flow/common/views.tcl > $($(1)_DIR)/logs/views_$(2).out 2>&1 \
     || { tail -n 5 $($(1)_DIR)/logs/views_$(2).out; exit 1; }
+
+STAGE_SCRIPTS = $(OPEN_SCRIPTS) flow/common/checks.tcl $(LEVEL_SCRIPTS)
+
+# run_stage LEVEL, STAGE, SCRIPT
+run_stage = rm -f $($(1)_DIR)/stamps/$(2).* && \
+    $(call layout_env,$(1)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+    -log $($(1)_DIR)/logs/$(2).log $(3) > $($(1)_DIR)/logs/$(2).out 2>&1 \
+    || { tail -n 5 $($(1)_DIR)/logs/$(2).out; exit 1; }
+
+# stream_gds LEVEL
+GDS_TOOLS := $(FLOW_HOME)/util
+stream_gds = mkdir -p $($(1)_DIR)/gds && cp $(TECH_LEF) $($(1)_DIR)/gds/tech.lef && \
+    $(PYTHON_EXE) $(GDS_TOOLS)/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+      --output $($(1)_DIR)/gds/klayout.lyt --lef-files $($(1)_DIR)/gds/tech.lef $(CELL_LEFS) $(MACRO_LEFS) \
+      $(call block_views,$(1),.lef) --reference-dir $($(1)_DIR) && \
+    GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$($(1)_DIR)/6_final.def \
+      -rd in_files="$(CELL_GDS) $(foreach block,$($(1)_BLACKBOXES),$($(block)_DIR)/6_final.gds)" -rd seal_file="" \
+      -rd out_file=$($(1)_DIR)/6_final.gds -rd tech_file=$($(1)_DIR)/gds/klayout.lyt \
+      -rd layer_map="" -r $(GDS_TOOLS)/def2stream.py > $($(1)_DIR)/logs/6_gds.log 2>&1 \
+    || { tail -n 5 $($(1)_DIR)/logs/6_gds.log; exit 1; }
 
 define level_rules
 
@@ -131,6 +151,56 @@ $$($(1)_PLACE): $$(call out_missing,$$($(1)_PLACE_DB)) | $$($(1)_FLOORPLAN)
 	  || { tail -n 5 $$($(1)_DIR)/logs/3_place.out; exit 1; }
 	touch $$@
 
+$(1)_PLACE_SPEF :=
+
+# later_stage LEVEL, STAGE, SCRIPT, INPUT-STAGE, OUTPUTS
+# Clock tree, global route, detailed route and the final database each start
+# from the database of the stage before.
+$(1)_CTS_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/cts.tcl $(wildcard flow/$(1).*.sdc),\
+    $$($(1)_PLACE_HASH))
+$(1)_CTS := $$(call stamp_of,$$($(1)_DIR),4_cts,$$($(1)_CTS_HASH))
+$$($(1)_CTS): $$(call out_missing,$$($(1)_DIR)/4_cts.odb) | $$($(1)_PLACE)
+	$$(call run_stage,$(1),4_cts,flow/common/cts.tcl)
+	touch $$@
+
+$(1)_GRT_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/grt.tcl $(wildcard flow/$(1).*.sdc),\
+    $$($(1)_CTS_HASH))
+$(1)_GRT := $$(call stamp_of,$$($(1)_DIR),5_1_grt,$$($(1)_GRT_HASH))
+$$($(1)_GRT): $$(call out_missing,$$($(1)_DIR)/5_1_grt.odb) | $$($(1)_CTS)
+	$$(call run_stage,$(1),5_1_grt,flow/common/grt.tcl)
+	touch $$@
+
+$(1)_DRT_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/drt.tcl,$$($(1)_GRT_HASH))
+$(1)_DRT := $$(call stamp_of,$$($(1)_DIR),5_2_route,$$($(1)_DRT_HASH))
+$$($(1)_DRT): $$(call out_missing,$$($(1)_DIR)/5_2_route.odb) | $$($(1)_GRT)
+	$$(call run_stage,$(1),5_2_route,flow/common/drt.tcl)
+	touch $$@
+
+$(1)_FINAL_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/final.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(1).*.sdc),\
+    $$($(1)_DRT_HASH))
+$(1)_FINAL := $$(call stamp_of,$$($(1)_DIR),6_final,$$($(1)_FINAL_HASH))
+$(1)_FINAL_DB := $$($(1)_DIR)/6_final.odb
+$(1)_FINAL_SPEF := $$($(1)_DIR)/6_final.spef
+$$($(1)_FINAL): $$(call out_missing,$$(addprefix $$($(1)_DIR)/6_final.,odb def v spef)) | $$($(1)_DRT)
+	$$(call run_stage,$(1),6_final,flow/common/final.tcl)
+	touch $$@
+
+# GDS, streamed by KLayout from the final DEF with the cells' and the blocks'
+# layouts. The SRAMs have no layout in the kit.
+$(1)_GDS_HASH := $$(call content_hash,flow/common/kit.mk,$$($(1)_FINAL_HASH) $$($(1)_BLOCK_HASHES))
+$(1)_GDS := $$(call stamp_of,$$($(1)_DIR),6_gds,$$($(1)_GDS_HASH))
+$$($(1)_GDS): $$(call out_missing,$$($(1)_DIR)/6_final.gds) | $$($(1)_FINAL) $$(foreach block,$$($(1)_BLACKBOXES),$$($$(block)_GDS))
+	rm -f $$($(1)_DIR)/stamps/6_gds.*
+	$$(call stream_gds,$(1))
+	touch $$@
+
+$($(1)_SHORT)-cts: $$($(1)_CTS)
+$($(1)_SHORT)-grt: $$($(1)_GRT)
+$($(1)_SHORT)-route: $$($(1)_DRT)
+$($(1)_SHORT)-final: $$($(1)_FINAL)
+$($(1)_SHORT)-gds: $$($(1)_GDS)
+.PHONY: $($(1)_SHORT)-cts $($(1)_SHORT)-grt $($(1)_SHORT)-route $($(1)_SHORT)-final $($(1)_SHORT)-gds
+
 # Views of a hardened level, from the stage that VIEW_STAGE names
 ifneq ($$($(1)_VIEW_STAGE),)
 $(1)_VIEWS_HASH := $$(call content_hash,$(VIEW_SCRIPTS) flow/$(1).func.sdc,\
@@ -170,8 +240,49 @@ LAYOUT_LEVELS := $(filter $(LEVELS),$(patsubst flow/%/config.mk,%,$(wildcard flo
 synth:     $(foreach level,$(LEVELS),$($(level)_SHORT)-synth)
 floorplan: $(foreach level,$(LAYOUT_LEVELS),$($(level)_SHORT)-floorplan)
 place:     $(foreach level,$(LAYOUT_LEVELS),$($(level)_SHORT)-place)
-all:       synth place
-.PHONY: all synth floorplan place
+cts:       $(foreach level,$(LAYOUT_LEVELS),$($(level)_SHORT)-cts)
+route:     $(foreach level,$(LAYOUT_LEVELS),$($(level)_SHORT)-route)
+final:     $(foreach level,$(LAYOUT_LEVELS),$($(level)_SHORT)-final)
+gds:       $(foreach level,$(LAYOUT_LEVELS),$($(level)_SHORT)-gds)
+all:       synth gds
+.PHONY: all synth floorplan place cts route final gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Copied from the final stages into one folder for chip integration, with
+# the constraints, the power intent and the bump map.
+
+HANDOFF := build/handoff
+
+handoff-gds: gds
+	mkdir -p $(HANDOFF)/gds
+	$(foreach level,$(LAYOUT_LEVELS),cp $($(level)_DIR)/6_final.gds $(HANDOFF)/gds/$(level).gds;)
+
+handoff-lef: part-views
+	mkdir -p $(HANDOFF)/lef
+	cp $(ulc_part_DIR)/ulc_part.lef $(HANDOFF)/lef/
+
+handoff-lib: part-views
+	mkdir -p $(HANDOFF)/lib
+	cp $(ulc_part_DIR)/ulc_part_{ss,tt,ff}.lib $(HANDOFF)/lib/
+
+handoff-netlist: final
+	mkdir -p $(HANDOFF)/netlist
+	$(foreach level,$(LAYOUT_LEVELS),cp $($(level)_DIR)/6_final.v $(HANDOFF)/netlist/$(level).v;)
+
+handoff-spef: final
+	mkdir -p $(HANDOFF)/spef
+	$(foreach level,$(LAYOUT_LEVELS),cp $($(level)_DIR)/6_final.spef $(HANDOFF)/spef/$(level).spef;)
+
+handoff-sdc:
+	mkdir -p $(HANDOFF)/sdc
+	cp flow/*.sdc $(HANDOFF)/sdc/
+
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
+	mkdir -p $(HANDOFF)/power
+	cp flow/ulc.upf flow/ulc_top/bumps.toml $(HANDOFF)/power/
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -219,6 +330,28 @@ top-image: top-place
 	  $(ulc_top_DIR)/reports/3_place.png
 
 .PHONY: test check-floorplan early early-part early-top ci-flow part-image top-image
+
+# ----------------------------------------------------------------------------
+# Own measurements and checks
+# ----------------------------------------------------------------------------
+# Targets that the sign-off command does not measure, each judged by its own
+# script on the final databases and netlists.
+
+MEASURE_DIR := build/measure
+
+measure-latency:
+	scripts/measure_latency.sh
+
+measure-layout: part-final top-final
+	mkdir -p $(MEASURE_DIR)
+	DESIGN=ulc_part STAGE_DB=$(ulc_part_DIR)/6_final.odb REPORT=$(MEASURE_DIR)/ulc_part_layout.txt \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/measure_layout.tcl
+	DESIGN=ulc_top STAGE_DB=$(ulc_top_DIR)/6_final.odb PART_DB=$(ulc_part_DIR)/6_final.odb \
+	  REPORT=$(MEASURE_DIR)/ulc_top_layout.txt \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/measure_layout.tcl
+
+measure: measure-latency measure-layout
+.PHONY: measure measure-latency measure-layout
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$($(level)_DIR)) $(KIT_DIR)

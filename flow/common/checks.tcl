@@ -31,6 +31,19 @@ proc read_sdc_strict {file} {
     }
 }
 
+# The flow reads the functional SDC with the test ports free. Case analysis
+# would leave scan_en and test_mode unbuffered (repair_design skips constant
+# nets) and the shift paths without hold repair. Sign-off holds them again.
+proc read_flow_sdc {file} {
+    read_sdc_strict $file
+    foreach port {scan_en test_mode} {
+        set found [get_ports -quiet $port]
+        if {[llength $found]} {
+            unset_case_analysis $found
+        }
+    }
+}
+
 # check_setup reports but always returns 0, so its report is read instead.
 proc check_constrained {} {
     sta::redirect_string_begin

@@ -28,6 +28,8 @@ LIBS_WC := $(call cell_libs,SS)
 LIBS_BC := $(call cell_libs,FF)
 KIT_LIBS := $(LIBS_WC) $(LIBS_BC)
 
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 

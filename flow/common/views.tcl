@@ -30,6 +30,9 @@ foreach command {set_driving_cell set_case_analysis} {
     rename ::$command ::view_$command
     proc ::$command {args} {}
 }
+if {$::env(VIEW_SPEF) ne ""} {
+    set ::clock_tree_built 1
+}
 read_sdc_strict $::env(SDC_FUNC)
 foreach command {set_driving_cell set_case_analysis} {
     rename ::$command {}

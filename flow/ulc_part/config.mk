@@ -3,4 +3,5 @@
 # ============================================================================
 
 ulc_part_ENV := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 PLACE_DENSITY=0.62 \
-                SUPPLY_NETS='VDD_TRK VSS'
+                SUPPLY_NETS='VDD_TRK VSS' \
+                HOLD_MARGIN=15

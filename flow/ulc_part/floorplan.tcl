@@ -57,18 +57,38 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 set state_sram [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
 set weight_banks [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] {get_full_name $cell}]]
 
+# The SRAM pins are 24 nm squares on M4, 12 nm in from the edge, on a 48 nm
+# pitch. Each origin is set on the 48 nm grid of the M4 and M5 tracks, so that
+# a track passes through every pin. Off-track pins left the router without
+# access to some of them (DRT-0255).
+set pitch 0.048
+proc on_grid {value pitch rounding} {
+    if {$rounding eq "ceil"} {
+        set steps [expr {ceil($value / $pitch - 1e-6)}]
+    } else {
+        set steps [expr {floor($value / $pitch + 1e-6)}]
+    }
+    return [format %.3f [expr {$steps * $pitch}]]
+}
+
+# Mirrored, the state SRAM has its pins at x0 + 16.708 um, which is on track
+# where x0 is 8 nm above the grid.
+set state_width  16.72
 set state_height 84.0
+set state_x [expr {[on_grid [expr {$core_x0 - 0.008}] $pitch ceil] + 0.008}]
+set state_y [on_grid [expr {$core_y1 - $state_height}] $pitch floor]
 place_macro -macro_name [get_full_name $state_sram] -orientation MY -exact \
-    -location [list $core_x0 [expr {$core_y1 - $state_height}]]
+    -location [list $state_x $state_y]
 
 set bank_width  16.72
 set bank_height 21.6
 set bank_gap    1.08
+set bank_x [on_grid [expr {$core_x1 - $bank_width}] $pitch floor]
 set top $core_y1
 foreach bank $weight_banks {
-    place_macro -macro_name $bank -orientation R0 -exact \
-        -location [list [expr {$core_x1 - $bank_width}] [expr {$top - $bank_height}]]
-    set top [expr {$top - $bank_height - $bank_gap}]
+    set bank_y [on_grid [expr {$top - $bank_height}] $pitch floor]
+    place_macro -macro_name $bank -orientation R0 -exact -location [list $bank_x $bank_y]
+    set top [expr {$bank_y - $bank_gap}]
 }
 
 foreach inst [$block getInsts] {

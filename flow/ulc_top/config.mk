@@ -4,7 +4,8 @@
 
 # Signals route to M7. M8 and M9 carry only the supplies.
 ulc_top_ENV := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.50 \
-               SUPPLY_NETS='VDD VDD_TRK VSS'
+               SUPPLY_NETS='VDD VDD_TRK VSS' \
+               HOLD_MARGIN=10
 
 # Setup is repaired at placement, for the long wires out to the partitions.
 ulc_top_PLACE_SCRIPT := flow/ulc_top/place.tcl

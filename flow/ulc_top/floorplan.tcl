@@ -9,12 +9,25 @@ proc microns {value} {
 }
 
 # Fix a macro with its lower left corner at x, y in um
-proc fix_macro {name x y} {
+# The corner is moved up or down onto the 48 nm grid of the M4 and M5 tracks.
+# The partitions' M5 pins and the buffers' M4 pins lie on that grid relative
+# to their own origin, so every pin then has a track through it.
+proc fix_macro {name x y rounding} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set pitch [expr {round(0.048 * $dbu)}]
     set inst [$block findInst $name]
     $inst setOrient R0
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    if {$rounding eq "up"} {
+        set x [expr {($x + $pitch - 1) / $pitch * $pitch}]
+        set y [expr {($y + $pitch - 1) / $pitch * $pitch}]
+    } else {
+        set x [expr {$x / $pitch * $pitch}]
+        set y [expr {$y / $pitch * $pitch}]
+    }
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
 }
 
@@ -76,7 +89,7 @@ foreach part $partitions {
     regexp {(\d+)$} $part -> index
     set x [expr {$core_x0 + 20 * $site_width + $index * ($part_width + $part_gap)}]
     lappend part_x0 $x
-    fix_macro $part $x $part_y0
+    fix_macro $part $x $part_y0 down
 }
 
 # ----------------------------------------------------------------------------
@@ -90,8 +103,7 @@ set buffer_width 8.36
 foreach buffer $buffers {
     regexp {gen_part\\?\[(\d+)} $buffer -> index
     set x [expr {[lindex $part_x0 $index] + 0.44 * $part_width - $buffer_width}]
-    set x [expr {round($x / $site_width) * $site_width}]
-    fix_macro $buffer $x $core_y0
+    fix_macro $buffer $x $core_y0 up
 }
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ source flow/common/checks.tcl
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 
-read_sdc_strict $::env(SDC_FUNC)
+read_flow_sdc $::env(SDC_FUNC)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
@@ -23,6 +23,7 @@ buffer_ports -inputs -outputs
 
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+source flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
