@@ -292,7 +292,8 @@ SIGNOFF_OUT := build/signoff
 
 test:
 	python3 -m unittest model/test_model.py
-	signoff run signoff/ulc_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants
+	signoff run signoff/ulc_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
+	signoff run signoff/ulc_part.toml -j $(NUM_CORES) --only coverage --out $(SIGNOFF_OUT)/test_part
 
 check-floorplan: part-place
 	DESIGN=ulc_part LEVEL_FLOW=flow/ulc_part openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
@@ -352,6 +353,45 @@ measure-layout: part-final top-final
 
 measure: measure-latency measure-layout
 .PHONY: measure measure-latency measure-layout
+
+# Four-state netlist simulations and memory BIST on the final netlists
+GATE_DIR   := build/gate
+GATE_TESTS := power_cycle reset_x bist
+
+$(addprefix gate-,$(GATE_TESTS)): gate-%: part-final top-final
+	scripts/gate_sim.sh $* $(ulc_top_DIR)/6_final.v $(ulc_part_DIR)/6_final.v $(GATE_DIR)/$*
+
+gate: $(addprefix gate-,$(GATE_TESTS))
+.PHONY: gate $(addprefix gate-,$(GATE_TESTS))
+
+# Scan shift through every chain of the final netlists
+scan-shift: part-final top-final
+	scripts/scan_shift.sh part
+	scripts/scan_shift.sh top
+.PHONY: scan-shift
+
+# Flat timing of both levels with their own parasitics
+flat-sta: part-final top-final
+	scripts/flat_sta.sh
+.PHONY: flat-sta
+
+own-checks: measure gate scan-shift flat-sta
+.PHONY: own-checks
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The partition is judged whole before the top, whose check 'levels' reads
+# the partition's run.
+
+signoff-part: part-gds part-views
+	signoff run signoff/ulc_part.toml -j $(NUM_CORES)
+
+signoff-top: signoff-part top-gds
+	signoff run signoff/ulc_top.toml -j $(NUM_CORES)
+
+signoff: signoff-top own-checks
+.PHONY: signoff signoff-part signoff-top
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$($(level)_DIR)) $(KIT_DIR)

@@ -70,7 +70,8 @@
       "+test=power",
       "+test=bist",
       "+test=axi",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=tracker"
     ]
   },
   "spec": "doc/spec.rst",

@@ -180,10 +180,11 @@ Fix           A track is in flight from its state read until its state
               write-back, see R2-2). A second snapshot of a track in flight
               waits at the issue stage for the same write-back (section
               4.3).
-Covered by    Testbench run straddle (sweep collision) and an RTL assertion in
-              the extrapolator that no sweep read hits a track in flight.
-              Mutant 28 (a stuck in-flight match of one context) survives the
-              bench, so the collision is not yet shown to be exercised.
+Covered by    Testbench runs straddle and tracker (case ``inflight``, in
+              which the sweep meets an update in flight) and an RTL assertion
+              in the extrapolator that no sweep read hits a track in flight.
+              The tracker run catches mutant 28 (a stuck in-flight match of
+              one context).
 ============  ================================================================
 
 2.8 DR-8 Power of the IR Workload

@@ -23,7 +23,8 @@ Module                 Function
 ``ulc_axi_master``     AXI4-Lite master with random back-pressure on B and R,
                        and the protocol monitor of the control port
 ``ulc_board``          VDD_TRK supply: ``pwr_good`` follows ``pwr_req`` after
-                       a rise and a fall delay, and can collapse on demand
+                       a rise and a fall delay, and can collapse or dip for a
+                       few cycles on demand
 =====================  ========================================================
 
 1.1 Timing
@@ -106,8 +107,9 @@ s_axi ready and valid outputs low               ``rst_n`` low +4 to release +16,
                                                 ``ctrl_rst_n`` low +6 to
                                                 release +4
 ``pwr_req`` low                                 ``rst_n`` +4, ``ctrl_rst_n`` +8,
-                                                ``pwr_good`` collapse +10, until
-                                                the next power request
+                                                ``pwr_good`` collapse or dip
+                                                +10, until the next power
+                                                request
 ``snp_ready`` low                               ``rst_n`` +4, ``ctrl_rst_n`` +12,
                                                 collapse +12, ``PWR_CTRL.ON``
                                                 cleared or BIST started +8
@@ -148,6 +150,7 @@ power         ``+test=power``
 bist          ``+test=bist``
 axi           ``+test=axi``
 gaps          ``+test=gaps``
+tracker       ``+test=tracker``
 ============  ==================================================================
 
 2.1 Case Runs
@@ -166,6 +169,21 @@ such reads, the 1,024 rotated snapshots within 2,000 cycles and, at the end,
 the exact last measurement in all 1,024 entries. The read-back proves that no
 accepted snapshot is lost, including tracks of subbands that the case output
 does not use.
+
+*tracker* streams the cases ``inflight``, ``corner`` and ``cancel``, each
+after its own power-up, with the checks of the other case runs. ``inflight``
+puts updates in flight where the sweep of a new symbol starts and across the
+swap into a DMRS symbol, and queues a snapshot behind a second update of one
+track. ``corner`` runs the tracker with NOISE, Q_H and Q_DH at zero, where the
+gain shift reaches 15 and p22 saturates at zero, streams 16 symbols without
+DMRS and one longer than the carrier, and checks that no track of the previous
+session comes back after the power cycle. ``cancel`` changes beams while an
+update of the changed slot is in flight at the swap, in each of the six
+in-flight contexts. The cases are described with the case files
+(``tests/cases/README.rst``, section 2). They send more than one snapshot per
+track and DMRS symbol on purpose, outside the estimator's rule of section 3 of
+the interface specification. Sections 4.3 and 4.6 of the specification define
+the result.
 
 *gaps* streams ``straddle`` with a gap on 15 % of the cycles (no gap within 64
 beats before an ``smp_sos`` beat, where the check flags of the case assume a
@@ -222,6 +240,9 @@ uses 100 ns and 200 ns.
   FAIL kept by writes without a 1 in bit 8, then cleared by W1C, which starts
   the power-up. The short case then passes without a further power cycle.
 * ``pwr_good`` collapsed in state CLEAR, with the same FAIL behaviour.
+* A dip of ``pwr_good`` for two core cycles while ON, which meets exactly one
+  control edge. ``PWR_STATUS`` must show FAIL with GOOD set 12 cycles later,
+  and the state may read OFF only after the board has taken the supply down.
 * A quick off-on request with a 3 us fall delay. While the old supply is up
   the state may read only ON, DRAIN or DOWN, and ``pwr_req`` may not rise.
   The block must reach ON without another write, after the supply has gone
@@ -231,11 +252,14 @@ uses 100 ns and 200 ns.
 * The short case with the default delays (200 ns, 1 us).
 
 *bist* starts BIST with the trackers OFF and during a power-up (REFUSED
-only), then in mid-case with valid tracks. It checks BUSY after the start,
-state BIST, ``snp_ready`` low in state BIST, zero and SLVERR for ``SNAPSHOT``
-reads taken while the state reads BIST, ``BIST_STATUS`` equal to DONE alone at
-the end with state ON, zero outputs for two symbols after the test, and the
-short case without a power cycle.
+only), then in mid-case with valid tracks and random snapshots at full rate,
+so that updates are in flight when the state leaves ON. It checks BUSY after
+the start, state BIST, ``snp_ready`` low in state BIST, zero and SLVERR for
+``SNAPSHOT`` reads taken while the state reads BIST, ``BIST_STATUS`` equal to
+DONE alone at the end with state ON, zero outputs for two symbols after the
+test, and the short case without a power cycle. A second BIST is then started and
+``pwr_good`` collapses in state BIST. ``BIST_STATUS`` must read zero within
+200 cycles and ``PWR_STATUS`` must show FAIL.
 
 *axi* reads the whole map at reset (unmapped addresses return zero and
 SLVERR), writes every writable register with full and random strobes, writes
@@ -259,19 +283,22 @@ DR-2   snapshot back-pressure, no loss, latency               burst, workload,
                                                               reset_ctrl
 DR-3   ``rst_n`` stops ``clk_ctrl``, control reset missed     reset_core,
                                                               reset_min
-DR-5   isolation after a fall of ``pwr_good``                 power, axi
-DR-6   extrapolation index across a DMRS (updated bit)        straddle, gaps
-DR-7   sweep read between weight write and write-back         straddle, gaps
+DR-5   isolation after a fall of ``pwr_good``                 power, axi, bist
+DR-6   extrapolation index across a DMRS (updated bit)        straddle, gaps,
+                                                              tracker
+DR-7   sweep read between weight write and write-back         straddle, gaps,
+                                                              tracker
 DR-8   full-load power window                                 workload (figures)
 DR-10  snapshot forwarding and buffer read-back               burst, workload
 R2-1   partition reset loses snapshot credits                 reset_ctrl,
                                                               reset_min
-R2-2   track in flight across the swap skipped by the sweep   straddle, gaps
+R2-2   track in flight across the swap skipped by the sweep   straddle, gaps,
+                                                              tracker
 R2-3   control registers unclocked during ``rst_n``           reset_core,
                                                               reset_min
 R2-4   quick off-on accepts the old ``pwr_good``              power, reset_core,
                                                               reset_ctrl
-R2-5   beam change leaves the old channel state valid         beam
+R2-5   beam change leaves the old channel state valid         beam, tracker
 R2-6   BIST overwrites track state, valid bits stay set       bist
 =====  =====================================================  ===================
 
@@ -328,6 +355,20 @@ are bounds chosen from the two-stage synchronizers of the specification.
 Only the isolation delay after a fall of ``pwr_good`` is specified (10
 cycles). The scan ports are tied off and scan is not exercised.
 
+The check flags of the case files assume that a snapshot issues within a few
+cycles of its handshake. A snapshot that waits for an update of its own track
+breaks that bound, so the cases place such waits only where no checked beat
+depends on it (``tests/cases/README.rst``, section 4). The update timing that
+``inflight`` and ``cancel`` rely on was read from the RTL in simulation. An
+update issues 3 cycles after the handshake, the next update of the same track
+18 cycles after it, and the swap comes 12 cycles after the first beat. If the
+pipeline changes, the cases still pass but may stop reaching the swap, and
+the mutants that they catch (section 6) survive again.
+
+The wait in state DRAIN for the credits of updates in flight has no effect at
+the pins, because the partitions are reset before their state is used again.
+The *bist* run drives it, but no check depends on it.
+
 ``tests/faults/sram_stuck_bit.patch`` holds bit 10 of every
 ``fakeram7_256x32`` word at 0. With it applied the *bist* run must fail with
 ``BIST_STATUS.FAIL`` bits 16 to 19 set.
@@ -335,22 +376,112 @@ cycles). The scan ports are tied off and scan is not exercised.
 6 Mutants
 =========
 
-``make test`` runs the mutants of the sign-off command on these runs. The last
-run caught 26 of 30 mutants over all modules and 14 of 20 in control logic,
-both at the bar. The survivors below are open, and each needs a better test.
+``make test`` runs the mutants of the sign-off command on these runs. The run
+with *tracker* caught 29 of 30 mutants over all modules and 14 of 20 in
+control logic, against bars of 26 and 14. The *tracker* run catches mutants 0,
+25 and 28, which no earlier run caught. Mutant 28 (the sweep's in-flight match
+of context 0 stuck at 0 in partition 2) fails three symbols of ``inflight``,
+which shows that the DR-7 collision (ULC Design Review, section 2.7) is
+exercised.
+
+The survivors are listed below. None of them can be caught at the pins of the
+present RTL with healthy memories. The sign-off command could not prove them
+equivalent, so they count as survivors.
 
 =========  ===================================================================
-Mutant     Change that no run detects
+Mutant     Change and why no run detects it
 =========  ===================================================================
-0          updated-bit guard of a write-back across a DMRS swap, partition 3
-21         status clamp enable inverted on one bit of partition 1
-25         snapshot queue load condition inverted in the tracker, partition 0
-28         in-flight match of the sweep stuck at 0, context 0, partition 2
-95         March element drain condition inverted in a BIST engine
-96         second operation flag of a BIST engine stuck at 1
-104        FAIL state term of the supply-off output inverted
-105        stage-valid term of the tracker's channel pipeline inverted
-106        track register of the forward stage of partition 3 loaded always
-107        BIST-active term of the top's fail flag inverted
+21         Status clamp enable inverted on ``scan_out`` bit 5 (partition 1).
+           The partition drives ``scan_out`` as zero until the chains are
+           stitched, so the clamp output is zero either way.
+95         Busy kept set in the drain element of a bank BIST engine
+           (partition 1). The busy output is unconnected, the memory enable
+           is already off in that element, and the partition reset after the
+           test clears the engine.
+96         Second-operation flag of the state-SRAM BIST engine of partition 0
+           stuck at 1. The engine then writes only and never compares. With
+           healthy memories the test ends at the same cycle with the same
+           status, because the snapshot buffer engines take longer.
+104        FAIL term of ``supply_off`` inverted. The flag ``supply_seen_low`` is
+           then set on entry into FAIL instead of in FAIL. FAIL is entered only
+           with ``pwr_good`` seen low and left only with it low, so the flag is
+           set in OFF either way.
+105        ``h_new_d`` loaded in every cycle but stage 14 (partition 1). At an
+           issue interval of 5 (``TRK_MULTS`` = 3) ``h_new_c`` keeps the
+           value of the same update until after its write-back, so the state
+           word written back is the same.
+106        Track register of the forward stage of partition 3 loaded in every
+           cycle. It still takes the snapshot's track in the handshake cycle,
+           and the partition uses it only together with ``fwd_valid``.
+107        BIST FAIL bits never captured. They are zero with healthy memories.
 =========  ===================================================================
 
+Mutants 96 and 107 show only with a failing memory. In a run outside the
+committed checks, with bit 10 stuck in the models of ``fakeram7_256x32`` and
+``fakeram_256x128``, the *bist* run reported FAIL bits 0x249F without a mutant, 0x248F with mutant 96
+(macro 4 missing) and passed with mutant 107. The fault patch of section 5 is
+not applied in the mutant runs. The control bar is met with no margin, and all
+six control survivors are of the kinds above, so further stimulus will not
+raise it.
+
+The partition configuration (``signoff/ulc_part.toml``) draws its own mutants
+from the partition's modules and applies each to all four partitions. Its last
+run caught 25 of 30 over all modules, below the bar of 26, and 18 of 20 in
+control logic. The *tracker* run catches mutants 20, 26 and 109 of that draw.
+The survivors are listed below. None of them can be caught at the pins with
+healthy memories, so this draw cannot reach the bar of 26 by better tests.
+
+=========  ===================================================================
+Mutant     Change and why no run detects it
+=========  ===================================================================
+1          Enable of weight bank 1 stuck at 1. The extra reads are never
+           used, because the lanes and the read-modify-write take the data of
+           the cycle after their own read.
+3          Sign bit of ``noise_negative`` stuck at 0. It only multiplies K2Q,
+           which is always zero, because p12Q is zero after the first update
+           and stays zero.
+4          Last element of the bank-1 BIST engine run downwards, so it reads
+           one word. This shows only with a failing memory.
+19         Bit 2 of the register ``gain_k1_c`` inverted at its output. The
+           register reloads its own inverted output while it holds, so the
+           value that the P11 product takes two cycles after the load is
+           correct again.
+28         Bit 5 of ``clear_addr`` inverted after its multiplexer. The clear
+           visits all 128 words in another order and ends after the same 128
+           cycles.
+92         ``element_end`` of the bank-1 BIST engine stuck at 1, so each
+           element covers one word. This shows only with a failing memory.
+107        ``pred_p22_sq`` loaded in every cycle but stage 12. The value at
+           stage 14 is the same, as for mutant 105 above.
+=========  ===================================================================
+
+7 Code Coverage
+===============
+
+The coverage check of the sign-off command merges all 12 runs and counts each
+module once. Its figures for both configurations are listed below (the
+partition measured at ``dut.u_part0`` of the same bench).
+
+=============  ===================  ===================
+Configuration  Lines                Branches
+=============  ===================  ===================
+``ulc_top``    1,183 of 1,187       751 of 754
+               (99.7 %)             (99.6 %)
+``ulc_part``   696 of 698 (99.7 %)  518 of 520 (99.6 %)
+=============  ===================  ===================
+
+The points that no run reaches are listed below. No ``[[coverage.exclude]]``
+entry is made, because both configurations are above the bar of 90 %.
+
+=============================  ==============================================
+Point                          Reason
+=============================  ==============================================
+``ulc_mbist.v`` lines 89, 90   A BIST read mismatch needs a failing memory.
+                               The fault patch of section 5 reaches it.
+``ulc_part.v`` line 90         SPACING 0 taken as 1 at the partition input.
+                               The register block already passes SPACING 0
+                               as 1 (``ulc_axi_regs.v``, line 282).
+``ulc_power_ctrl.v`` line 113  Default item of the state case (top only).
+                               The state register holds only the nine codes
+                               that the case lists.
+=============================  ==============================================

@@ -395,11 +395,119 @@ def build_beam():
     return case, {}
 
 
+def build_inflight():
+    case = Case('inflight', 0x203, seed=505)
+    realistic_settings(case)
+
+    for index in range(7):
+        case.symbol(index == 0 or index == 4, 2100 if index == 5 else 200)
+    start = case.start
+    tracks = subband_tracks(0)
+
+    # period of DMRS symbol 0
+    case.group(start(0) + 40, rotated(tracks))
+    case.group(start(0) + 600, rotated(tracks))
+
+    # Two snapshots of one track and then one of another, so that the third
+    # waits in the second queue entry while the second waits for the first
+    # update's write-back.
+    for part in range(ulc.PARTITIONS):
+        repeated = (4 * part + 1, 2, 0)
+        case.group(start(1) + 400 + 100 * part,
+                   [repeated, repeated, (4 * part + 2, 1, 0)])
+
+    # Track 0 of a partition is the first that the sweep reads, one cycle
+    # after the swap. Its update issues three cycles after the handshake
+    # and the swap comes 12 cycles after the first beat, so beats 7 to 9
+    # make the update issue in the two cycles before the swap or in the
+    # swap cycle itself, when it is in its first in-flight context and its
+    # own weight write is dropped.
+    offsets = {1: (7, 8, 9, None), 2: (None, 7, 8, 9),
+               3: (9, None, 7, 8), 5: (8, 9, None, 7)}
+    for symbol, beats in offsets.items():
+        for part, offset in enumerate(beats):
+            if offset is not None:
+                case.snapshot(start(symbol) + offset, (4 * part, 0, 0))
+
+    # Five snapshots of one track per partition start 74 beats before DMRS
+    # symbol 4. Each waits for the write-back of the one before, so the last
+    # is accepted more than 32 cycles ahead of the symbol but issues just
+    # before the swap and writes back after it. The tracks lie in subband
+    # 10, which only the long symbol 5 reaches.
+    straddling = [(4 * part + 3, 0, 10) for part in range(ulc.PARTITIONS)]
+    case.group(start(4) - 74, rotated(straddling * 5))
+
+    # period of DMRS symbol 4, slots 0 and 2 only
+    case.group(start(4) + 60, rotated([t for t in tracks if t[1] % 2 == 0]))
+
+    # The last update of every partition is for track 10 (user 4p, slot 0,
+    # subband 10), which no later symbol shows. Its in-flight context outlives
+    # the power cycle before the next case of the run.
+    case.group(start(6) + 400, [(4 * part, 0, 10) for part in range(4)])
+    return case, {}
+
+
+def build_corner():
+    case = Case('corner', 0x103, seed=606)
+
+    # With R and Q_H at zero the second update of a track meets S = 2 (gain
+    # shift 15) and a covariance p22 that falls below zero before usat16.
+    case.settings(noise=0, q_h=0, q_dh=0, p_dh=0x40)
+
+    # Sixteen symbols without DMRS after the first, so that k saturates at
+    # 15. The last is longer than the carrier, so that its subband counter
+    # stops at 15.
+    case.symbol(True, ulc.MIN_SUBCARRIERS)
+    for _ in range(15):
+        case.symbol(False, ulc.MIN_SUBCARRIERS)
+    case.symbol(False, 3300)
+
+    tracks = rotated(subband_tracks(0) + subband_tracks(15))
+    case.group(case.start(0) + 40, tracks)
+    case.group(case.start(0) + 600, tracks)
+    return case, {}
+
+
+def build_cancel():
+    case = Case('cancel', 0x302, seed=707)
+
+    # P_DH above 0x8000 puts p22 into the upper half of its range.
+    case.settings(noise=0x0040, q_h=0x0010, q_dh=0x0200, p_dh=0xA000)
+
+    for index in range(6):
+        case.symbol(index == 0, 200)
+    start = case.start
+    tracks = rotated(subband_tracks(0))
+
+    case.group(start(0) + 40, tracks)
+    case.group(start(0) + 600, tracks)
+    case.group(start(1) + 600, tracks)
+
+    # Slot b - 1 of user 4p + 1 changes its beam at symbol b. Chains of
+    # snapshots of that track, each waiting for the write-back of the one
+    # before, end in flight at the swap, in contexts 3 and 2 at symbol 2,
+    # 5 and 4 at symbol 3, and 1 and 0 at symbol 4. A snapshot of the new
+    # beam initializes the track again later in the symbol.
+    chains = {2: (74, 5), 3: (80, 5), 4: (86, 6)}
+    for symbol, (lead, length) in chains.items():
+        slot = symbol - 1
+        changed = [(4 * part + 1, slot, 0) for part in range(ulc.PARTITIONS)]
+        for user, _, _ in changed:
+            beam = (case.beam_at(start(symbol), user, slot) + 7) % ulc.BEAMS
+            case.beam(start(symbol) - 400, user, slot, beam)
+        case.group(start(symbol) - lead, rotated(changed * length))
+        case.group(start(symbol) + 400, changed)
+    return case, {}
+
+
 BUILDERS = {
     'workload': build_workload,
     'burst':    build_burst,
     'straddle': build_straddle,
     'beam':     build_beam,
+    'inflight': build_inflight,
+    'corner':   build_corner,
+    'cancel':   build_cancel,
 }
 
 # ============================================================================

@@ -15,7 +15,8 @@ import gen_cases  # noqa: E402
 import ulc_model as ulc  # noqa: E402
 
 CASES_DIR = os.environ.get('ULC_CASES', gen_cases.CASES_DIR)
-CASE_NAMES = ('workload', 'burst', 'straddle', 'beam')
+CASE_NAMES = ('workload', 'burst', 'straddle', 'beam', 'inflight', 'corner',
+              'cancel')
 LINE_DIGITS = {'len.hex': 8, 'cfg.hex': 18, 'smp.hex': 25,
                'snp.hex': 16, 'cmb.hex': 17}
 
@@ -336,6 +337,174 @@ class Straddle(unittest.TestCase):
             if ulc.unpack_state(words[-2]).dhI:
                 looked_ahead += 1
         self.assertGreaterEqual(looked_ahead, 5)
+
+
+class Inflight(unittest.TestCase):
+    """Updates in flight at the swap, derived by hand."""
+
+    @classmethod
+    def setUpClass(cls):
+        case, overrides = gen_cases.build_inflight()
+        cls.case = case
+        cls.snapshots = case.sorted_snapshots()
+        cls.model = ulc.UlcModel(case.beats(overrides), cls.snapshots,
+                                 case.writes)
+        cls.spacing = ulc.spacing_value(cls.model.spacing)
+
+    def numbers(self, track):
+        return self.model.track_snapshots[ulc.track_index(*track)]
+
+    def single(self, symbol, track):
+        options = self.model.track_weights(symbol, *track)
+        self.assertEqual(len(options), 1)
+        return next(iter(options))
+
+    def test_sweep_meets_update_at_the_swap(self):
+        symbols = self.model.symbols
+        seen = set()
+        for part in range(4):
+            track = (4 * part, 0, 0)
+            chain = self.model.chains[ulc.track_index(*track)]
+            for position, number in enumerate(self.numbers(track)):
+                beat = self.snapshots[number][0]
+                symbol = next((s for s in symbols
+                               if 7 <= beat - s.start <= 9), None)
+                if symbol is None:
+                    continue
+                seen.add((part, beat - symbol.start))
+                before = chain[position][0]
+                after = chain[position + 1][0]
+                k_before = symbols[symbol.index - 1].k
+                k_after = symbol.k
+                self.assertEqual(self.single(symbol.index, track),
+                                 ulc.weight(before, k_before + 1))
+                self.assertEqual(self.single(symbol.index + 1, track),
+                                 ulc.weight(after, k_after + 1))
+                self.assertNotEqual(ulc.weight(before, k_after + 1),
+                                    ulc.weight(after, k_after + 1))
+        self.assertEqual(len(seen), 12)
+        self.assertTrue({(2, 7), (2, 8), (2, 9)} <= seen)
+
+    def test_straddling_update_leaves_track_not_updated(self):
+        dmrs = self.case.start(4)
+        for part in range(4):
+            track = (4 * part + 3, 0, 10)
+            numbers = self.numbers(track)
+            self.assertEqual(len(numbers), 5)
+            self.assertLessEqual(self.model.windows[numbers[-1]][1],
+                                 dmrs - ulc.INCLUDE_LEAD)
+            last = self.model.chains[ulc.track_index(*track)][-1][0]
+            self.assertEqual(self.single(5, track),
+                             ulc.weight(last, 1 + self.spacing))
+            self.assertNotEqual(self.single(5, track), ulc.weight(last, 1))
+
+    def test_queued_snapshot_keeps_its_measurement(self):
+        m = self.model.symbols[1].k + 1
+        for part in range(4):
+            first = (4 * part + 1, 2, 0)
+            queued = (4 * part + 2, 1, 0)
+            number = self.numbers(queued)[-1]
+            beat = self.snapshots[number][0]
+            pair = [n for n in self.numbers(first)
+                    if self.snapshots[n][0] == beat]
+            self.assertEqual(len(pair), 2)
+            wrong = self.snapshots[pair[0]][1] & 0xFFFFFFFF
+            chain = self.model.chains[ulc.track_index(*queued)]
+            mixed = ulc.track_update(chain[-2][0], wrong, True,
+                                     self.model.cfg)
+            self.assertEqual(self.single(2, queued),
+                             ulc.weight(chain[-1][0], m))
+            self.assertNotEqual(ulc.weight(mixed, m), self.single(2, queued))
+
+    def test_last_update_of_each_partition(self):
+        last = {}
+        for beat, data in self.snapshots:
+            track = ulc.snapshot_track(data)
+            last[track >> 8] = (beat, track & 0xFF)
+        self.assertEqual([track for _, track in last.values()], [10] * 4)
+        last_length = len(self.model.symbols[-1].subcarriers)
+        self.assertLess(last_length, 10 * ulc.SUBBAND_WIDTH)
+
+
+class Corner(unittest.TestCase):
+    """Saturation corners of the tracker and the symbol counters."""
+
+    @classmethod
+    def setUpClass(cls):
+        case, overrides = gen_cases.build_corner()
+        cls.model = ulc.UlcModel(case.beats(overrides),
+                                 case.sorted_snapshots(), case.writes)
+
+    def test_gain_shift_and_negative_covariance(self):
+        cfg = self.model.cfg
+        shifts = negatives = 0
+        for chain in self.model.chains.values():
+            for word, valid in chain[1:-1]:
+                old = ulc.unpack_state(word)
+                rec, n = ulc.reciprocal(old.p11 + cfg['noise'])
+                k2_i = ulc.sat16(ulc.rnd(old.p12I * rec, 20 - n))
+                k2_q = ulc.sat16(ulc.rnd(-old.p12Q * rec, 20 - n))
+                shifts += n == 15
+                negatives += old.p22 - ulc.rnd(
+                    k2_i * old.p12I - k2_q * old.p12Q, 11) < 0
+        self.assertGreater(shifts, 0)
+        self.assertGreater(negatives, 0)
+
+    def test_counters_saturate(self):
+        symbols = self.model.symbols
+        self.assertEqual([s.k for s in symbols[-2:]], [15, 15])
+        self.assertFalse(any(s.dmrs for s in symbols[1:]))
+        last = len(symbols[-1].subcarriers) - 1
+        self.assertGreater(last // ulc.SUBBAND_WIDTH, 15)
+        self.assertEqual(ulc.subband_of(last), 15)
+
+    def test_subband_ten_never_updated(self):
+        subbands = {track & 0xF for track in self.model.track_snapshots}
+        self.assertEqual(subbands, {0, 15})
+
+
+class Cancel(unittest.TestCase):
+    """Updates of changed beam slots in flight at the swap."""
+
+    @classmethod
+    def setUpClass(cls):
+        case, overrides = gen_cases.build_cancel()
+        cls.case = case
+        cls.snapshots = case.sorted_snapshots()
+        cls.model = ulc.UlcModel(case.beats(overrides), cls.snapshots,
+                                 case.writes)
+
+    def test_changed_tracks_start_again(self):
+        for symbol in (2, 3, 4):
+            changed = self.model.symbols[symbol].changed
+            self.assertEqual(changed, {(4 * part + 1, symbol - 1)
+                                       for part in range(4)})
+            for user, slot in changed:
+                track = ulc.track_index(user, slot, 0)
+                numbers = self.model.track_snapshots[track]
+                chain = [n for n in numbers
+                         if self.snapshots[n][0] < self.case.start(symbol)]
+                for number in chain[2:]:
+                    self.assertLessEqual(self.model.windows[number][1],
+                                         self.case.start(symbol)
+                                         - ulc.INCLUDE_LEAD)
+                self.assertEqual(self.model.invalidations[track],
+                                 [(len(chain), symbol)])
+                z = self.snapshots[numbers[-1]][1] & 0xFFFFFFFF
+                z_i, z_q = ulc.split_pair(z, 16)
+                weight = (ulc.sat10(ulc.rnd(z_i, 6)),
+                          ulc.sat10(-ulc.rnd(z_q, 6)))
+                self.assertEqual(
+                    self.model.track_weights(symbol, user, slot, 0),
+                    {(0, 0)})
+                self.assertEqual(
+                    self.model.track_weights(symbol + 1, user, slot, 0),
+                    {weight})
+
+    def test_variance_in_upper_half(self):
+        for chain in self.model.chains.values():
+            self.assertGreater(ulc.unpack_state(chain[1][0]).p22, 0x8000)
+            self.assertGreaterEqual(len(chain), 4)
 
 
 class Cases(unittest.TestCase):

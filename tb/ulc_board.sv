@@ -20,6 +20,7 @@ module ulc_board (
     reg     failed;
     integer fall_cycle;
     integer sessions;
+    integer dip_cycles;
 
     initial begin
         pwr_good = 1'b0;
@@ -34,6 +35,7 @@ module ulc_board (
         failed = 1'b0;
         fall_cycle = 0;
         sessions = 0;
+        dip_cycles = 0;
     end
 
     task automatic set_delays(input real rise, input real fall);
@@ -49,13 +51,23 @@ module ulc_board (
         fall_cycle = cycle;
     endtask
 
+    // The monitor drops pwr_good for a few cycles and then finds the supply
+    // in range again, although the block may already have let it go.
+    task automatic dip(input integer cycles);
+        dip_cycles = cycles;
+        pwr_good = 1'b0;
+    endtask
+
     // supply ramps
     always @(negedge clk) begin
         if (pwr_req !== request) begin
             request = pwr_req;
             change_ns = $realtime;
         end
-        if (collapsed) begin
+        if (dip_cycles > 0) begin
+            dip_cycles = dip_cycles - 1;
+            if (dip_cycles == 0) pwr_good = 1'b1;
+        end else if (collapsed) begin
             if (!request) begin
                 collapsed = 1'b0;
             end

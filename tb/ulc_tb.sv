@@ -1613,6 +1613,15 @@ module ulc_tb;
         check_idle_readback(8);
     endtask
 
+    task automatic test_tracker();
+        watchdog_cycles = 120000;
+        initial_reset();
+        run_case("inflight", 0, 1'b0);
+        run_case("corner", 0, 1'b0);
+        run_case("cancel", 0, 1'b0);
+        check_all_registers();
+    endtask
+
     task automatic test_burst();
         watchdog_cycles = 60000;
         initial_reset();
@@ -2085,6 +2094,29 @@ module ulc_tb;
         cp_write(A_PWR_STATUS, 32'h00000100, 4'b0010, ok);
         expect_read(A_PWR_STATUS, {28'd0, S_OFF}, 32'h0000010F);
 
+        // Dip of pwr_good while ON. Two core cycles meet exactly one control
+        // edge, so the controller sees the supply low once and must then hold
+        // FAIL until the board has followed the withdrawn request.
+        u_board.set_delays(200.0, 1000.0);
+        power_on();
+        @(negedge clk);
+        u_board.dip(2);
+        collapse_cycle = cycle;
+        pwr_req_block_from = collapse_cycle + 10;
+        snp_block_from = collapse_cycle + 12;
+        fail_expect = 2;
+        wait_cycles(12);
+        fail_expect = 1;
+        fall_before = u_board.fall_cycle;
+        reg_read(A_PWR_STATUS, data);
+        if (data[3:0] != S_FAIL || !data[9])
+            fail($sformatf("PWR_STATUS 0x%08x after a dip of pwr_good, expected FAIL with GOOD", data));
+        wait_state(S_OFF, 4000);
+        if (u_board.fall_cycle == fall_before) fail("state OFF after a dip before the supply went down");
+        reg_write(A_PWR_CTRL, 32'd0);
+        cp_write(A_PWR_STATUS, 32'h00000100, 4'b0010, ok);
+        expect_read(A_PWR_STATUS, {28'd0, S_OFF}, 32'h0000010F);
+
         // quick off-on while the supply is still up
         u_board.set_delays(100.0, 3000.0);
         power_on();
@@ -2159,12 +2191,16 @@ module ulc_tb;
         expect_read(A_BIST_STATUS, 32'h4, 32'hFFFFFFFF);
         wait_state(S_ON, 4000);
 
-        // start in mid-traffic with valid tracks
+        // start in mid-traffic with valid tracks and snapshots in flight,
+        // which the partitions must finish in DRAIN
         start_short_case_with_tail(4);
-        snp_hold = 1'b1;
+        snp_mode = SNP_RANDOM;
+        random_snp_pct = 100;
+        wait_cycles(40);
         bist_start = cycle;
         open_window(bist_start - 32, NEVER);
         reg_write(A_BIST_CTRL, 32'd1);
+        snp_mode = SNP_IDLE;
         snp_block_from = cp_b_cycle + 8;
         reg_read(A_BIST_STATUS, status);
         if (status !== 32'h1) fail($sformatf("BIST_STATUS 0x%08x after the start, expected BUSY", status));
@@ -2214,6 +2250,32 @@ module ulc_tb;
         if (smp_mode != SRC_PLAN) fail("stream ended before two symbols after BIST");
         wait_drain();
         run_case(SHORT_CASE, SHORT_SYMBOLS, 1'b1);
+
+        // supply failure during a second test
+        u_board.set_delays(50.0, 300.0);
+        reg_write(A_BIST_CTRL, 32'd1);
+        snp_block_from = cp_b_cycle + 8;
+        wait_state(S_BIST, 2000);
+        @(negedge clk);
+        u_board.collapse();
+        start = cycle;
+        pwr_req_block_from = start + 10;
+        fail_expect = 2;
+        wait_cycles(12);
+        fail_expect = 1;
+        status = 32'h1;
+        while (status[0]) begin
+            if (cycle - start > 200) fail("BIST_STATUS.BUSY still set 200 cycles after the supply failed");
+            reg_read(A_BIST_STATUS, status);
+        end
+        if (status !== 32'h0) fail($sformatf("BIST_STATUS 0x%08x after a supply failure during BIST", status));
+        reg_read(A_PWR_STATUS, data);
+        if (!(data[3:0] == S_FAIL || data[3:0] == S_OFF) || !data[8])
+            fail($sformatf("PWR_STATUS 0x%08x after a supply failure during BIST", data));
+        reg_write(A_PWR_CTRL, 32'd0);
+        wait_state(S_OFF, 4000);
+        cp_write(A_PWR_STATUS, 32'h00000100, 4'b0010, ok);
+        expect_read(A_PWR_STATUS, {28'd0, S_OFF}, 32'h0000010F);
     endtask
 
     // ------------------------------------------------------------------------
@@ -2466,7 +2528,7 @@ module ulc_tb;
 
         case (test_name)
             "workload", "burst", "straddle", "beam", "gaps", "reset_core", "reset_ctrl", "reset_min", "power",
-            "bist", "axi": bench_ready = 1'b1;
+            "bist", "axi", "tracker": bench_ready = 1'b1;
             default: fail({"unknown test ", test_name});
         endcase
     end
@@ -2476,6 +2538,7 @@ module ulc_tb;
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "burst") begin test_burst(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "straddle") begin test_case_only("straddle"); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "beam") begin test_case_only("beam"); pass(); end end
+    initial begin while (!bench_ready) @(negedge clk); if (test_name == "tracker") begin test_tracker(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "gaps") begin test_gaps(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "reset_core") begin test_reset_core(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "reset_ctrl") begin test_reset_ctrl(); pass(); end end
