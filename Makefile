@@ -176,12 +176,20 @@ $$($(1)_DRT): $$(call out_missing,$$($(1)_DIR)/5_2_route.odb) | $$($(1)_GRT)
 	$$(call run_stage,$(1),5_2_route,flow/common/drt.tcl)
 	touch $$@
 
-$(1)_FINAL_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/final.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(1).*.sdc),\
+$(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl $(wildcard flow/$(1).*.sdc),\
     $$($(1)_DRT_HASH))
+$(1)_ECO := $$(call stamp_of,$$($(1)_DIR),5_3_eco,$$($(1)_ECO_HASH))
+$$($(1)_ECO): $$(call out_missing,$$($(1)_DIR)/5_3_eco.odb) | $$($(1)_DRT)
+	$$(call run_stage,$(1),5_3_extract,flow/common/extract.tcl)
+	$$(call run_stage,$(1),5_3_eco,flow/common/eco.tcl)
+	touch $$@
+
+$(1)_FINAL_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/final.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(1).*.sdc),\
+    $$($(1)_ECO_HASH))
 $(1)_FINAL := $$(call stamp_of,$$($(1)_DIR),6_final,$$($(1)_FINAL_HASH))
 $(1)_FINAL_DB := $$($(1)_DIR)/6_final.odb
 $(1)_FINAL_SPEF := $$($(1)_DIR)/6_final.spef
-$$($(1)_FINAL): $$(call out_missing,$$(addprefix $$($(1)_DIR)/6_final.,odb def v spef)) | $$($(1)_DRT)
+$$($(1)_FINAL): $$(call out_missing,$$(addprefix $$($(1)_DIR)/6_final.,odb def v spef)) | $$($(1)_ECO)
 	$$(call run_stage,$(1),6_final,flow/common/final.tcl)
 	touch $$@
 
@@ -197,9 +205,10 @@ $$($(1)_GDS): $$(call out_missing,$$($(1)_DIR)/6_final.gds) | $$($(1)_FINAL) $$(
 $($(1)_SHORT)-cts: $$($(1)_CTS)
 $($(1)_SHORT)-grt: $$($(1)_GRT)
 $($(1)_SHORT)-route: $$($(1)_DRT)
+$($(1)_SHORT)-eco: $$($(1)_ECO)
 $($(1)_SHORT)-final: $$($(1)_FINAL)
 $($(1)_SHORT)-gds: $$($(1)_GDS)
-.PHONY: $($(1)_SHORT)-cts $($(1)_SHORT)-grt $($(1)_SHORT)-route $($(1)_SHORT)-final $($(1)_SHORT)-gds
+.PHONY: $($(1)_SHORT)-cts $($(1)_SHORT)-grt $($(1)_SHORT)-route $($(1)_SHORT)-eco $($(1)_SHORT)-final $($(1)_SHORT)-gds
 
 # Views of a hardened level, from the stage that VIEW_STAGE names
 ifneq ($$($(1)_VIEW_STAGE),)

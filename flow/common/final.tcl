@@ -2,7 +2,7 @@
 # final.tcl    Fill, final database, netlist and parasitics
 # ============================================================================
 
-set stage_db $::env(LEVEL_DIR)/5_2_route.odb
+set stage_db $::env(LEVEL_DIR)/5_3_eco.odb
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 
@@ -12,15 +12,19 @@ set reports $level_dir/reports
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Decap first, then plain fill in what is left.
+# Decap and plain fill in one pass, widest first. The filler fills each gap
+# with cells of its neighbours' threshold flavour, so every flavour is given,
+# and a gap narrower than the smallest decap needs the fill cells in the same
+# pass.
 
-set flavour [lindex $::env(VT_TAGS) 0]
-set decaps {}
-foreach size {10 6 4 2 1} {
-    lappend decaps DECAPx${size}_ASAP7_75t_$flavour
+set fill_cells {}
+foreach flavour $::env(VT_TAGS) {
+    foreach size {10 6 4 2 1} {
+        lappend fill_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
-filler_placement -prefix DECAP_ $decaps
-filler_placement -prefix FILLER_ [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+filler_placement -prefix FILL_ $fill_cells
 global_connect
 check_placement -verbose
 
