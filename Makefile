@@ -52,7 +52,7 @@ CLOCK_GATE_MIN_FLOPS := 4
 
 SYNTH_SCRIPTS := flow/synth/synth.tcl flow/common/kit.mk
 OPEN_SCRIPTS  := flow/common/setup.tcl flow/common/kit.mk
-LEVEL_SCRIPTS     = $(wildcard $(foreach step,floorplan pins pdn place,flow/$(1)/$(step).tcl) \
+LEVEL_SCRIPTS     = $(wildcard $(foreach step,floorplan pins pdn place clock cts,flow/$(1)/$(step).tcl) \
                              flow/$(1)/config.mk)
 FLOORPLAN_SCRIPTS = $(OPEN_SCRIPTS) flow/common/floorplan.tcl flow/common/scan.tcl \
                     flow/common/checks.tcl $(LEVEL_SCRIPTS)
@@ -160,7 +160,7 @@ $(1)_CTS_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/ct
     $$($(1)_PLACE_HASH))
 $(1)_CTS := $$(call stamp_of,$$($(1)_DIR),4_cts,$$($(1)_CTS_HASH))
 $$($(1)_CTS): $$(call out_missing,$$($(1)_DIR)/4_cts.odb) | $$($(1)_PLACE)
-	$$(call run_stage,$(1),4_cts,flow/common/cts.tcl)
+	$$(call run_stage,$(1),4_cts,$$(or $$($(1)_CTS_SCRIPT),flow/common/cts.tcl))
 	touch $$@
 
 $(1)_GRT_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/grt.tcl $(wildcard flow/$(1).*.sdc),\

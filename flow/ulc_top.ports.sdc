@@ -55,9 +55,10 @@ set_multicycle_path 1 -hold -start -from $release_flag -to $control_outputs
 # clk: scan ports
 # ----------------------------------------------------------------------------
 # The chains are idle in functional operation. Their ports take the budget of
-# the snapshot port so that no endpoint is left unconstrained.
+# the snapshot port so that no endpoint is left unconstrained, scan_en and
+# test_mode too, which the layout flow leaves free of case analysis.
 
-set scan_inputs [get_ports scan_in*]
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$outside -max 625 $scan_inputs
 set_input_delay {*}$outside -min 0   $scan_inputs
 

@@ -9,3 +9,7 @@ ulc_top_ENV := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.50 \
 
 # Setup is repaired at placement, for the long wires out to the partitions.
 ulc_top_PLACE_SCRIPT := flow/ulc_top/place.tcl
+
+# The clock gates of the partitions and of the control clock are placed and
+# joined to the tree by hand.
+ulc_top_CTS_SCRIPT := flow/ulc_top/cts.tcl
