@@ -124,7 +124,9 @@ module ulc_axi_master (
 
         // Outputs are registers on clk_ctrl, so they may rise only just
         // after a control edge. The reset flag may pull them low at any edge.
-        if (!phase_before) begin
+        // Nothing is judged while a reset is applied, because a netlist that
+        // starts from a random state settles only once the reset has acted.
+        if (!phase_before && !abort && !abort_before) begin
             if (awready && !awready_before) fail("awready rose after a core-only edge");
             if (wready && !wready_before) fail("wready rose after a core-only edge");
             if (bvalid && !bvalid_before) fail("bvalid rose after a core-only edge");

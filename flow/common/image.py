@@ -25,6 +25,7 @@ units = [
     ("collect",   r"^u_collect\.",                             0xe07020),
     ("control",   r"^u_axi_regs\.|^u_power_ctrl\.|^u_clocking\.", 0xc02060),
     ("tap",       r"^TAP_|^PHY_",                              0xb0b0b0),
+    ("fill",      r"^FILL_",                                   0xeeeeee),
     ("other",     r".",                                        0xd0c060),
 ]
 
