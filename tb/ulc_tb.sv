@@ -2485,7 +2485,9 @@ module ulc_tb;
         phase_before = 1'b0;
         good_change_cycle = 0;
         good_before = 1'b0;
-        good_low_cycles = 1000;
+        // Counted from 0, so that snp_ready is not judged before the reset
+        // has acted on a netlist started from a random state.
+        good_low_cycles = 0;
         win_either = NEVER;
         win_zero = NEVER;
         win_end = NEVER;

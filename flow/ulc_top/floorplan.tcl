@@ -106,6 +106,18 @@ foreach buffer $buffers {
     fix_macro $buffer $x $core_y0 up
 }
 
+# Every buffer is a 42 um wall in the 48.6 um band. East-west traffic crosses
+# it on M6 or in the few rows above it, and its pins face west on M4. Cells
+# packed against the west face left no room for the pins and the layer
+# changes there, and global routing overflowed in that column (run top-4). A
+# placement blockage keeps 8 um along each west face free of cells.
+set dbu [$block getDbUnitsPerMicron]
+set keep_out [expr {round(8.0 * $dbu)}]
+foreach buffer $buffers {
+    set box [[$block findInst $buffer] getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] [$box yMin] [$box xMin] [$box yMax]
+}
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
