@@ -1521,7 +1521,12 @@ module ulc_tb;
                 endcase
                 if ($urandom_range(1) == 0 && !is_snapshot(addr) && addr != A_PWR_CTRL && addr != A_BIST_CTRL &&
                     addr != A_PWR_STATUS) begin
-                    cp_write(addr, $urandom, 4'hF, ok);
+                    // SHIFT is kept, because it scales every combined value
+                    // and a random one voids the expectation of the case in
+                    // flight.
+                    data = $urandom;
+                    if (addr == A_TRK_CFG) data[9:8] = sh_trk_cfg[9:8];
+                    cp_write(addr, data, 4'hF, ok);
                 end else begin
                     cp_read(addr, 1'b0, data, resp, ok, ar_cycle);
                     if (ok && !is_snapshot(addr) && addr != A_PWR_STATUS && addr != A_BIST_STATUS &&

@@ -106,18 +106,6 @@ foreach buffer $buffers {
     fix_macro $buffer $x $core_y0 up
 }
 
-# Every buffer is a 42 um wall in the 48.6 um band. East-west traffic crosses
-# it on M6 or in the few rows above it, and its pins face west on M4. Cells
-# packed against the west face left no room for the pins and the layer
-# changes there, and global routing overflowed in that column (run top-4). A
-# placement blockage keeps 8 um along each west face free of cells.
-set dbu [$block getDbUnitsPerMicron]
-set keep_out [expr {round(8.0 * $dbu)}]
-foreach buffer $buffers {
-    set box [[$block findInst $buffer] getBBox]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] [$box yMin] [$box xMin] [$box yMax]
-}
-
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
@@ -127,3 +115,19 @@ foreach buffer $buffers {
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2.0 -halo_width_y 2.0
+
+# Every buffer is a 42 um wall in the 48.6 um band. East-west traffic crosses
+# it on M6 or in the few rows above it, and its pins face west on M4. Cells
+# packed against the west face left no room for the pins and the layer
+# changes there, and global routing overflowed in that column (run top-4). A
+# placement blockage keeps 8 um along each west face free of cells. It stops
+# 2.5 um from the face, outside the row ends' halo and end caps, which the
+# placement check counts as out of row inside a blockage.
+set dbu [$block getDbUnitsPerMicron]
+set keep_out [expr {round(8.0 * $dbu)}]
+set row_end  [expr {round(2.5 * $dbu)}]
+foreach buffer $buffers {
+    set box [[$block findInst $buffer] getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] [$box yMin] \
+        [expr {[$box xMin] - $row_end}] [$box yMax]
+}
