@@ -590,7 +590,26 @@ its partition with its pins facing west. The south pins lie at 30 to 50%
 The first placed top (run top-3) has a die of 407.8 x 176.9 um, a ratio of
 2.3:1, with gaps of under 2 um between the partitions.
 
-8.1 Partition Port Budgets
+8.1 Floorplan at RTL Freeze
+---------------------------
+
+The outlines and utilizations that the floorplan reaches with the frozen RTL
+are listed below. The partition figures come from run part-6 and its
+sign-off run, the top's from its floorplan of run top-5. Utilization counts
+cells, taps and macros over the core, without fill.
+
+============  ====================  ====================  ==============
+Level         Die (um)              Core (um)             Utilization
+============  ====================  ====================  ==============
+``ulc_part``  97.632 x 126.090      95.472 x 123.930      55.95% routed
+``ulc_top``   407.808 x 176.850     405.648 x 174.690     not routed yet
+============  ====================  ====================  ==============
+
+The partition's core is sized for 54% with the scan netlist. The clock tree
+and its hold buffers, most of them on the shift paths between neighbouring
+scan flops, add two points, so the routed partition misses the 54% target.
+
+8.2 Partition Port Budgets
 --------------------------
 
 Every input and output of ``ulc_part`` is registered on both sides of the
@@ -639,5 +658,7 @@ stays about 40% above its plan at every value. The two MAC lanes take about
 with a multiplexer because synthesis turns their constant branches into
 synchronous resets and then infers only five clock gates. The cell counts in
 this section come from the synthesis runs recorded in ``runs/``. The weight
-latencies come from the partition's unit simulations and are not yet measured
-by a committed check.
+latencies in the table come from the partition's unit simulations. At
+``TRK_MULTS = 3`` the measurement bench (``scripts/measure_latency.sh``)
+finds 21 cycles in the burst case and 18 in the workload, from the handshake
+at the pins, and 1,294 cycles for the 256 updates of a partition's DMRS set.

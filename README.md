@@ -17,31 +17,36 @@ the east.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model,
-constraints, floorplans and the flow through placement exist for both levels.
-Clock trees, routing, GDS, the full `signoff` runs and the hand-off views are
-not built yet, so every sign-off check after placement is open and listed in
-`signoff/pending`. The RTL is not frozen.
+The design is **not signed off**. The partition has been taken to GDS (run
+part-6) and passes every check of its `signoff` run except the three listed
+below. The top level is being taken through the same flow on the partition's
+routed views. Every open item is listed in `signoff/pending` with its figure.
 
-The figures below come from commit 0ee3498, whose clean CI run gave the bench
-figures and run part-5, and from the runs named in the table. Figures that
-rest on the SRAMs' typical-only timing views are marked as estimates.
+The RTL is **frozen at commit 4c41fb5**. After the freeze an RTL change needs
+a reason from a report, a review or a failing test, given in its commit
+message.
+
+The figures below come from commit bfd3dd9 and the runs named in the table.
+Timing rests on the SRAMs' typical-only views (derated by 10%), so every slack
+is an estimate.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition WNS +94.9 ps at placement (TRK_MULTS = 3) | runs part-5 | open (placement only, estimate) |
-| Top level at 1.25 ns | WNS no worse than -62 ps at placement | WNS +197.4 ps, TNS 0 at placement | runs top-3 | open (placement only, estimate) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +40.7 ps, hold +5.1 ps (FF), every mode and corner | `signoff` run of part-6 | met (estimate) |
+| Top level at 1.25 ns | 1.25 ns | not routed yet | run top-5 | open |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
-| Weight latency | 24 cycles | 21 cycles (TRK_MULTS = 3) | partition unit simulation, no committed check | open |
-| DMRS update of 1,024 tracks | 2,000 cycles | 1,278 cycles (TRK_MULTS = 3) | bench workload | met |
-| Partition size | 23,500 cells planned | 33,875 cells at synthesis (TRK_MULTS = 3) | runs part-5 | over plan |
-| Top size | 16,500 cells planned | 22,588 cells at synthesis | top synthesis of the trial netlist | over plan |
-| Partition utilization | 54% | 53.4% placed | runs part-4 | met |
-| Channels between partitions | 10 um | under 2 um (core 405.6 um wide for four partitions of 100.44 um) | runs top-3 | met, no script measures it yet |
-| SLVT share | 25% of cells | 21.9% (partition, placed) | runs part-4 | partition only |
-| Static IR drop | 1.9% top, 0.5% partition | VDD 31.9%, VSS 21.8% (early estimate, guessed activity) | `runs/top_first_place.rst` | open |
-| Uncertainty, input and output budgets | 25/8 ps, 500/625/560/1,250 ps | in the SDC of every mode | `flow/*.sdc`, `signoff --early` | constraints only |
+| Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh` | met |
+| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles | `scripts/measure_latency.sh` | met |
+| Partition size | 23,500 cells planned | 33,872 cells at synthesis | `signoff` run of part-6 | over plan |
+| Top size | 16,500 cells planned | 22,588 cells at synthesis | top synthesis | over plan |
+| Partition utilization | 54% | 55.95% routed | `scripts/measure_layout.tcl`, part-6 | missed |
+| Channels | 10 um | 2.1 um in the partition | `scripts/measure_layout.tcl`, part-6 | met in the partition |
+| SLVT share | 25% of cells | 16.4% in the partition | `scripts/measure_layout.tcl`, part-6 | met in the partition |
+| Static IR drop | 0.5% partition, 1.9% top | partition 0.39%; top estimate VDD 1.25%, VDD_TRK 1.62%, VSS 1.77% | `signoff` run of part-6; `runs/ulc_top_early_ir.rst` | partition met, top estimated |
+| Clock-pin slew at TT | 60 ps | 75.7 ps on 4 of 2,881 partition registers | `signoff` run of part-6 | missed |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 14 of 20; partition 25 of 30 and 18 of 20 | `make test`, `signoff` run of part-6 | partition missed |
+| Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `make test` | met |
 
 ## Building and testing
 
@@ -49,19 +54,31 @@ The test command is
 
     make test
 
-It runs `signoff run signoff/ulc_top.toml --only lock,design,bench,mutants`
-and the reference model's self-checks. CI (`.ci/run`) also runs the partition
-flow through placement, `scripts/check_floorplan.tcl` and `signoff run --early`
-on both levels.
+It runs the reference model's self-checks and
+`signoff run signoff/ulc_top.toml --only lock,design,bench,coverage,mutants`,
+then the partition's coverage. CI (`.ci/run`) also runs the partition flow
+through placement, `scripts/check_floorplan.tcl` and `signoff run --early` on
+both levels.
 
-`make part-place` and `make top-place` build each level through placement.
-Each stage keeps its database in `build/` and is redone only when the content
-of its inputs changes. `TRK_MULTS` (default 3) sets the tracker's multipliers.
+`make signoff` builds both levels from the netlist to GDS, runs `signoff` on
+the partition and then on the top, and runs the project's own checks:
+weight latency and update time, SLVT share, utilization and channels
+(`make measure`), the four-state power-cycle, reset and netlist BIST
+simulations (`make gate`), the scan shift simulation (`make scan-shift`) and
+flat timing across the hierarchy (`make flat-sta`). `make handoff` collects
+the GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and bump map in
+`build/handoff/`.
 
-The flow needs the installed tools: Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3 and the `signoff` command, which
-is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed
-off. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
+Each stage keeps its database in `build/` and is redone only when the
+content of its inputs changes: `make part-place`, `part-cts`, `part-grt`,
+`part-route`, `part-eco`, `part-final`, `part-gds`, `part-views`, and the same
+for `top-`. `TRK_MULTS` (default 3) sets the tracker's multipliers.
+
+The flow needs the installed tools: Yosys with `read_slang`, OpenROAD and
+OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the `signoff`
+command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff`
+counts as signed off. The ASAP7 platform is taken from
+`$FLOW_HOME/platforms/asap7`.
 
 ## Repository
 
@@ -69,8 +86,9 @@ off. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, verification plan |
 | `rtl/` | Verilog of the top (`rtl/top`), the partition (`rtl/part`), wrappers (`rtl/common`) and SRAM models (`rtl/models`) |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, gate-level benches (`tb/gate`) and the measurement bench (`tb/measure`) |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `flow/` | synthesis, floorplan, grid, placement scripts, SDC by mode, UPF |
+| `flow/` | synthesis, floorplan, grid, placement, clock, routing, ECO and fill scripts, SDC by mode, UPF |
+| `scripts/` | own checks: floorplan, measurements, gate-level simulations, scan shift, flat timing |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs, run records and pictures |
