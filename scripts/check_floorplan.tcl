@@ -95,7 +95,8 @@ foreach macro $macros {
             set top [$above yMax]
         }
     }
-    verdict [expr {$top == [$core yMax]}] "macro north $name" \
+    # The macros stand on the 48 nm track grid, up to one pitch below the edge.
+    verdict [expr {[$core yMax] - $top >= 0 && [$core yMax] - $top < round(0.048 * $dbu)}] "macro north $name" \
         [format "top edge at %.3f um, column top %.3f um, core top %.3f um" \
             [um [$box yMax]] [um $top] [um [$core yMax]]]
 
@@ -278,9 +279,26 @@ verdict [expr {$slvt <= 0.25 * $logic}] "SLVT share" \
 # ----------------------------------------------------------------------------
 
 # Every flop is a scan flop whose SE is scan_en, and every clock gate opens
-# with scan_en. The chains are stitched after placement: until then each SI
-# takes its own flop's QN and scan_in drives nothing, which is reported here.
-set scan_enable [[$block findBTerm scan_en] getNet]
+# with scan_en. The flow buffers scan_en, so its nets are followed through
+# the buffers from the port. The chains are stitched after global placement:
+# no SI takes its own flop's QN, and each scan_in drives one pin.
+set scan_enable {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    lappend scan_enable $net
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend frontier [$out getNet]
+                }
+            }
+        }
+    }
+}
 set scan 0
 set plain {}
 set loose {}
@@ -291,7 +309,7 @@ foreach inst $cells {
     set name [[$inst getMaster] getName]
     if {[string match SDFH* $name]} {
         incr scan
-        if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+        if {[[$inst findITerm SE] getNet] ni $scan_enable} {
             lappend loose [$inst getName]
         }
         if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
@@ -301,7 +319,7 @@ foreach inst $cells {
         lappend plain [$inst getName]
     } elseif {[string match ICG* $name]} {
         incr gates
-        if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+        if {[[$inst findITerm SE] getNet] ni $scan_enable} {
             lappend closed [$inst getName]
         }
     }
@@ -329,8 +347,8 @@ foreach bit {0 1 2 3} {
         incr loads [llength [$net getITerms]]
     }
 }
-puts [format "INFO  %-26s %s" "scan chains" \
-    "not stitched yet: $own_si flops take their own QN, scan_in drives $loads pins"]
+verdict [expr {$own_si == 0 && $loads == 4}] "scan chains" \
+    "$own_si flops take their own QN, scan_in drives $loads pins (stitched: 0 and 4)"
 
 puts ""
 puts "check_floorplan: $passed passed, $failed failed"
