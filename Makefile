@@ -44,6 +44,7 @@ ulc_top_RTL        ?= $(sort $(wildcard rtl/common/*.v rtl/common/*.sv rtl/part/
 ulc_top_PARAMS     :=
 ulc_top_BLACKBOXES := ulc_part
 ulc_top_BLACKBOX_PARAMS := TRK_MULTS
+ulc_top_VIEW_STAGE := FINAL
 
 CLOCK_PERIOD_PS      := 1250
 CLOCK_GATE_MIN_FLOPS := 4
@@ -268,13 +269,13 @@ handoff-gds: gds
 	mkdir -p $(HANDOFF)/gds
 	$(foreach level,$(LAYOUT_LEVELS),cp $($(level)_DIR)/6_final.gds $(HANDOFF)/gds/$(level).gds;)
 
-handoff-lef: part-views
+handoff-lef: part-views top-views
 	mkdir -p $(HANDOFF)/lef
-	cp $(ulc_part_DIR)/ulc_part.lef $(HANDOFF)/lef/
+	cp $(ulc_part_DIR)/ulc_part.lef $(ulc_top_DIR)/ulc_top.lef $(HANDOFF)/lef/
 
-handoff-lib: part-views
+handoff-lib: part-views top-views
 	mkdir -p $(HANDOFF)/lib
-	cp $(ulc_part_DIR)/ulc_part_{ss,tt,ff}.lib $(HANDOFF)/lib/
+	cp $(ulc_part_DIR)/ulc_part_{ss,tt,ff}.lib $(ulc_top_DIR)/ulc_top_{ss,tt,ff}.lib $(HANDOFF)/lib/
 
 handoff-netlist: final
 	mkdir -p $(HANDOFF)/netlist
