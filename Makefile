@@ -350,8 +350,11 @@ top-image: top-place
 
 MEASURE_DIR := build/measure
 
+# The burst case reaches the longest weight latency, the workload gives the
+# DMRS update time.
 measure-latency:
 	scripts/measure_latency.sh
+	MEASURE_TEST=burst MEASURE_DIR=$(MEASURE_DIR)/latency_burst scripts/measure_latency.sh
 
 measure-layout: part-final top-final
 	mkdir -p $(MEASURE_DIR)

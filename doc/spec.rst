@@ -590,11 +590,11 @@ its partition with its pins facing west. The south pins lie at 30 to 50%
 The first placed top (run top-3) has a die of 407.8 x 176.9 um, a ratio of
 2.3:1, with gaps of under 2 um between the partitions.
 
-8.1 Floorplan at RTL Freeze
----------------------------
+8.1 Floorplan of the First Routed Pass
+--------------------------------------
 
-The outlines and utilizations that the floorplan reaches with the frozen RTL
-are listed below. The partition figures come from run part-6 and its
+The outlines and utilizations that the floorplan reaches with the RTL of the
+first routed pass are listed below. The partition figures come from run part-6 and its
 sign-off run, the top's from its floorplan of run top-5. Utilization counts
 cells, taps and macros over the core, without fill.
 

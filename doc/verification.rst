@@ -485,3 +485,35 @@ Point                          Reason
                                The state register holds only the nine codes
                                that the case lists.
 =============================  ==============================================
+
+8 Checks on Netlists and Layout
+===============================
+
+The project's own checks cover what the sign-off command does not. Each
+runs from ``make`` and fails on a missing input, an unreadable report or a
+missed target. Their benches are described in ``tb/gate/ulc_gate_checks.rst``
+and ``tb/measure/README.rst``. The results below come from the netlists
+written from the placed databases of the same RTL and from the routed
+partition of run part-6. The final netlists of the top do not exist yet.
+
+===========================  ==========================  ========================================
+Check                        Target                      Result
+===========================  ==========================  ========================================
+``make gate-bist``           all 16 SRAMs pass           PASS, DONE 2,946 cycles after start
+``make gate-power_cycle``    no unknown at the top, one  FAIL at cycle 817: capture registers
+                             symbol passes               read unknown weights taken while the
+                                                         banks were cleared
+``make gate-reset_x``        no unknown control output   FAIL at cycle 35: ``control_rst_n``
+                             after reset                 never becomes known
+``make scan-shift``          every chain shifts          PASS on all 20 chains
+``make measure``             weight latency 24, DMRS     21 (burst), 18 (workload), 1,294 cycles
+                             update 2,000
+``make measure``             SLVT 25%, channels 10 um,   16.4%, 2.1 um and 55.95% in the
+                             utilization 54%             partition (utilization missed)
+``make flat-sta``            no negative slack           not run, no final top netlist
+===========================  ==========================  ========================================
+
+Each check was seen to fail on a bad input: a bypassed clamp bit (power
+cycle), a control register without reset (reset), stuck SRAM bits (BIST), a
+cut chain link (scan shift), and tightened limits or altered databases
+(measurements).

@@ -9,10 +9,13 @@ The partition ``ulc_part`` is built by ``make part-place`` with the flow in
 ``flow/``, at 1.25 ns, corners SS (setup) and FF (hold), 5% derates and 25/8 ps
 of uncertainty. The top ``ulc_top`` is built by ``make top-place`` on the
 partition's abstract and timing views, with the same corners and margins.
-Timing at placement uses ideal clocks. The runs are listed below in order. Slacks are in ps, utilization counts cells, taps and macros
-over the core, and overflow is the share of global-routing tiles that the
-placer's congestion estimate marks as overflowed. No run has been routed yet,
-so there is no DRC count (n/a).
+Timing at placement uses ideal clocks. From run part-6 on, ``make part-gds``
+and ``make top-final`` continue through the clock tree, routing, the ECO and
+fill. The runs are listed below in order. Slacks are in ps, utilization
+counts cells, taps and macros over the core, and overflow is the share of
+global-routing tiles that the placer's congestion estimate marks as
+overflowed (for runs that reached global routing, the router's overflow
+count). DRC is the detailed router's violation count.
 
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 Run        Netlist          Stage reached     WNS     TNS    Hold    Overflow   DRC    Util.  Core (um)
@@ -26,7 +29,17 @@ part-5     RTL, 33.9k       placement (CI)    +94.9   0      -0.3    0.10%      
 top-1      RTL, 22.7k       placement         +236.5  0      -0.3    0.51%      n/a    76%    420.6 x 174.7
 top-2      RTL, 22.7k       placement         +185.0  0      -0.3    n/a        n/a    76%    n/a
 top-3      RTL, 22.7k       placement         +197.4  0      -0.3    0.58%      n/a    76%    405.6 x 174.7
+part-6     RTL, 33.9k       GDS, sign-off     +40.7   0      +5.1    0          0      56.0%  95.5 x 123.9
+top-4      RTL, 22.6k       global route      -187.4  n/a    -12.2   1,973      n/a    n/a    405.6 x 174.7
+top-5      RTL, 22.6k       global route      -156.1  n/a    -98.0   4,546      n/a    n/a    405.6 x 174.7
+top-6      RTL, 22.6k       see record        n/a     n/a    n/a     n/a        n/a    n/a    405.6 x 174.7
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
+
+Run part-6 is the first routed partition, with scan chains, clock trees,
+the ECO stage and fill (``part_route.rst``). Its slacks are those of its
+sign-off run, every mode at SS, TT and FF on freshly extracted parasitics.
+Runs top-4 to top-6 are recorded in ``top_route.rst``. Their setup figures
+are those of the test ports, which the flow times without case analysis.
 
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
@@ -57,6 +70,8 @@ Record                               Subject
 ``part_early.rst``                   early sign-off of the partition and the top
 ``ulc_top_early_ir.rst``             early static drop of the top, bump map
 ``top_first_place.rst``              first placement of the top on the partition views
+``part_route.rst``                   first routed partition, its clock tree, ECO and fill
+``top_route.rst``                    top clock gates and the global-route overflow
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and

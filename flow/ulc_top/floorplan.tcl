@@ -95,14 +95,22 @@ foreach part $partitions {
 # ----------------------------------------------------------------------------
 # Snapshot buffers
 # ----------------------------------------------------------------------------
-# Each buffer stands on the south edge of the core under its partition, just
-# west of the partition's clock pin, with its pins facing west to the forward
-# registers under the partition's snapshot pins.
+# Each buffer stands on the south edge of the core under its partition with
+# its pins facing west. Buffers 0 and 1 stand just west of their partition's
+# clock pin, by the forward registers under the partition's snapshot pins.
+# Buffers 2 and 3 stand at the east end of their partition, because a buffer
+# under the third partition's clock pin walled off the band's east-bound
+# traffic from the crossbar to the collection unit, about 600 nets on M6
+# alone, and global routing overflowed over it (runs top-4 and top-5).
 
 set buffer_width 8.36
 foreach buffer $buffers {
     regexp {gen_part\\?\[(\d+)} $buffer -> index
-    set x [expr {[lindex $part_x0 $index] + 0.44 * $part_width - $buffer_width}]
+    if {$index < 2} {
+        set x [expr {[lindex $part_x0 $index] + 0.44 * $part_width - $buffer_width}]
+    } else {
+        set x [expr {[lindex $part_x0 $index] + $part_width - $buffer_width - 2.5}]
+    }
     fix_macro $buffer $x $core_y0 up
 }
 

@@ -22,9 +22,13 @@ part-6) and passes every check of its `signoff` run except the three listed
 below. The top level is being taken through the same flow on the partition's
 routed views. Every open item is listed in `signoff/pending` with its figure.
 
-The RTL is **frozen at commit 4c41fb5**. After the freeze an RTL change needs
-a reason from a report, a review or a failing test, given in its commit
-message.
+The RTL is **not frozen**. It last changed at commit 6c355f1, from which
+every layout here is built. The four-state netlist simulations found two
+faults that need RTL changes before the freeze: the `ctrl_rst_n` synchronizer
+runs on `clk_ctrl`, which is stopped during the core reset (reset_x), and the
+result clamps open before the lanes have flushed reads of the weight banks
+taken while the banks were cleared after power-up (power_cycle). Both are
+listed in `signoff/pending`.
 
 The figures below come from commit bfd3dd9 and the runs named in the table.
 Timing rests on the SRAMs' typical-only views (derated by 10%), so every slack
