@@ -15,7 +15,7 @@ Run      Change                                        Setup    Hold    Global r
 =======  ============================================  =======  ======  ==============
 top-4    clock gates fed ahead of the register tree    -187.4   -12.2   1,973 overflows
 top-5    8 um keep-out west of every snapshot buffer   -156.1   -98.0   4,546 overflows
-top-6    buffers 2 and 3 at their partitions' east     see 4    see 4   see 4
+top-6    buffers 2 and 3 at their partitions' east     -152.9   -107.0  0 overflows
          ends
 =======  ============================================  =======  ======  ==============
 
@@ -39,8 +39,10 @@ output. The partition registers, about 190 ps (SS) behind their clock pin,
 then land near the top's registers, whose tree is about 350 ps deep.
 
 Run top-4 needed 4,501 hold buffers at the tree, mostly on the shift paths
-of the top's chains. In run top-5 hold repair stopped after 9 buffers with
-hold at -98 ps (RSZ-0064). The worst endpoints were scan inputs of control
+of the top's chains. In runs top-5 and top-6 hold repair at the tree stopped
+after a few buffers and one resized cell with hold at -98 and -107 ps
+(RSZ-0064), and the repair at global route of run top-6 started again from
+-112 ps on 632 endpoints. The worst endpoints were scan inputs of control
 registers (``beam_pending``) fed by a chain neighbour on ``clk``, and control
 outputs captured by ``clk``. The cause was not found in this pass.
 
@@ -60,11 +62,13 @@ Run top-5 kept cells 8 um away from each buffer's west face. The overflow
 grew to 4,546 in the same column, which showed that the cause is the wall
 and not the cells beside it. Run top-6 moves buffers 2 and 3 to the east
 ends of their partitions, out of the crossbar's path to the collection unit.
+Its global route ends with no overflow after 14 extra iterations, with 17.2%
+of the resources used (M2 27%, M4 22%, M6 30%).
 
 4 Not Checked
 =============
 
-* No top run has reached detailed routing, so the top has no GDS and no
+* No top run has finished detailed routing, so the top has no GDS and no
   sign-off run.
 * The flow still times the test ports in functional mode. Their budget
   should be set for the flow alone, so that repair does not chase paths
