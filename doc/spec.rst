@@ -585,7 +585,9 @@ partitions, the gaps between them and 2.16 um at each side. Its height is that
 of a partition, the band and 1.08 um margins. The band is 48.6 um (180 rows):
 the 42 um snapshot buffer, a 2 um halo and 4.5 um of rows for the clamps and
 feed registers. Each snapshot buffer stands on the south edge of the core under
-its partition with its pins facing west. The south pins lie at 30 to 50%
+its partition with its pins facing west, buffers 0 and 1 by their
+partition's snapshot pins and buffers 2 and 3 at the east end of their
+partition, out of the crossbar's path to the collection unit. The south pins lie at 30 to 50%
 (``smp_``), 53 to 62% (``snp_``) and 76 to 96% (``cmb_``) of the die width.
 The first placed top (run top-3) has a die of 407.8 x 176.9 um, a ratio of
 2.3:1, with gaps of under 2 um between the partitions.
