@@ -32,7 +32,7 @@ top-3      RTL, 22.7k       placement         +197.4  0      -0.3    0.58%      
 part-6     RTL, 33.9k       GDS, sign-off     +40.7   0      +5.1    0          0      56.0%  95.5 x 123.9
 top-4      RTL, 22.6k       global route      -187.4  n/a    -12.2   1,973      n/a    n/a    405.6 x 174.7
 top-5      RTL, 22.6k       global route      -156.1  n/a    -98.0   4,546      n/a    n/a    405.6 x 174.7
-top-6      RTL, 22.6k       global route      -152.9  n/a    -107.0  0          n/a    n/a    405.6 x 174.7
+top-6      RTL, 22.6k       global route      -143.7  n/a    -3.5    0          n/a    n/a    405.6 x 174.7
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -40,6 +40,8 @@ the ECO stage and fill (``part_route.rst``). Its slacks are those of its
 sign-off run, every mode at SS, TT and FF on freshly extracted parasitics.
 Runs top-4 to top-6 are recorded in ``top_route.rst``. Their setup figures
 are those of the test ports, which the flow times without case analysis.
+Run top-6 routed globally without overflow but stopped in the incremental
+route after its repair (GRT-0229).
 
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL

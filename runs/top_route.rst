@@ -15,8 +15,9 @@ Run      Change                                        Setup    Hold    Global r
 =======  ============================================  =======  ======  ==============
 top-4    clock gates fed ahead of the register tree    -187.4   -12.2   1,973 overflows
 top-5    8 um keep-out west of every snapshot buffer   -156.1   -98.0   4,546 overflows
-top-6    buffers 2 and 3 at their partitions' east     -152.9   -107.0  0 overflows
-         ends
+top-6    buffers 2 and 3 at their partitions' east     -152.9   -107.0  0 overflows,
+         ends                                                           GRT-0229 after
+                                                                        repair
 =======  ============================================  =======  ======  ==============
 
 The setup figures are those of the ``scan_en`` and ``test_mode`` ports,
@@ -63,7 +64,13 @@ grew to 4,546 in the same column, which showed that the cause is the wall
 and not the cells beside it. Run top-6 moves buffers 2 and 3 to the east
 ends of their partitions, out of the crossbar's path to the collection unit.
 Its global route ends with no overflow after 14 extra iterations, with 17.2%
-of the resources used (M2 27%, M4 22%, M6 30%).
+of the resources used (M2 27%, M4 22%, M6 30%). The repair that follows
+inserted 1,385 hold buffers and brought hold from -112 to -3.5 ps, and then
+the incremental global route that closes the repair stopped with GRT-0229
+(vertical edge usage 65,535 against 3,400 at gcell 113, 70, about x = 64 um
+and y = 40 um, in the control region). The counter value points to an
+overflow inside the incremental router rather than to real demand. The next
+pass is to route the repaired netlist globally from scratch.
 
 4 Not Checked
 =============

@@ -19,9 +19,10 @@ the east.
 
 The design is **not signed off**. The partition has been taken to GDS (run
 part-6), and its whole `signoff` run passes 25 checks with two open: the
-clock-pin slew at TT and the mutant bar. The top level has reached global
-routing on the partition's routed views with no overflow (run top-6), but has
-no GDS or sign-off run yet. Every open item is listed in `signoff/pending`
+clock-pin slew at TT and the mutant bar. The top level has been routed
+globally on the partition's routed views with no overflow (run top-6), but
+stopped in the incremental route after its repair and has no GDS or sign-off
+run yet. Every open item is listed in `signoff/pending`
 with its figure.
 
 The RTL is **not frozen**. It last changed at commit 6c355f1, from which
@@ -32,14 +33,14 @@ result clamps open before the lanes have flushed reads of the weight banks
 taken while the banks were cleared after power-up (power_cycle). Both are
 listed in `signoff/pending`.
 
-The figures below come from commit 78c68f5 and the runs named in the table.
+The figures below come from commit 78c68f5 (top: run top-6) and the runs named in the table.
 Timing rests on the SRAMs' typical-only views (derated by 10%), so every slack
 is an estimate.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +40.7 ps, hold +5.1 ps (FF), every mode and corner | `signoff` run of part-6 | met (estimate) |
-| Top level at 1.25 ns | 1.25 ns | global route without overflow, hold -112 ps before repair | run top-6 | open |
+| Top level at 1.25 ns | 1.25 ns | global route without overflow, hold -3.5 ps after repair; stopped in the incremental route (GRT-0229) | run top-6 | open |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
 | Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh` | met |
