@@ -91,7 +91,8 @@ also resets the divider enable register, which stops ``clk_ctrl`` while it is
 active. The control-domain reset is therefore generated in the core domain. It
 is held from the synchronized ``rst_n`` until ``clk_ctrl`` has made eight
 rising edges after the core reset ends. ``ctrl_rst_n`` is synchronized on
-``clk_ctrl`` and extends the same control-domain reset, which is held until
+``clk`` as well, so that its synchronizer is clocked while ``clk_ctrl`` is
+stopped, and extends the same control-domain reset, which is held until
 ``clk_ctrl`` has made eight rising edges after the synchronized ``ctrl_rst_n``
 is released. After a fall of ``ctrl_rst_n`` the partitions are isolated and
 ``pwr_req`` is low within 16 core cycles.
@@ -368,7 +369,9 @@ of that first beat, either result is correct.
 
 After every partition reset the extrapolator writes zero into all 128 words of
 both banks and only then raises ``part_ready``. The top releases isolation only
-after ``part_ready``.
+after ``part_ready``. While the banks are cleared the lanes use a zero weight,
+the value that the clear writes, since a bank port that writes returns no
+stored word.
 
 4.6 Beam Changes
 ----------------

@@ -358,9 +358,11 @@ module ulc_part #(
         end
     end
 
+    // While the banks are cleared their ports write, so a lane read returns
+    // the old word. The lanes use a zero weight then, the cleared value.
     always @(posedge clk) begin
-        lane0_masked <= symbol_mask_now[{feed_beat_reg[2], 1'b0, feed_beat_reg[1:0]}];
-        lane1_masked <= symbol_mask_now[{feed_beat_reg[2], 1'b1, feed_beat_reg[1:0]}];
+        lane0_masked <= symbol_mask_now[{feed_beat_reg[2], 1'b0, feed_beat_reg[1:0]}] | clear_busy;
+        lane1_masked <= symbol_mask_now[{feed_beat_reg[2], 1'b1, feed_beat_reg[1:0]}] | clear_busy;
     end
 
     assign lane0_weight = lane0_masked ? 20'd0 : lane_word[19:0];

@@ -56,9 +56,9 @@ module ulc_clocking (
         .gclk        (clk_ctrl)
     );
 
-    // control reset
+    // control reset, synchronized on clk, which runs during the core reset
     ulc_sync u_ctrl_reset_sync (
-        .clk (clk_ctrl),
+        .clk (clk),
         .d   (ctrl_rst_n),
         .q   (ctrl_sync_q)
     );
