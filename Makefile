@@ -54,7 +54,7 @@ CLOCK_GATE_MIN_FLOPS := 4
 SYNTH_SCRIPTS := flow/synth/synth.tcl flow/common/kit.mk
 OPEN_SCRIPTS  := flow/common/setup.tcl flow/common/kit.mk
 LEVEL_SCRIPTS     = $(wildcard $(foreach step,floorplan pins pdn place clock cts,flow/$(1)/$(step).tcl) \
-                             flow/$(1)/config.mk)
+                             flow/$(1)/config.mk) $($(1)_FLOW_SDC)
 FLOORPLAN_SCRIPTS = $(OPEN_SCRIPTS) flow/common/floorplan.tcl flow/common/scan.tcl \
                     flow/common/checks.tcl $(LEVEL_SCRIPTS)
 PLACE_SCRIPTS     = $(OPEN_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
@@ -73,14 +73,19 @@ level_env = DESIGN=$(1) LEVEL_DIR=$($(1)_DIR) LEVEL_FLOW=flow/$(1) \
 # The layout stages of a level read its hardened blocks as macros, with the
 # blocks' own views at SS and FF. Synthesis keeps them as black boxes.
 block_views = $(foreach block,$($(1)_BLACKBOXES),$($(block)_DIR)/$(block)$(2))
-layout_env  = $(call level_env,$(1)) $(if $($(1)_BLACKBOXES),\
+# A level may give its layout stages an SDC of their own (LEVEL_FLOW_SDC).
+layout_env  = $(call level_env,$(1)) $(if $($(1)_FLOW_SDC),SDC_FUNC=$($(1)_FLOW_SDC)) \
+              $(if $($(1)_BLACKBOXES),\
               MACRO_LEFS="$(MACRO_LEFS) $(call block_views,$(1),.lef)" \
               LIBS_WC="$(LIBS_WC) $(call block_views,$(1),_ss.lib)" \
+              LIBS_TT="$(LIBS_TT) $(call block_views,$(1),_tt.lib)" \
               LIBS_BC="$(LIBS_BC) $(call block_views,$(1),_ff.lib)")
 
 # view_session LEVEL, CORNER
-# One session a corner. The abstract is written once, with the SS view.
-view_session = $(call level_env,$(1)) VIEW_CORNER=$(2) VIEW_DIR=$($(1)_DIR) \
+# One session a corner. The abstract is written once, with the SS view. The
+# views are written with the level's hardened blocks and its own functional
+# SDC.
+view_session = $(call layout_env,$(1)) SDC_FUNC=flow/$(1).func.sdc VIEW_CORNER=$(2) VIEW_DIR=$($(1)_DIR) \
     VIEW_DB=$($(1)_$($(1)_VIEW_STAGE)_DB) VIEW_SPEF=$($(1)_$($(1)_VIEW_STAGE)_SPEF) \
     VIEW_LEF=$(if $(filter ss,$(2)),$($(1)_DIR)/$(1).lef) \
     openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
@@ -164,11 +169,13 @@ $$($(1)_CTS): $$(call out_missing,$$($(1)_DIR)/4_cts.odb) | $$($(1)_PLACE)
 	$$(call run_stage,$(1),4_cts,$$(or $$($(1)_CTS_SCRIPT),flow/common/cts.tcl))
 	touch $$@
 
-$(1)_GRT_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/grt.tcl $(wildcard flow/$(1).*.sdc),\
-    $$($(1)_CTS_HASH))
+# The repair and the global route that follows it run in two sessions.
+$(1)_GRT_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/grt.tcl flow/common/grt_route.tcl \
+    $(wildcard flow/$(1).*.sdc),$$($(1)_CTS_HASH))
 $(1)_GRT := $$(call stamp_of,$$($(1)_DIR),5_1_grt,$$($(1)_GRT_HASH))
 $$($(1)_GRT): $$(call out_missing,$$($(1)_DIR)/5_1_grt.odb) | $$($(1)_CTS)
-	$$(call run_stage,$(1),5_1_grt,flow/common/grt.tcl)
+	$$(call run_stage,$(1),5_1_grt_repair,flow/common/grt.tcl)
+	$$(call run_stage,$(1),5_1_grt,flow/common/grt_route.tcl)
 	touch $$@
 
 $(1)_DRT_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/drt.tcl,$$($(1)_GRT_HASH))
@@ -177,7 +184,7 @@ $$($(1)_DRT): $$(call out_missing,$$($(1)_DIR)/5_2_route.odb) | $$($(1)_GRT)
 	$$(call run_stage,$(1),5_2_route,flow/common/drt.tcl)
 	touch $$@
 
-$(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl $(wildcard flow/$(1).*.sdc),\
+$(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_repair.tcl $(wildcard flow/$(1).*.sdc),\
     $$($(1)_DRT_HASH))
 $(1)_ECO := $$(call stamp_of,$$($(1)_DIR),5_3_eco,$$($(1)_ECO_HASH))
 $$($(1)_ECO): $$(call out_missing,$$($(1)_DIR)/5_3_eco.odb) | $$($(1)_DRT)

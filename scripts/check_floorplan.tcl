@@ -60,7 +60,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Cells, taps and macros over the core, as sign-off counts it. The plan is 54%
-# at floorplan, and placement may add buffers up to 60%.
+# in the final database. The floorplan sizes the core for 54% with 7% of
+# growth of the cell area still to come, so placement starts near 51.5%, and
+# placement may add buffers up to 60%.
 set planned [setting $level_flow/floorplan.tcl {^set utilization\s+(\S+)}]
 verdict [expr {$planned ne "" && abs($planned - 0.54) < 0.005}] "utilization setting" \
     "floorplan target $planned, plan 0.54"
@@ -74,8 +76,8 @@ foreach inst [concat $cells $macros] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-verdict [expr {$utilization >= 52.0 && $utilization <= 60.0}] "placed utilization" \
-    [format "%.1f%% of %.0f um2 (bounds 52 to 60%%)" $utilization $core_area]
+verdict [expr {$utilization >= 50.0 && $utilization <= 60.0}] "placed utilization" \
+    [format "%.1f%% of %.0f um2 (bounds 50 to 60%%)" $utilization $core_area]
 
 # ----------------------------------------------------------------------------
 # Macros

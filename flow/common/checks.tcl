@@ -144,3 +144,41 @@ proc check_grids {nets} {
     }
     utl::info FLW 135 "Grids $nets reach every instance."
 }
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+
+# Timing with the tree built, for the stages after the tree.
+proc open_tree_timing {} {
+    set ::clock_tree_built 1
+    read_flow_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
+# Worst paths of a stage into STAGE_setup.txt and STAGE_hold.txt, and the
+# totals into the log.
+proc report_stage {stage {paths 20}} {
+    set reports $::env(LEVEL_DIR)/reports
+    report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.txt
+    report_checks -path_delay min -group_path_count $paths -endpoint_path_count 1 \
+        -digits 1 > $reports/${stage}_hold.txt
+    report_tns -digits 1
+    report_wns -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_design_area
+}
+
+# The router leaves its last violations in its report; no report is none.
+proc router_violations {report} {
+    set violations 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    return $violations
+}

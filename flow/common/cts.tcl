@@ -73,9 +73,35 @@ utl::info FLW 141 "[expr {[llength $macro_clocks] / 2}] SRAM clock pins are held
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest register's leaf buffer. Joined to that leaf itself,
+# the SRAM's pin and wire overloaded it (75.7 ps of clock-pin slew at TT on
+# its registers, run part-6).
+set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach {term register} $macro_clocks {
-    $term connect [[$register findITerm CLK] getNet]
+    set leaf_net [[$register findITerm CLK] getNet]
+    set leaf_driver ""
+    foreach sink [$leaf_net getITerms] {
+        if {[$sink isOutputSignal]} {
+            set leaf_driver [$sink getInst]
+        }
+    }
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+        utl::error FLW 142 "[$register getName]/CLK has no leaf buffer to feed [[$term getInst] getName]/clk."
+    }
+    set parent_net [[$leaf_driver findITerm A] getNet]
+    set name [[$term getInst] getName]
+    set buffer [odb::dbInst_create $block $sram_clock_master clkbuf_sram_$name]
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    $term connect $net
+    lassign [pin_centre $term] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
+utl::info FLW 143 "[expr {[llength $macro_clocks] / 2}] SRAM clock buffers added beside the SRAM pins."
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -105,15 +131,7 @@ estimate_parasitics -placement
 # Checks and reports
 # ----------------------------------------------------------------------------
 
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.txt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -digits 1 > $reports/4_cts_hold.txt
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_design_area
+report_stage 4_cts
 
 check_constrained
 check_macros

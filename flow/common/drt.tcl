@@ -4,6 +4,7 @@
 
 set stage_db $::env(LEVEL_DIR)/5_1_grt.odb
 source flow/common/setup.tcl
+source flow/common/checks.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
@@ -13,13 +14,6 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $level_dir/logs/5_2_maze.log \
     -or_seed 42 -drc_report_iter_step 10 -verbose 1
 
-# The router leaves its last violations in its report.
-set violations 0
-if {[file exists $reports/5_2_route_drc.rpt]} {
-    set handle [open $reports/5_2_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-utl::info FLW 150 "Detailed routing ends with $violations violations."
+utl::info FLW 150 "Detailed routing ends with [router_violations $reports/5_2_route_drc.rpt] violations."
 
 write_db $level_dir/5_2_route.odb

@@ -64,14 +64,6 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/6_final_setup.txt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -digits 1 > $reports/6_final_hold.txt
+report_stage 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.txt
 report_clock_skew -digits 1 > $reports/6_final_skew.txt
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_design_area

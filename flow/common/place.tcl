@@ -46,10 +46,7 @@ check_macros
 check_supply_pins
 check_grids $::env(SUPPLY_NETS)
 
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.txt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-    -digits 1 > $reports/3_place_hold.txt
+report_stage 3_place 10
 
 # Ten worst paths, start and end, by class of path
 proc list_paths {delay from to title file} {
@@ -70,11 +67,5 @@ list_paths max [list -from [all_registers]] [list -to [all_registers]] "Setup, r
 list_paths max [list -from [all_inputs]] {} "Setup, from inputs (ps)" $summary
 list_paths max {} [list -to [all_outputs]] "Setup, to outputs (ps)" $summary
 list_paths min {} {} "Hold, all paths (ps)" $summary
-
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_design_area
 
 write_db $level_dir/3_place.odb

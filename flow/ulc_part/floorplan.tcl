@@ -14,8 +14,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # (4 A / h + 30) / (h + 50) = 2.5 gives h = 124 um for A = 12,540 um2, so
 # 459 rows. That leaves about 38 um of rows under the state SRAM (84 um) for
 # the MAC lanes. The width follows from 54% utilization of cells and macros
-# over the core.
+# over the core, counted with the growth of the cell area from here to the
+# final database: 4,262 um2 grew to 4,493 um2 (5.4%) with the scan, tree and
+# repair cells of run part-6, whose core sized on the floorplan's cells alone
+# ended at 55.95%. A growth of 7% leaves a margin for other netlists.
 set utilization 0.54
+set cell_growth 1.07
 set core_height [expr {459 * 0.270}]
 set site_width  0.054
 set margin      1.080
@@ -31,7 +35,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_width [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
+set core_width [expr {ceil(($cell_area * $cell_growth + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
 utl::info FLW 140 [format "Cells %.0f um2, macros %.0f um2, core %.3f x %.3f um." \
     $cell_area $macro_area $core_width $core_height]
 

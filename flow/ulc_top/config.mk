@@ -13,3 +13,7 @@ ulc_top_PLACE_SCRIPT := flow/ulc_top/place.tcl
 # The clock gates of the partitions and of the control clock are placed and
 # joined to the tree by hand.
 ulc_top_CTS_SCRIPT := flow/ulc_top/cts.tcl
+
+# The layout stages read the functional SDC with the test ports' setup
+# checks taken out (flow.sdc gives the reason).
+ulc_top_FLOW_SDC := flow/ulc_top/flow.sdc

@@ -45,17 +45,9 @@ estimate_parasitics -placement
 # Checks and reports
 # ----------------------------------------------------------------------------
 
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.txt
+report_stage 3_place
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
     -format end -digits 1 > $reports/3_place_setup_ends.txt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-    -digits 1 > $reports/3_place_hold.txt
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_design_area
 
 check_constrained
 check_macros
