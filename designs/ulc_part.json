@@ -63,6 +63,7 @@
       "+test=reset_min +seed=1",
       "+test=power",
       "+test=bist",
+      "+test=memfault",
       "+test=axi",
       "+test=gaps",
       "+test=tracker"

@@ -3,6 +3,33 @@
 // ============================================================================
 `timescale 1ns/1ps
 
+// ============================================================================
+// SRAM faults
+// ============================================================================
+
+// Faults are listed by the runs and applied inside the macro models by the
+// bound modules at the end of this file. A macro is named by its bit of
+// BIST_STATUS.FAIL.
+package ulc_sram_faults;
+
+    localparam integer MAX_FAULTS = 8;
+    localparam integer STUCK      = 0;
+    localparam integer COUPLED    = 1;
+
+    integer count = 0;
+    integer target    [0:MAX_FAULTS-1];
+    integer kind      [0:MAX_FAULTS-1];
+    integer word      [0:MAX_FAULTS-1];
+    integer aggressor [0:MAX_FAULTS-1];
+    integer bit_index [0:MAX_FAULTS-1];
+    reg     value     [0:MAX_FAULTS-1];
+
+    // macros found in the block
+    reg [15:0] found    = 16'd0;
+    reg        repeated = 1'b0;
+
+endpackage
+
 module ulc_tb;
 
     localparam integer MAX_BEATS     = 65536;
@@ -2284,6 +2311,101 @@ module ulc_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Memory BIST with faulty macros
+    // ------------------------------------------------------------------------
+
+    localparam integer PASS_MIDDLE  = 0;
+    localparam integer PASS_FIRST   = 1;
+    localparam integer PASS_LAST    = 2;
+    localparam integer PASS_COUPLED = 3;
+
+    function automatic string pass_text(input integer pass);
+        case (pass)
+            PASS_MIDDLE: return "middle word stuck";
+            PASS_FIRST:  return "first word stuck";
+            PASS_LAST:   return "last word stuck";
+            default:     return "middle word coupled to the word below";
+        endcase
+    endfunction
+
+    // Pass k makes one macro of every partition and snapshot buffer k
+    // faulty. The macro rotates with the partition and the pass, so every
+    // engine kind meets every fault. The coupled fault is set when the
+    // down(r1,w0) element writes the word below, so only the final up(r0)
+    // element can read it.
+    task automatic plan_faults(input integer pass, output reg [15:0] expected);
+        integer macro;
+        integer words;
+        integer width;
+        integer f;
+        ulc_sram_faults::count = 0;
+        expected = 16'd0;
+        for (int p = 0; p < 5; p++) begin
+            macro = (p == 4) ? pass : 4 + 3 * p + (p + pass) % 3;
+            words = (macro >= 4 && (macro - 4) % 3 != 0) ? 128 : 256;
+            width = (macro < 4) ? 32 : ((macro - 4) % 3 == 0) ? 128 : 64;
+            f = ulc_sram_faults::count;
+            ulc_sram_faults::target[f] = macro;
+            ulc_sram_faults::kind[f] = (pass == PASS_COUPLED) ? ulc_sram_faults::COUPLED : ulc_sram_faults::STUCK;
+            case (pass)
+                PASS_FIRST: ulc_sram_faults::word[f] = 0;
+                PASS_LAST:  ulc_sram_faults::word[f] = words - 1;
+                default:    ulc_sram_faults::word[f] = words / 2;
+            endcase
+            ulc_sram_faults::aggressor[f] = words / 2 - 1;
+            ulc_sram_faults::bit_index[f] = $urandom_range(width - 1);
+            ulc_sram_faults::value[f] = (pass == PASS_COUPLED) ? 1'b1 : 1'((p + pass) % 2);
+            ulc_sram_faults::count = f + 1;
+            expected[macro] = 1'b1;
+        end
+    endtask
+
+    // Started and polled as in the bist run
+    task automatic faulty_bist(input string what, input [15:0] expected);
+        integer    start;
+        reg [31:0] status;
+        reg [3:0]  state;
+        reg_write(A_BIST_CTRL, 32'd1);
+        snp_block_from = cp_b_cycle + 8;
+        reg_read(A_BIST_STATUS, status);
+        if (status !== 32'h1) fail($sformatf("BIST_STATUS 0x%08x after the start, expected BUSY", status));
+        start = cycle;
+        wait_state(S_BIST, 2000);
+        snp_block_from = NEVER;
+        if (snp_ready) fail("snp_ready high in state BIST");
+
+        status = 32'h1;
+        while (!status[1]) begin
+            if (cycle - start > 40000) fail("BIST not done within 40,000 cycles");
+            read_state(state);
+            if (state == S_BIST && snp_ready) fail("snp_ready high in state BIST");
+            reg_read(A_BIST_STATUS, status);
+        end
+        if (status !== {expected, 16'h0002})
+            fail($sformatf("BIST_STATUS 0x%08x with %s, expected FAIL bits 0x%04x and DONE", status, what,
+                           expected));
+        expect_read(A_PWR_STATUS, {28'd0, S_ON}, 32'h0000010F);
+        expect_snp_ready(64);
+        if (!finished) $display("bist with %s: FAIL bits 0x%04x", what, status[31:16]);
+    endtask
+
+    task automatic test_memfault();
+        reg [15:0] expected;
+        watchdog_cycles = 120000;
+        u_board.set_delays(200.0, 1000.0);
+        initial_reset();
+        if (ulc_sram_faults::found !== 16'hFFFF || ulc_sram_faults::repeated)
+            fail($sformatf("SRAM models found for FAIL bits 0x%04x, expected all 16 once", ulc_sram_faults::found));
+        power_on();
+
+        for (int pass = PASS_MIDDLE; pass <= PASS_COUPLED; pass++) begin
+            plan_faults(pass, expected);
+            faulty_bist(pass_text(pass), expected);
+            ulc_sram_faults::count = 0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Register map and protocol
     // ------------------------------------------------------------------------
 
@@ -2535,7 +2657,7 @@ module ulc_tb;
 
         case (test_name)
             "workload", "burst", "straddle", "beam", "gaps", "reset_core", "reset_ctrl", "reset_min", "power",
-            "bist", "axi", "tracker": bench_ready = 1'b1;
+            "bist", "memfault", "axi", "tracker": bench_ready = 1'b1;
             default: fail({"unknown test ", test_name});
         endcase
     end
@@ -2552,6 +2674,170 @@ module ulc_tb;
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "reset_min") begin test_reset_min(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "power") begin test_power(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "bist") begin test_bist(); pass(); end end
+    initial begin while (!bench_ready) @(negedge clk); if (test_name == "memfault") begin test_memfault(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "axi") begin test_axi(); pass(); end end
 
 endmodule
+
+// ============================================================================
+// SRAM fault injection
+// ============================================================================
+
+// Decides from the model's ports which bits of the read data are faulty. A
+// stuck fault holds one bit of one word at its value. A coupled fault sets
+// the bit of the word to its value when the aggressor word is written with a
+// 0 in that bit, and the next write of the word clears it. The mask applies
+// from the access that reads the word until the next access.
+module ulc_sram_fault #(
+    parameter integer ADDR_BITS = 8,
+    parameter integer DATA_BITS = 32
+) (
+    input                      clk,
+    input                      ce_in,
+    input                      we_in,
+    input      [ADDR_BITS-1:0] addr_in,
+    input      [DATA_BITS-1:0] wd_in,
+    output reg [DATA_BITS-1:0] mask,
+    output reg [DATA_BITS-1:0] level
+);
+
+    import ulc_sram_faults::*;
+
+    integer macro;
+    reg     hit     [0:MAX_FAULTS-1];
+    reg     coupled [0:MAX_FAULTS-1];
+
+    function automatic integer find(input string path, input string text);
+        for (int i = 0; i + text.len() <= path.len(); i++)
+            if (path.substr(i, i + text.len() - 1) == text) return i;
+        return -1;
+    endfunction
+
+    // The macro is found by parts of the instance path, which the RTL and
+    // the flattened netlists share (u_u_state_sram.u_mem in the final one).
+    initial begin : identify
+        string  path;
+        integer part;
+        integer buffer;
+        path = $sformatf("%m");
+        part = find(path, "u_part");
+        buffer = find(path, "gen_part[");
+        macro = -1;
+        if (find(path, "u_snapshot_buffer") >= 0 && buffer >= 0) begin
+            macro = path.substr(buffer + 9, buffer + 9).atoi();
+        end else if (part >= 0) begin
+            part = path.substr(part + 6, part + 6).atoi();
+            if (find(path, "u_state_sram") >= 0) macro = 4 + 3 * part;
+            else if (find(path, "u_weight_bank0") >= 0) macro = 5 + 3 * part;
+            else if (find(path, "u_weight_bank1") >= 0) macro = 6 + 3 * part;
+        end
+        if (macro >= 0) begin
+            if (found[macro]) repeated = 1'b1;
+            found[macro] = 1'b1;
+        end
+        for (int f = 0; f < MAX_FAULTS; f++) begin
+            hit[f] = 1'b0;
+            coupled[f] = 1'b0;
+        end
+        mask = {DATA_BITS{1'b0}};
+        level = {DATA_BITS{1'b0}};
+    end
+
+    always @(posedge clk) begin : apply
+        reg [DATA_BITS-1:0] bits;
+        reg [DATA_BITS-1:0] values;
+        bits = {DATA_BITS{1'b0}};
+        values = {DATA_BITS{1'b0}};
+        for (int f = 0; f < MAX_FAULTS; f++) begin
+            if (f >= count || target[f] != macro) begin
+                hit[f] = 1'b0;
+                coupled[f] = 1'b0;
+            end else if (ce_in === 1'b1) begin
+                hit[f] = addr_in == word[f] && (kind[f] == STUCK || coupled[f]);
+                if (we_in === 1'b1 && addr_in == word[f]) coupled[f] = 1'b0;
+                if (we_in === 1'b1 && addr_in == aggressor[f] && wd_in[bit_index[f]] === 1'b0) coupled[f] = 1'b1;
+            end
+            if (hit[f]) begin
+                bits[bit_index[f]] = 1'b1;
+                values[bit_index[f]] = value[f];
+            end
+        end
+        mask <= bits;
+        level <= values;
+    end
+
+endmodule
+
+// The read data is overwritten on the falling edge, after the model has
+// loaded it and before the BIST engine compares it. The model is reached
+// upwards by its module name, which holds in the RTL and in the netlists
+// alike, so every model type has a wrapper of its own.
+module ulc_sram_fault_256x128 (
+    input          clk,
+    input          ce_in,
+    input          we_in,
+    input  [7:0]   addr_in,
+    input  [127:0] wd_in
+);
+
+    wire [127:0] mask;
+    wire [127:0] level;
+
+    ulc_sram_fault #(
+        .ADDR_BITS (8),
+        .DATA_BITS (128)
+    ) u_fault (.*);
+
+    always @(negedge clk) begin
+        if (|mask) fakeram_256x128.rd_out = (fakeram_256x128.rd_out & ~mask) | (level & mask);
+    end
+
+endmodule
+
+module ulc_sram_fault_128x64 (
+    input          clk,
+    input          ce_in,
+    input          we_in,
+    input  [6:0]   addr_in,
+    input  [63:0]  wd_in
+);
+
+    wire [63:0] mask;
+    wire [63:0] level;
+
+    ulc_sram_fault #(
+        .ADDR_BITS (7),
+        .DATA_BITS (64)
+    ) u_fault (.*);
+
+    always @(negedge clk) begin
+        if (|mask) fakeram7_128x64.rd_out = (fakeram7_128x64.rd_out & ~mask) | (level & mask);
+    end
+
+endmodule
+
+module ulc_sram_fault_256x32 (
+    input          clk,
+    input          ce_in,
+    input          we_in,
+    input  [7:0]   addr_in,
+    input  [31:0]  wd_in
+);
+
+    wire [31:0] mask;
+    wire [31:0] level;
+
+    ulc_sram_fault #(
+        .ADDR_BITS (8),
+        .DATA_BITS (32)
+    ) u_fault (.*);
+
+    always @(negedge clk) begin
+        if (|mask) fakeram7_256x32.rd_out = (fakeram7_256x32.rd_out & ~mask) | (level & mask);
+    end
+
+endmodule
+
+bind fakeram_256x128 ulc_sram_fault_256x128 u_sram_fault (.*);
+bind fakeram7_128x64 ulc_sram_fault_128x64 u_sram_fault (.*);
+bind fakeram7_256x32 ulc_sram_fault_256x32 u_sram_fault (.*);
