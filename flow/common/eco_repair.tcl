@@ -22,13 +22,55 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 
 # The wires of every net on a new or resized cell are removed, so that the
-# router lays them again to the cells' new pins.
-set changed {}
+# router lays them again to the cells' new pins. The nets of the cells beside
+# them go too: with a new neighbour a cell's pins can lose their access
+# points, and the router stopped on an untouched pin with DRT-1231 (run
+# part-7, u_tracker.innov_a[23] next to one hold buffer).
+set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]} {
         continue
     }
+    lappend moved $inst
+}
+
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
+set bin   [expr {5 * $dbu}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
+}
+
+set cells $moved
+foreach inst $moved {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+            if {![info exists bins($i,$j)]} {
+                continue
+            }
+            foreach other $bins($i,$j) {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1
+                    && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+                    lappend cells $other
+                }
+            }
+        }
+    }
+}
+
+set changed {}
+foreach inst $cells {
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -42,7 +84,7 @@ dict for {name net} $changed {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 152 "[dict size $changed] nets are routed again."
+utl::info FLW 152 "[llength $moved] cells changed, [dict size $changed] nets are routed again."
 
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
