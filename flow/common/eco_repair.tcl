@@ -19,13 +19,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin 0
-detailed_placement
 
-# The wires of every net on a new or resized cell are removed, so that the
-# router lays them again to the cells' new pins. The nets of the cells beside
-# them go too: with a new neighbour a cell's pins can lose their access
-# points, and the router stopped on an untouched pin with DRT-1231 (run
-# part-7, u_tracker.innov_a[23] next to one hold buffer).
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -35,6 +29,17 @@ foreach inst [$block getInsts] {
     lappend moved $inst
 }
 
+# A new cell abutting a scan flop left its SI pin without an access point
+# (DRT-1231 on u_tracker.innov_a[23], run part-7), so new and resized cells
+# keep a site free on each side.
+foreach inst $moved {
+    dpl::set_padding_inst $inst 1 1
+}
+detailed_placement
+
+# The wires of every net on a new or resized cell are removed, so that the
+# router lays them again to the cells' new pins. The nets of the cells beside
+# them go too, so that the router finds their pins' access again.
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {2 * $dbu}]
 set bin   [expr {5 * $dbu}]
