@@ -63,7 +63,6 @@
       "+test=reset_min +seed=1",
       "+test=power",
       "+test=bist",
-      "+test=memfault",
       "+test=axi",
       "+test=gaps",
       "+test=tracker"

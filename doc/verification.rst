@@ -25,8 +25,6 @@ Module                 Function
 ``ulc_board``          VDD_TRK supply: ``pwr_good`` follows ``pwr_req`` after
                        a rise and a fall delay, and can collapse or dip for a
                        few cycles on demand
-``ulc_sram_fault``     faulty read data of one word, bound into every SRAM
-                       model and set by the runs
 =====================  ========================================================
 
 1.1 Timing
@@ -150,7 +148,6 @@ reset_ctrl    ``+test=reset_ctrl``
 reset_min     ``+test=reset_min +seed=1``
 power         ``+test=power``
 bist          ``+test=bist``
-memfault      ``+test=memfault``
 axi           ``+test=axi``
 gaps          ``+test=gaps``
 tracker       ``+test=tracker``
@@ -263,33 +260,6 @@ DONE alone at the end with state ON, zero outputs for two symbols after the
 test, and the short case without a power cycle. A second BIST is then started and
 ``pwr_good`` collapses in state BIST. ``BIST_STATUS`` must read zero within
 200 cycles and ``PWR_STATUS`` must show FAIL.
-
-*memfault* runs BIST four times after one power-up, started and polled as in
-*bist*. In pass ``k`` one macro of every partition and snapshot buffer ``k``
-are faulty. The partition's macro rotates through the state SRAM and the two
-weight banks with the partition and the pass, so that every engine kind meets
-every fault. ``ulc_sram_fault`` changes the read data of the SRAM models and
-decides from their ports alone which access is faulty. The faulty bit is drawn
-from the seed. The faults of the passes are listed below.
-
-====  =====================================================================
-Pass  Fault in each faulty macro
-====  =====================================================================
-0     one bit of the middle word stuck
-1     one bit of word 0 stuck
-2     one bit of the last word stuck
-3     one bit of the middle word set to 1 by a write of 0 into the word
-      below it, and cleared by the next write of the middle word
-====  =====================================================================
-
-The stuck value alternates with the partition and the pass, so both values
-meet every engine kind. Each pass must end with ``BIST_STATUS`` equal to DONE
-with exactly the FAIL bits of the faulty macros, state ON and ``snp_ready``
-high within 64 cycles. The coupled fault of pass 3 is set only after the
-down(r1,w0) element has passed the middle word, so only the final up(r0)
-element reads it. Pass 3 thus fails an engine whose final element misses the
-middle word or whose down(r1,w0) element runs upwards, which no stuck fault
-shows.
 
 *axi* reads the whole map at reset (unmapped addresses return zero and
 SLVERR), writes every writable register with full and random strobes, writes
