@@ -122,7 +122,14 @@ s_axi ready and valid outputs low               ``rst_n`` low +4 to release +16,
 for at least 2 cycles
 s_axi ready and valid rise only after a         always (monitor)
 control edge
+``pwr_req`` and every s_axi output change       always, except ``rst_n`` low
+only after a control edge                       +0 to +4
 ==============================================  ===============================
+
+The reset flag that gates ``pwr_req`` and the s_axi ready and valid outputs
+may fall on any core edge once the synchronized ``rst_n`` asserts, and the
+last check above does not judge those cycles. A fall of ``ctrl_rst_n`` must
+lower these outputs on a control edge.
 
 The protocol monitor also requires ``awready`` equal to ``wready``, high for
 one control cycle and only with both ``awvalid`` and ``wvalid``, one

@@ -299,6 +299,9 @@ module ulc_tb;
     reg     good_before;
     integer good_low_cycles;
 
+    // control outputs at the last rising edge
+    reg [41:0] control_before;
+
     // output windows: either the expected value or zero, then zero
     integer win_either;
     integer win_zero;
@@ -1388,6 +1391,8 @@ module ulc_tb;
     endtask
 
     task automatic monitor_pins();
+        reg [41:0] control_now;
+
         // reset edges at the pins
         if (!rst_n && !rst_low_before) begin
             rst_fall = cycle;
@@ -1444,6 +1449,17 @@ module ulc_tb;
         if (pwr_good !== good_before) good_change_cycle = cycle;
         good_before = pwr_good;
         good_low_cycles = pwr_good ? 0 : good_low_cycles + 1;
+
+        // control outputs on control edges
+        // The reset flag that gates them falls at any core edge once rst_n is
+        // synchronized, so the four cycles after a fall of rst_n are not
+        // judged. A fall of ctrl_rst_n must still act on a control edge.
+        control_now = {pwr_req, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
+                       s_axi_bresp, s_axi_rresp, s_axi_rdata};
+        if (!phase_before && cycle - rst_fall > 4 && control_now !== control_before)
+            fail($sformatf("control output changed after a core-only edge: pwr_req aw w b ar r %b to %b, data 0x%h to 0x%h",
+                           control_before[41:36], control_now[41:36], control_before[35:0], control_now[35:0]));
+        control_before = control_now;
 
         // control clock phase
         if (rst_n && cycle - rst_rise > 8 && cycle - rst_fall > 8 && ctrl_phase == phase_before)
@@ -2488,6 +2504,7 @@ module ulc_tb;
         axi_quiet_until = NEVER;
         out_tolerate_until = 0;
         phase_before = 1'b0;
+        control_before = 42'd0;
         good_change_cycle = 0;
         good_before = 1'b0;
         // Counted from 0, so that snp_ready is not judged before the reset
