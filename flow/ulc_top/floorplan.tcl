@@ -139,3 +139,24 @@ foreach buffer $buffers {
     odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] [$box yMin] \
         [expr {[$box xMin] - $row_end}] [$box yMax]
 }
+
+# A tap column that falls in a keep-out counts as out of row there (79 taps
+# with the partitions of run part-7). No cell is placed in the keep-out, and
+# the rows west of it keep their own taps, so those taps are removed.
+set removed 0
+foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax]
+            && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+utl::info FLW 202 "$removed taps removed from the keep-outs."
+
