@@ -595,24 +595,27 @@ partition, out of the crossbar's path to the collection unit. The south pins lie
 The first placed top (run top-3) has a die of 407.8 x 176.9 um, a ratio of
 2.3:1, with gaps of under 2 um between the partitions.
 
-8.1 Floorplan of the First Routed Pass
---------------------------------------
+8.1 Floorplan at RTL Freeze
+---------------------------
 
-The outlines and utilizations that the floorplan reaches with the RTL of the
-first routed pass are listed below. The partition figures come from run part-6 and its
-sign-off run, the top's from its floorplan of run top-5. Utilization counts
-cells, taps and macros over the core, without fill.
+The outlines and utilizations that the floorplan reaches with the frozen RTL
+are listed below. The partition figures come from run part-7 and its
+sign-off run, the top's from its floorplan of run top-7. Utilization counts
+cells, taps and macros over the core, without fill, and the top's counts the
+partitions as macros.
 
 ============  ====================  ====================  ==============
 Level         Die (um)              Core (um)             Utilization
 ============  ====================  ====================  ==============
-``ulc_part``  97.632 x 126.090      95.472 x 123.930      55.95% routed
-``ulc_top``   407.808 x 176.850     405.648 x 174.690     not routed yet
+``ulc_part``  103.356 x 126.090     101.196 x 123.930     53.42% routed
+``ulc_top``   430.704 x 176.850     428.544 x 174.690     77% routed
 ============  ====================  ====================  ==============
 
-The partition's core is sized for 54% with the scan netlist. The clock tree
-and its hold buffers, most of them on the shift paths between neighbouring
-scan flops, add two points, so the routed partition misses the 54% target.
+The partition's core is sized for 54% of the scan netlist's cells and macros
+with 7% growth of the cell area still to come. The clock tree and its hold
+buffers, most of them on the shift paths between neighbouring scan flops,
+grew the cell area by 5.4% in run part-6, whose core was sized without that
+allowance and ended at 55.95%.
 
 8.2 Partition Port Budgets
 --------------------------

@@ -33,6 +33,8 @@ part-6     RTL, 33.9k       GDS, sign-off     +40.7   0      +5.1    0          
 top-4      RTL, 22.6k       global route      -187.4  n/a    -12.2   1,973      n/a    n/a    405.6 x 174.7
 top-5      RTL, 22.6k       global route      -156.1  n/a    -98.0   4,546      n/a    n/a    405.6 x 174.7
 top-6      RTL, 22.6k       global route      -143.7  n/a    -3.5    0          n/a    n/a    405.6 x 174.7
+part-7     RTL, 34.5k       GDS, sign-off     +44.0   0      +2.0    0          0      53.4%  101.2 x 123.9
+top-7      RTL, 22.7k       GDS, sign-off     +18.8   0      -29.6   0          0      77%    428.5 x 174.7
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,

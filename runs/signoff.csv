@@ -2,24 +2,50 @@ name,figure,value
 ulc_part,bench_axi_transactions,958
 ulc_part,bench_bist_cycles,2741
 ulc_part,bench_combine_latency_cycles,22
-ulc_part,bench_full_load_from_ns,5183
-ulc_part,bench_full_load_to_ns,6810
+ulc_part,bench_full_load_from_ns,5178
+ulc_part,bench_full_load_to_ns,6805
 ulc_part,bench_power_up_cycles,340
-ulc_part,bench_random_snapshots,6060
+ulc_part,bench_random_snapshots,6666
 ulc_part,bench_reset_cases,240
 ulc_part,bench_snapshot_entries_checked,1024
 ulc_part,bench_snapshot_readbacks,90
 ulc_part,bench_snapshot_set_cycles,1278
 ulc_part,bench_symbol_cycles,26229
-ulc_part,cell_area_um2,4449.12
-ulc_part,core_area_um2,11831.8
-ulc_part,die_area_um2,12310.4
+ulc_part,cell_area_um2,4526.62
+ulc_part,core_area_um2,12541.2
+ulc_part,die_area_um2,13032.2
 ulc_part,excepted_endpoints,0
 ulc_part,exceptions,2
-ulc_part,hold_slack_ns,0.005067
+ulc_part,hold_slack_ns,0.002
 ulc_part,period_ns,1.25
-ulc_part,power_mw,27.8834
-ulc_part,setup_slack_ns,0.040746
-ulc_part,synth_cells,33872
+ulc_part,power_mw,28.2639
+ulc_part,setup_slack_ns,0.043989
+ulc_part,synth_cells,34464
 ulc_part,timed_endpoints,12250
-ulc_part,wire_length_um,161716
+ulc_part,wire_length_um,165068
+ulc_top,bench_axi_transactions,958
+ulc_top,bench_bist_cycles,2741
+ulc_top,bench_combine_latency_cycles,22
+ulc_top,bench_full_load_from_ns,5178
+ulc_top,bench_full_load_to_ns,6805
+ulc_top,bench_power_up_cycles,340
+ulc_top,bench_random_snapshots,6666
+ulc_top,bench_reset_cases,240
+ulc_top,bench_snapshot_entries_checked,1024
+ulc_top,bench_snapshot_readbacks,90
+ulc_top,bench_snapshot_set_cycles,1278
+ulc_top,bench_symbol_cycles,26229
+ulc_top,cell_area_um2,3735.82
+ulc_top,core_area_um2,74862.4
+ulc_top,die_area_um2,76170
+ulc_top,excepted_endpoints,42
+ulc_top,exceptions,13
+ulc_top,hold_slack_ns,-0.029552
+ulc_top,max_delays_ns,1.25
+ulc_top,multicycles,3
+ulc_top,period_ns,1.25
+ulc_top,power_mw,141.031
+ulc_top,setup_slack_ns,0.018801
+ulc_top,synth_cells,22653
+ulc_top,timed_endpoints,26021
+ulc_top,wire_length_um,354305

@@ -1,5 +1,5 @@
 ==========================================================
-ulc_top: Clock Tree and Global Route (runs top-4 to top-6)
+ulc_top: Clock Tree, Routing and Sign-off (runs top-4 to top-7)
 ==========================================================
 
 1 Runs
@@ -72,11 +72,74 @@ and y = 40 um, in the control region). The counter value points to an
 overflow inside the incremental router rather than to real demand. The next
 pass is to route the repaired netlist globally from scratch.
 
-4 Not Checked
+4 Run top-7
+===========
+
+Run top-7 builds the top from synthesis to GDS and views with ``make
+top-gds top-views NUM_CORES=10`` on the views of run part-7, whose wider
+partitions give a die of 430.704 x 176.850 um. Three changes came with it.
+The layout stages read ``flow/ulc_top/flow.sdc``, which takes the setup
+checks from ``scan_en`` and ``test_mode`` out, since no sign-off mode times
+a path from them. The repair at global route is followed by a global route
+from the start in a session of its own, in place of the incremental route
+that stopped with GRT-0229. The ECO reroutes the nets of the cells beside
+every changed cell. The floorplan also removes 79 taps that fell in the
+keep-outs west of the snapshot buffers, where detailed placement counted them
+out of row (DPL-0033).
+
+The stages gave the figures below. Slacks are in ps, from the flow's reports
+at SS and FF.
+
+==============  =======  ======  ===================================================
+Stage           Setup    Hold    Notes
+==============  =======  ======  ===================================================
+Placement       +100.0   -0.2    ideal clocks, 76% utilization with the partitions
+Clock tree      +7.5     +4.8    4,525 hold buffers, from -141.8 ps
+Global route    +16.3    -7.8    373 hold buffers before the route, no overflow,
+                                 17.1% used
+Detailed route  n/a      n/a     8,843 violations after the first pass, 0 after
+                                 the seventh, 46 minutes
+Extracted       +34.9    -0.6    26 hold misses
+ECO             n/a      n/a     13 hold buffers, 1,745 nets routed again, 0
+                                 violations, 28 minutes
+Final           +21.0    -1.1    ``snp_data[41]`` to ``u_snapshot_path.port_data``
+==============  =======  ======  ===================================================
+
+Hold repair at the tree no longer stopped early. In runs top-5 and top-6 it
+had stopped after a few buffers (RSZ-0064) with the test ports missing setup
+by 150 ps, and with their setup checks taken out it ran to +10 ps on 1,379
+endpoints. Most of these are shift paths between the ``clk`` and
+``clk_ctrl`` registers, whose tree ends about 100 ps later. A trial of the
+later stages on the views of run part-6 had shown the same ECO routing
+cleanly in 37 minutes on 6 threads.
+
+5 Sign-off of Run top-7
+=======================
+
+The whole run ``signoff run signoff/ulc_top.toml -j 8 --record`` ends FAIL
+with 25 checks passed, among them drc, lvs, ir, power, gatesim, equiv, rtl
+and mutants. The misses are listed below and in ``signoff/pending``.
+
+===========  ============================================================
+Check        Miss
+===========  ============================================================
+structure    ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` constant and
+             ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` unread, with no
+             ``[[allow]]`` entry
+slack        hold in shift mode -29.6 ps at FF on 65 endpoints, from
+             ``s_axi_awaddr[2]`` to ``u_axi_regs.awaddr_q[2]``
+clocks       clock-pin slew 66.4 ps at TT on 2 of 3,935 registers
+electrical   slew 0.4311 ns at SS on 83 pins (limit 0.32 ns)
+levels       the partition's run is OPEN
+===========  ============================================================
+
+Setup met in every mode (+18.8 ps). The flow repairs hold in the functional
+SDC only, so the shift mode's port paths were never repaired.
+
+6 Not Checked
 =============
 
-* No top run has finished detailed routing, so the top has no GDS and no
-  sign-off run.
-* The flow still times the test ports in functional mode. Their budget
-  should be set for the flow alone, so that repair does not chase paths
-  that sign-off holds by case analysis.
+* The four-state simulations on the final netlists stopped at their first
+  check with ``scan_out[19:16]`` unknown. The cause was not found.
+* Flat timing (``scripts/flat_sta.sh``) misses hold at FF by 15.2 ps in
+  func and 30.8 ps in shift.

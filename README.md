@@ -10,49 +10,54 @@ a hardened tracker partition (`ulc_part`) on the switched supply VDD_TRK.
 
 ![Placed ulc_top](runs/top_place.png)
 
-The placed top level above (run top-3 in `runs/README.rst`) shows the four
+The placed top level above (run top-3 in `runs/README.rst`, before the partitions widened) shows the four
 partitions in a row along the north edge and the band below them with the
 snapshot buffers, staging and crossbar in the centre and output collection in
 the east.
 
 ## Status
 
-The design is **not signed off**. The partition has been taken to GDS (run
-part-6), and its whole `signoff` run passes 25 checks with two open: the
-clock-pin slew at TT and the mutant bar. The top level has been routed
-globally on the partition's routed views with no overflow (run top-6), but
-stopped in the incremental route after its repair and has no GDS or sign-off
-run yet. Every open item is listed in `signoff/pending`
-with its figure.
+The design is **not signed off**. Both levels have been built from the RTL
+to GDS and judged by whole `signoff` runs (runs part-7 and top-7 in
+`runs/README.rst`, figures in `runs/signoff.csv`). The partition's run ends
+OPEN with 25 checks passed, and the mutant bar and the slew at the SE pins
+open. The top's run ends FAIL with 25 checks passed and five misses: hold in
+shift mode (-29.6 ps at FF on 65 port endpoints), slew (0.43 ns against
+0.32 ns on 83 pins), clock-pin slew at TT (66.4 ps on 2 registers), two
+constant outputs and four unread inputs of the AXI port with no `[[allow]]`
+entry, and `levels`, since the partition is OPEN. Every miss, also of the
+project's own checks, is listed in `signoff/pending` with its figure.
 
-The RTL is **not frozen**. It last changed at commit 6c355f1, from which
-every layout here is built. The four-state netlist simulations found two
-faults that need RTL changes before the freeze: the `ctrl_rst_n` synchronizer
-runs on `clk_ctrl`, which is stopped during the core reset (reset_x), and the
-result clamps open before the lanes have flushed reads of the weight banks
-taken while the banks were cleared after power-up (power_cycle). Both are
-listed in `signoff/pending`.
+The RTL is **frozen** at commit 154de91, from which both layouts are built.
+Any later RTL change needs a reason from a report, a review or a failing
+test, written in its commit message.
 
-The figures below come from commit 78c68f5 (top: run top-6) and the runs named in the table.
-Timing rests on the SRAMs' typical-only views (derated by 10%), so every slack
-is an estimate.
+Of the own checks, the scan shift through all 20 chains and the
+measurements pass on the final netlists. The four-state simulations
+(power_cycle, reset_x, bist) pass on the synthesized netlists of 154de91 but
+stop on the final netlists with `scan_out[19:16]` unknown, which is not yet
+diagnosed, and flat timing misses hold at FF (-15.2 ps func, -30.8 ps shift).
+
+The figures below come from commit 154de91 (runs part-7 and top-7). Timing
+rests on the SRAMs' typical-only views (derated by 10%), so every slack is an
+estimate.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +40.7 ps, hold +5.1 ps (FF), every mode and corner | `signoff` run of part-6 | met (estimate) |
-| Top level at 1.25 ns | 1.25 ns | global route without overflow, hold -3.5 ps after repair; stopped in the incremental route (GRT-0229) | run top-6 | open |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +44.0 ps, hold +2.0 ps; top setup +18.8 ps, hold -29.6 ps (shift, FF) | `signoff` runs of part-7 and top-7 | partition met, top hold missed (estimate) |
+| Flat timing | 1.25 ns | setup +23.1 ps, hold -15.2 ps (func, FF), -30.8 ps (shift, FF) | `scripts/flat_sta.sh` | hold missed |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
 | Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh` | met |
-| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles | `scripts/measure_latency.sh` | met |
-| Partition size | 23,500 cells planned | 33,872 cells at synthesis | `signoff` run of part-6 | over plan |
-| Top size | 16,500 cells planned | 22,588 cells at synthesis | top synthesis | over plan |
-| Partition utilization | 54% | 55.95% routed | `scripts/measure_layout.tcl`, part-6 | missed |
-| Channels | 10 um | 2.1 um in the partition | `scripts/measure_layout.tcl`, part-6 | met in the partition |
-| SLVT share | 25% of cells | 16.4% in the partition | `scripts/measure_layout.tcl`, part-6 | met in the partition |
-| Static IR drop | 0.5% partition, 1.9% top | partition 0.39%; top estimate VDD 1.25%, VDD_TRK 1.62%, VSS 1.77% | `signoff` run of part-6; `runs/ulc_top_early_ir.rst` | partition met, top estimated |
-| Clock-pin slew at TT | 60 ps | 75.7 ps on 4 of 2,881 partition registers | `signoff` run of part-6 | missed |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 14 of 20; partition 25 of 30 and 18 of 20 | `make test`, `signoff` run of part-6 | partition missed |
+| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh` | met |
+| Partition size | 23,500 cells planned | 34,464 cells at synthesis | `signoff` run of part-7 | over plan |
+| Top size | 16,500 cells planned | 22,653 cells at synthesis | `signoff` run of top-7 | over plan |
+| Partition utilization | 54% | 53.42% routed | `scripts/measure_layout.tcl`, part-7 | met |
+| Channels | 10 um | 2.1 um partition, 4.3 um top | `scripts/measure_layout.tcl` | met |
+| SLVT share | 25% of cells | 16.71% of 171,774 cells | `scripts/measure_layout.tcl` | met |
+| Static IR drop | 0.5% partition, 1.9% top | partition 0.42%, top 1.89% | `signoff` runs of part-7 and top-7 | met |
+| Clock-pin slew at TT | 60 ps | partition 22.8 ps; top 66.4 ps on 2 of 3,935 registers | `signoff` runs | top missed |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 14 of 20; partition 25 of 30 and 18 of 20 | `signoff` runs | partition missed |
 | Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `make test` | met |
 
 ## Building and testing
