@@ -499,25 +499,25 @@ Point                          Reason
 The project's own checks cover what the sign-off command does not. Each
 runs from ``make`` and fails on a missing input, an unreadable report or a
 missed target. Their benches are described in ``tb/gate/ulc_gate_checks.rst``
-and ``tb/measure/README.rst``. The results below come from the netlists
-written from the placed databases of the same RTL and from the routed
-partition of run part-6. The final netlists of the top do not exist yet.
+and ``tb/measure/README.rst``. The results below come from the final
+netlists of runs part-7 and top-7 unless stated otherwise.
 
 ===========================  ==========================  ========================================
 Check                        Target                      Result
 ===========================  ==========================  ========================================
-``make gate-bist``           all 16 SRAMs pass           PASS, DONE 2,946 cycles after start
-``make gate-power_cycle``    no unknown at the top, one  FAIL at cycle 817: capture registers
-                             symbol passes               read unknown weights taken while the
-                                                         banks were cleared
-``make gate-reset_x``        no unknown control output   FAIL at cycle 35: ``control_rst_n``
-                             after reset                 never becomes known
-``make scan-shift``          every chain shifts          PASS on all 20 chains
+``make gate-bist``           all 16 SRAMs pass           PASS on placed netlists; stops on the
+                                                         final ones, ``scan_out[19:16]`` unknown
+``make gate-power_cycle``    no unknown at the top, one  PASS on the synthesized netlists of
+                             symbol passes               154de91; stops on the final ones, same
+``make gate-reset_x``        no unknown control output   PASS on the synthesized netlists of
+                             after reset                 154de91; stops on the final ones, same
+``make scan-shift``          every chain shifts          PASS on all 20 chains (final netlists)
 ``make measure``             weight latency 24, DMRS     21 (burst), 18 (workload), 1,294 cycles
                              update 2,000
-``make measure``             SLVT 25%, channels 10 um,   16.4%, 2.1 um and 55.95% in the
-                             utilization 54%             partition (utilization missed)
-``make flat-sta``            no negative slack           not run, no final top netlist
+``make measure``             SLVT 25%, channels 10 um,   16.71%, 4.3 um and 53.42% (runs part-7
+                             utilization 54%             and top-7)
+``make flat-sta``            no negative slack           FAIL, hold at FF -15.2 ps (func) and
+                                                         -30.8 ps (shift), setup met
 ===========================  ==========================  ========================================
 
 Each check was seen to fail on a bad input: a bypassed clamp bit (power
