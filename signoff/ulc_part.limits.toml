@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.025]
 [power.macro_mw]
 fakeram_256x128 = 5.0
 fakeram7_128x64 = 2.0
+
+# Outline at RTL freeze: core sized for 54% utilization, as built in run part-7
+[[goal]]
+figure = "die_area_um2"
+max = 13100

@@ -73,3 +73,9 @@ max = 28571
 [[goal]]
 figure = "bench_combine_latency_cycles"
 max = 30
+
+# Outline at RTL freeze: four partitions at 54% utilization in a row, channels
+# of at most 10 um, and the south band, as built in run top-7
+[[goal]]
+figure = "die_area_um2"
+max = 76500
