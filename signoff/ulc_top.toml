@@ -96,6 +96,21 @@ from   = ["pwr_good"]
 reason = "board supply monitor, two stages on clk_ctrl"
 
 # ----------------------------------------------------------------------------
+# Control port
+# ----------------------------------------------------------------------------
+# The registers are 32-bit words that answer OKAY or SLVERR only.
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "OKAY (00) and SLVERR (10) are the only responses, so bit 0 is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are whole words, so the byte offset within a word is not decoded"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
