@@ -1,7 +1,6 @@
 // ============================================================================
-// ulc_mac_lane.v    One MAC lane: complex 12x10 multiply-accumulate
+// ulc_mac_lane.v    Complex 12x10 multiply-accumulate lane
 // ============================================================================
-// Inputs in cycle F (weight in F+1), result in F+4 after a last beat.
 module ulc_mac_lane (
     input         clk,
     input  [23:0] sample,
@@ -12,10 +11,10 @@ module ulc_mac_lane (
 );
 
     // beat alignment
-    reg  [23:0] sample_delay;
-    reg  [23:0] sample_reg;
-    reg  [19:0] weight_reg;
-    reg  [2:0]  first_delay;
+    reg         [23:0] sample_delay;
+    reg         [23:0] sample_reg;
+    reg         [19:0] weight_reg;
+    reg         [2:0]  first_delay;
 
     // complex product
     reg  signed [22:0] real_product;
@@ -34,35 +33,39 @@ module ulc_mac_lane (
     wire signed [24:0] acc_imag_base;
     wire signed [24:0] real_shifted;
     wire signed [24:0] imag_shifted;
-    wire [15:0] real_result;
-    wire [15:0] imag_result;
+    wire        [15:0] real_result;
+    wire        [15:0] imag_result;
 
+    // operand fields
     assign x_real = sample_reg[23:12];
     assign x_imag = sample_reg[11:0];
     assign w_real = weight_reg[19:10];
     assign w_imag = weight_reg[9:0];
 
+    // The weight comes from the bank read a cycle after its sample, so the
+    // sample passes through one register more.
     always @(posedge clk) begin
         sample_delay <= sample;
-        sample_reg <= sample_delay;
-        weight_reg <= weight;
-        first_delay <= {first_delay[1:0], first};
+        sample_reg   <= sample_delay;
+        weight_reg   <= weight;
+        first_delay  <= {first_delay[1:0], first};
         real_product <= x_real * w_real - x_imag * w_imag;
         imag_product <= x_real * w_imag + x_imag * w_real;
-        acc_real <= acc_real_base + real_product;
-        acc_imag <= acc_imag_base + imag_product;
+        acc_real     <= acc_real_base + real_product;
+        acc_imag     <= acc_imag_base + imag_product;
     end
 
     // round, shift and saturate
-    assign round_const = 25'sd16 <<< shift;
+    assign round_const   = 25'sd16 <<< shift;
     assign acc_real_base = first_delay[2] ? round_const : acc_real;
     assign acc_imag_base = first_delay[2] ? round_const : acc_imag;
-    assign real_shifted = acc_real >>> (5 + shift);
-    assign imag_shifted = acc_imag >>> (5 + shift);
-    assign real_result = ulc_sat16(real_shifted);
-    assign imag_result = ulc_sat16(imag_shifted);
-    assign result = {real_result, imag_result};
+    assign real_shifted  = acc_real >>> (5 + shift);
+    assign imag_shifted  = acc_imag >>> (5 + shift);
+    assign real_result   = ulc_sat16(real_shifted);
+    assign imag_result   = ulc_sat16(imag_shifted);
+    assign result        = {real_result, imag_result};
 
+    // saturation to 16 bits
     function automatic [15:0] ulc_sat16;
         input signed [24:0] value;
         begin

@@ -1,7 +1,6 @@
 // ============================================================================
-// ulc_mult17.v    Shared 17x17 signed multiplier with addend, two stages
+// ulc_mult17.v    Shared two-stage 17x17 signed multiplier with addend
 // ============================================================================
-// Operands at edge k, addend c after edge k+1, result after edge k+2.
 module ulc_mult17 (
     input                    clk,
     input      signed [16:0] a,
@@ -14,11 +13,12 @@ module ulc_mult17 (
     reg signed [16:0] b_reg;
     reg signed [33:0] full_product;
 
+    // The addend c is needed one cycle later than a and b.
     always @(posedge clk) begin
-        a_reg <= a;
-        b_reg <= b;
+        a_reg        <= a;
+        b_reg        <= b;
         full_product <= a_reg * b_reg;
-        product <= full_product + c;
+        product      <= full_product + c;
     end
 
 endmodule

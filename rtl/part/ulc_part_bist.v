@@ -1,43 +1,43 @@
 // ============================================================================
 // ulc_part_bist.v    Memory BIST of the state SRAM and both weight banks
 // ============================================================================
-// The three macros are tested in parallel; bist_mode holds until reset.
 module ulc_part_bist (
-    input              clk,
-    input              rst_n,
-    input              start,
-    output             bist_mode,
-    output             done,
-    output     [2:0]   fail,
+    input          clk,
+    input          rst_n,
+    input          start,
+    output         bist_mode,
+    output         done,
+    output [2:0]   fail,
     // state SRAM
-    output             state_ce,
-    output             state_we,
-    output     [7:0]   state_addr,
-    output     [127:0] state_wdata,
-    input      [127:0] state_rdata,
+    output         state_ce,
+    output         state_we,
+    output [7:0]   state_addr,
+    output [127:0] state_wdata,
+    input  [127:0] state_rdata,
     // weight bank 0
-    output             bank0_ce,
-    output             bank0_we,
-    output     [6:0]   bank0_addr,
-    output     [63:0]  bank0_wdata,
-    input      [63:0]  bank0_rdata,
+    output         bank0_ce,
+    output         bank0_we,
+    output [6:0]   bank0_addr,
+    output [63:0]  bank0_wdata,
+    input  [63:0]  bank0_rdata,
     // weight bank 1
-    output             bank1_ce,
-    output             bank1_we,
-    output     [6:0]   bank1_addr,
-    output     [63:0]  bank1_wdata,
-    input      [63:0]  bank1_rdata
+    output         bank1_ce,
+    output         bank1_we,
+    output [6:0]   bank1_addr,
+    output [63:0]  bank1_wdata,
+    input  [63:0]  bank1_rdata
 );
 
-    reg                 mode;
+    reg  mode;
 
-    wire                state_done;
-    wire                state_fail;
-    wire                bank0_done;
-    wire                bank0_fail;
-    wire                bank1_done;
-    wire                bank1_fail;
+    wire state_done;
+    wire state_fail;
+    wire bank0_done;
+    wire bank0_fail;
+    wire bank1_done;
+    wire bank1_fail;
 
+    // mode held until reset
     always @(posedge clk) begin
         if (!rst_n) begin
             mode <= 1'b0;
@@ -46,6 +46,7 @@ module ulc_part_bist (
         end
     end
 
+    // one engine per macro
     ulc_mbist #(
         .ADDR_BITS (8),
         .DATA_BITS (128)
@@ -97,8 +98,9 @@ module ulc_part_bist (
         .mem_rdata (bank1_rdata)
     );
 
+    // combined status
     assign bist_mode = mode;
-    assign done = state_done & bank0_done & bank1_done;
-    assign fail = {bank1_fail, bank0_fail, state_fail};
+    assign done      = state_done & bank0_done & bank1_done;
+    assign fail      = {bank1_fail, bank0_fail, state_fail};
 
 endmodule
