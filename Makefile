@@ -47,7 +47,7 @@ ulc_top_BLACKBOX_PARAMS := TRK_MULTS
 ulc_top_VIEW_STAGE := FINAL
 
 CLOCK_PERIOD_PS      := 1250
-CLOCK_GATE_MIN_FLOPS := 4
+CLOCK_GATE_MIN_FLOPS := 8
 
 -include $(wildcard flow/*/config.mk)
 

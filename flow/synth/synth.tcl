@@ -45,8 +45,14 @@ set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -flatten -top $design -booth -extra-map $extra_map -run :fine
 
 # Clock gates
-# The test enable is tied low here and joined to scan_en by the scan
-# script after floorplan.
+# opt_dff folds the constant branch of an enabled register into a
+# synchronous reset, and clockgate skips such flops, so the resets are
+# unmapped and the enables found again first. clockgate counts cells, so the
+# flops are split into bits ahead of it. The test enable is tied low here
+# and joined to scan_en by the scan script after floorplan.
+dffunmap -srst-only
+opt_dff -nosdff
+techmap t:\$dff t:\$dffe
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 synth -top $design -booth -extra-map $extra_map -run fine:
