@@ -57,7 +57,8 @@ LEVEL_SCRIPTS     = $(wildcard $(foreach step,floorplan pins pdn place clock cts
                              flow/$(1)/config.mk) $($(1)_FLOW_SDC)
 FLOORPLAN_SCRIPTS = $(OPEN_SCRIPTS) flow/common/floorplan.tcl flow/common/scan.tcl \
                     flow/common/checks.tcl $(LEVEL_SCRIPTS)
-PLACE_SCRIPTS     = $(OPEN_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
+PLACE_SCRIPTS     = $(OPEN_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/scan_enable.tcl \
+                    flow/common/checks.tcl \
                     $(LEVEL_SCRIPTS)
 VIEW_SCRIPTS      = $(OPEN_SCRIPTS) flow/common/views.tcl flow/common/checks.tcl
 
@@ -162,11 +163,15 @@ $(1)_PLACE_SPEF :=
 # later_stage LEVEL, STAGE, SCRIPT, INPUT-STAGE, OUTPUTS
 # Clock tree, global route, detailed route and the final database each start
 # from the database of the stage before.
-$(1)_CTS_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/cts.tcl $(wildcard flow/$(1).*.sdc),\
+$(1)_CTS_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/cts.tcl flow/common/mode_hold.tcl $(wildcard flow/$(1).*.sdc),\
     $$($(1)_PLACE_HASH))
 $(1)_CTS := $$(call stamp_of,$$($(1)_DIR),4_cts,$$($(1)_CTS_HASH))
 $$($(1)_CTS): $$(call out_missing,$$($(1)_DIR)/4_cts.odb) | $$($(1)_PLACE)
 	$$(call run_stage,$(1),4_cts,$$(or $$($(1)_CTS_SCRIPT),flow/common/cts.tcl))
+	for sdc in $$($(1)_HOLD_MODES); do \
+	  export MODE_DB=$$($(1)_DIR)/4_cts.odb MODE_SDC=$$$$sdc MODE_SPEF= MODE_REPAIR=1 MODE_REPORT=4_cts; \
+	  $$(call run_stage,$(1),4_cts_$$$$(basename $$$$sdc .sdc | cut -d. -f2),flow/common/mode_hold.tcl); \
+	done
 	touch $$@
 
 # The repair and the global route that follows it run in two sessions.
@@ -184,21 +189,46 @@ $$($(1)_DRT): $$(call out_missing,$$($(1)_DIR)/5_2_route.odb) | $$($(1)_GRT)
 	$$(call run_stage,$(1),5_2_route,flow/common/drt.tcl)
 	touch $$@
 
-$(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_repair.tcl $(wildcard flow/$(1).*.sdc),\
+$(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_repair.tcl \
+    $(wildcard flow/$(1).*.sdc),\
     $$($(1)_DRT_HASH))
 $(1)_ECO := $$(call stamp_of,$$($(1)_DIR),5_3_eco,$$($(1)_ECO_HASH))
+# The functional ECO comes first, then one for each other mode. Each reads
+# parasitics extracted from the database that it starts from.
 $$($(1)_ECO): $$(call out_missing,$$($(1)_DIR)/5_3_eco.odb) | $$($(1)_DRT)
+	export EXTRACT_DB=$$($(1)_DIR)/5_2_route.odb EXTRACT_SPEF=$$($(1)_DIR)/5_3_route.spef; \
 	$$(call run_stage,$(1),5_3_extract,flow/common/extract.tcl)
+	export ECO_DB_IN=$$($(1)_DIR)/5_2_route.odb ECO_DB_OUT=$$($(1)_DIR)/5_3_eco.odb \
+	  ECO_SDC=func ECO_SPEF=$$($(1)_DIR)/5_3_route.spef \
+	  ECO_LOG=$$($(1)_DIR)/logs/5_3_eco.log; \
 	$$(call run_stage,$(1),5_3_eco,flow/common/eco.tcl)
+	spef=$$($(1)_DIR)/5_3_route.spef; \
+	for sdc in $$($(1)_HOLD_MODES); do \
+	  mode=$$$$(basename $$$$sdc .sdc | cut -d. -f2); \
+	  if [ -f $$($(1)_DIR)/5_3_eco.odb.repaired ]; then \
+	    spef=$$($(1)_DIR)/5_3_eco.spef; \
+	    export EXTRACT_DB=$$($(1)_DIR)/5_3_eco.odb EXTRACT_SPEF=$$$$spef; \
+	    $$(call run_stage,$(1),5_3_extract_$$$$mode,flow/common/extract.tcl); \
+	  fi; \
+	  export ECO_DB_IN=$$($(1)_DIR)/5_3_eco.odb ECO_DB_OUT=$$($(1)_DIR)/5_3_eco.odb \
+	    ECO_SDC=$$$$sdc ECO_SPEF=$$$$spef ECO_LOG=$$($(1)_DIR)/logs/5_3_eco_$$$$mode.log; \
+	  $$(call run_stage,$(1),5_3_eco_$$$$mode,flow/common/eco.tcl); \
+	done
 	touch $$@
 
-$(1)_FINAL_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/final.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(1).*.sdc),\
+$(1)_FINAL_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/final.tcl flow/common/scan_stitch.tcl \
+    flow/common/mode_hold.tcl $(wildcard flow/$(1).*.sdc),\
     $$($(1)_ECO_HASH))
 $(1)_FINAL := $$(call stamp_of,$$($(1)_DIR),6_final,$$($(1)_FINAL_HASH))
 $(1)_FINAL_DB := $$($(1)_DIR)/6_final.odb
 $(1)_FINAL_SPEF := $$($(1)_DIR)/6_final.spef
 $$($(1)_FINAL): $$(call out_missing,$$(addprefix $$($(1)_DIR)/6_final.,odb def v spef)) | $$($(1)_ECO)
 	$$(call run_stage,$(1),6_final,flow/common/final.tcl)
+	for sdc in $$($(1)_HOLD_MODES); do \
+	  export MODE_DB=$$($(1)_DIR)/6_final.odb MODE_SDC=$$$$sdc MODE_SPEF=$$($(1)_DIR)/6_final.spef \
+	    MODE_REPAIR=0 MODE_REPORT=6_final; \
+	  $$(call run_stage,$(1),6_final_$$$$(basename $$$$sdc .sdc | cut -d. -f2),flow/common/mode_hold.tcl); \
+	done
 	touch $$@
 
 # GDS, streamed by KLayout from the final DEF with the cells' and the blocks'

@@ -149,10 +149,14 @@ proc check_grids {nets} {
 # Stage helpers
 # ----------------------------------------------------------------------------
 
-# Timing with the tree built, for the stages after the tree.
-proc open_tree_timing {} {
+# Timing with the tree built, for the stages after the tree, in the
+# functional SDC or in the SDC of another mode.
+proc open_tree_timing {{sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc $::env(SDC_FUNC)
+    }
     set ::clock_tree_built 1
-    read_flow_sdc $::env(SDC_FUNC)
+    read_flow_sdc $sdc
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }

@@ -103,6 +103,53 @@ foreach {term register} $macro_clocks {
 }
 utl::info FLW 143 "[expr {[llength $macro_clocks] / 2}] SRAM clock buffers added beside the SRAM pins."
 
+# Leaves that reach far
+# A leaf of the top's tree reached 67 um from its buffer, and its last two
+# registers had 66.4 ps of clock-pin slew at TT against 60 (run top-7). The
+# registers of a leaf that lie further than 40 um from its buffer move to a
+# second buffer at their centre, fed from the leaf buffer's own input.
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set split 0
+foreach leaf_driver [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf_driver getName]]} {
+        continue
+    }
+    set leaf_net [[$leaf_driver findITerm Y] getNet]
+    lassign [$leaf_driver getLocation] driver_x driver_y
+    set far {}
+    foreach sink [$leaf_net getITerms] {
+        if {[$sink isOutputSignal]} {
+            continue
+        }
+        lassign [pin_centre $sink] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far $sink $x $y
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set name [$leaf_driver getName]_far
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach {sink x y} $far {
+        $sink disconnect
+        $sink connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {[llength $far] / 3}]
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    incr split
+}
+utl::info FLW 144 "$split leaves split for registers more than 40 um from their buffer."
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
@@ -117,7 +164,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/4_cts_skew.txt
 report_clock_latency -digits 1 > $reports/4_cts_latency.txt
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

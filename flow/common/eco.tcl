@@ -2,19 +2,26 @@
 # eco.tcl    Hold and setup repair on the routed database
 # ============================================================================
 
-set stage_db $::env(LEVEL_DIR)/5_2_route.odb
+# Each mode's session starts from the database that the one before wrote.
+set stage_db $::env(ECO_DB_IN)
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 
-open_tree_timing
+set mode $::env(ECO_SDC)
+if {$mode eq "func"} {
+    open_tree_timing
+} else {
+    open_tree_timing $mode
+    set mode [lindex [split [file tail $mode] .] 1]
+}
 
 # The routed wires are timed with their extracted parasitics. The slacks of
 # the estimates that the earlier stages repaired against differ from these
 # by up to 10 ps at the SRAM inputs.
-read_spef $level_dir/5_3_route.spef
+read_spef $::env(ECO_SPEF)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -24,18 +31,20 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Repair aims at 5 ps of hold margin, since flat timing reads hold inside a
 # block a few ps worse than the block alone. It runs only on a miss, because
-# its detailed route takes 20 to 50 minutes, and at the partition it stopped
-# twice with DRT-1231 on the one scan input whose path it had buffered (run
-# part-7, hold +2.7 ps before the repair).
+# its detailed route takes 20 to 50 minutes. A partition also counts hold
+# below ECO_HOLD_FLOOR as a miss, for the same reason.
 
+set eco_report $reports/5_3_eco_$mode
 set hold_margin 5
-file delete -force $reports/5_3_eco_drc.rpt
+set repaired $::env(ECO_DB_OUT).repaired
+file delete -force ${eco_report}_drc.rpt $repaired
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
+if {$worst_setup >= 0 && $worst_hold >= $::env(ECO_HOLD_FLOOR)} {
     utl::info FLW 153 [format "No repair: setup %.1f ps, hold %.1f ps." $worst_setup $worst_hold]
 } else {
     source flow/common/eco_repair.tcl
+    close [open $repaired w]
 }
 
-write_db $level_dir/5_3_eco.odb
+write_db $::env(ECO_DB_OUT)

@@ -91,7 +91,7 @@ dict for {name net} $changed {
 }
 utl::info FLW 152 "[llength $moved] cells changed, [dict size $changed] nets are routed again."
 
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file ${eco_report}_congestion.rpt
 
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -103,7 +103,53 @@ check_placement -verbose
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -or_seed 42 -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the ECO did not touch (u_tracker.innov_a[23]/SI twice in run part-7).
+# The wires of each net that it names are removed and the route is run
+# again, up to three times. The pins are read from the session's log, since
+# the error carries only its code.
 
-utl::info FLW 151 "The ECO routing ends with [router_violations $reports/5_3_eco_drc.rpt] violations."
+proc pins_without_access {log} {
+    set pins {}
+    if {[file exists $log]} {
+        set handle [open $log]
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+            lappend pins [string map {\\ {}} $pin]
+        }
+        close $handle
+    }
+    return [lsort -unique $pins]
+}
+
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc ${eco_report}_drc.rpt -or_seed 42 -verbose 1} message]} {
+        break
+    }
+    set pins [pins_without_access $::env(ECO_LOG)]
+    set fresh {}
+    foreach pin $pins {
+        if {$pin ni $cleared} {
+            lappend fresh $pin
+        }
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $fresh]} {
+        error $message
+    }
+    foreach pin $fresh {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $pin, which is not in the block."
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend cleared $pin
+    }
+    utl::warn FLW 154 "Detailed route stopped with DRT-1231 on [join $fresh {, }]; their nets are routed again."
+}
+
+utl::info FLW 151 "The ECO routing ends with [router_violations ${eco_report}_drc.rpt] violations."
 

@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 # routed again from the start in a session of its own (grt_route.tcl).
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

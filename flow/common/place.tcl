@@ -24,13 +24,15 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source flow/common/scan_stitch.tcl
+source flow/common/scan_enable.tcl
+build_scan_enable_tree scan_en 24 12
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 detailed_placement
 optimize_mirroring
 global_connect

@@ -17,3 +17,10 @@ ulc_top_CTS_SCRIPT := flow/ulc_top/cts.tcl
 # The layout stages read the functional SDC with the test ports' setup
 # checks taken out (flow.sdc gives the reason).
 ulc_top_FLOW_SDC := flow/ulc_top/flow.sdc
+
+# Repair aims 20% below the slew and capacitance limits: repaired to the
+# limit, 83 pins ended 35% over it after routing (run top-7). Each mode of
+# sign-off besides func gets its own hold repair after the tree and its own
+# ECO.
+ulc_top_ENV += SLEW_MARGIN=20 ECO_HOLD_FLOOR=0
+ulc_top_HOLD_MODES := flow/ulc_top.shift.sdc flow/ulc_top.trkoff.sdc

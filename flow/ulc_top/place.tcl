@@ -24,6 +24,8 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source flow/common/scan_stitch.tcl
+source flow/common/scan_enable.tcl
+build_scan_enable_tree scan_en 24 12
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -32,7 +34,7 @@ estimate_parasitics -placement
 # The top's long wires run from the centre to the partitions at both ends,
 # so setup is repaired here at the real clock and not left to the tree stage.
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement

@@ -1,0 +1,56 @@
+# ============================================================================
+# mode_hold.tcl    Hold repair or check in one test or power mode
+# ============================================================================
+# The flow repairs in the functional SDC. Each other mode of sign-off gets a
+# session of its own, since its SDC cannot be read beside the functional
+# one: sign-off's port helpers refuse a second input delay on a port. The
+# test ports stay free of case analysis as in every flow session, so that
+# the clock gates pass the clock to the timer and the shift paths are timed
+# at both inputs of each scan flop.
+
+set stage_db $::env(MODE_DB)
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+set mode [file rootname [lindex [split [file tail $::env(MODE_SDC)] .] 1]]
+
+open_tree_timing $::env(MODE_SDC)
+set_wire_rc -clock -layer M5
+if {$::env(MODE_SPEF) ne ""} {
+    read_spef $::env(MODE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+set hold_before  [sta::worst_slack -min]
+set setup_before [sta::worst_slack -max]
+utl::info FLW 180 [format "Mode %s before: setup %.1f ps, hold %.1f ps." $mode $setup_before $hold_before]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+if {$::env(MODE_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    optimize_mirroring
+    global_connect
+    check_placement -verbose
+    estimate_parasitics -placement
+    utl::info FLW 181 [format "Mode %s after: setup %.1f ps, hold %.1f ps." $mode \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+    write_db $::env(MODE_DB)
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -format end -digits 1 > $reports/$::env(MODE_REPORT)_${mode}_hold.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -format end -digits 1 > $reports/$::env(MODE_REPORT)_${mode}_setup.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
