@@ -44,18 +44,25 @@ proc is_buffer {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
-# Port buffer at a point, pulled into the core
-proc add_port_buffer {name x y} {
+proc through_buffers {net} {
+    while {[set driver [driver_of $net]] ne "" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Cell at a point, pulled into the core
+proc add_cell {master_name name x y} {
     global dbu
     set block  [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-    set master [$buffer getMaster]
+    set cell   [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set master [$cell getMaster]
     set core   [$block getCoreArea]
     set x [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(round($y * $dbu), [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $buffer
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    return $cell
 }
 
 # ----------------------------------------------------------------------------
@@ -257,6 +264,10 @@ foreach k $chains wedge $wedges {
 # cell, so a scan port that arrives here without its buffer gets one. A new
 # scan_out buffer is placed beside the last flop, because the wire out to the
 # pin would otherwise load that flop's functional net.
+#
+# Each chain leaves through an AND with scan_en, because its last flop is a
+# functional register and often one without reset. scan_out then stays low
+# outside shift, as in the RTL, and is known from reset on.
 
 foreach k $tied {
     # Scan input
@@ -264,7 +275,7 @@ foreach k $tied {
     set input_net  [[$block findBTerm $input_port] getNet]
     set loads [$input_net getITerms]
     if {![llength $loads]} {
-        set buffer [add_port_buffer scan_in_buffer_$k {*}[port_centre $input_port]]
+        set buffer [add_cell BUFx2_ASAP7_75t_L scan_in_buffer_$k {*}[port_centre $input_port]]
         [$buffer findITerm A] connect $input_net
         [$buffer findITerm Y] connect [odb::dbNet_create $block scan_in_buffered_$k]
     } elseif {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
@@ -297,22 +308,31 @@ foreach k $tied {
         }
     } else {
         odb::dbInst_destroy $driver
-        set buffer [add_port_buffer scan_out_buffer_$k {*}$location([lindex $order($k) end])]
+        set buffer [add_cell BUFx2_ASAP7_75t_L scan_out_buffer_$k {*}$location([lindex $order($k) end])]
         [$buffer findITerm Y] connect $output_net
     }
-    [$buffer findITerm A] connect $net
+
+    # Output gate
+    set last [lindex $order($k) end]
+    set gate [add_cell AND2x2_ASAP7_75t_L scan_out_gate_$k {*}$location($last)]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$last findITerm SE] getNet]
+    [$gate findITerm Y] connect [odb::dbNet_create $block scan_out_gated_$k]
+    [$buffer findITerm A] connect [output_net $gate]
 }
 
 # ----------------------------------------------------------------------------
 # Chain trace
 # ----------------------------------------------------------------------------
-# Walk back from scan_out
+# Walk back from scan_out, through the output gate once
 
+set scan_enable [[$block findBTerm scan_en] getNet]
 set faults {}
 foreach k $chains {
     set input_net [[$block findBTerm scan_in\[$k\]] getNet]
     set net [[$block findBTerm scan_out\[$k\]] getNet]
     set traced {}
+    set gated 0
     while {$net ne $input_net} {
         set driver [driver_of $net]
         if {$driver eq ""} {
@@ -323,6 +343,16 @@ foreach k $chains {
         if {[is_buffer $inst]} {
             set net [[$inst findITerm A] getNet]
             continue
+        }
+        if {!$gated && ![llength $traced] && [$inst getName] eq "scan_out_gate_$k"
+            && [through_buffers [[$inst findITerm B] getNet]] eq $scan_enable} {
+            set gated 1
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {!$gated} {
+            lappend faults "scan_out\[$k\] is not gated by scan_en"
+            set gated 1
         }
         if {![info exists location($inst)] || [[$driver getMTerm] getName] ne "QN"} {
             lappend faults "chain $k is broken at [$inst getName]"

@@ -17,3 +17,10 @@ if {[llength $sram_clock_pins] != 3} {
     error "flow.sdc: expected three SRAM clock pins, found [llength $sram_clock_pins]"
 }
 set_clock_uncertainty -hold 18 $sram_clock_pins
+
+# Each chain leaves through an AND with scan_en, which the layout stages
+# leave free of case analysis. The path from scan_en through that gate to
+# scan_out would then take both port budgets, 1,500 ps of a 1,250 ps cycle,
+# although no mode of sign-off times it: func holds scan_en at 0 and shift
+# at 1. Only its setup check is taken out.
+set_false_path -setup -from [get_ports scan_en] -to [get_ports scan_out*]
