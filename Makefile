@@ -101,6 +101,17 @@ run_stage = rm -f $($(1)_DIR)/stamps/$(2).* && \
     -log $($(1)_DIR)/logs/$(2).log $(3) > $($(1)_DIR)/logs/$(2).out 2>&1 \
     || { tail -n 5 $($(1)_DIR)/logs/$(2).out; exit 1; }
 
+# hold_passes LEVEL, STAGE, PASSES, REPAIR, SPEF
+# One session of flow/common/mode_hold.tcl for each pass SDC:CORNERS on the
+# stage's database, where func stands for the level's flow SDC.
+hold_passes = for pass in $(3); do \
+    sdc=$${pass%%:*}; corners=$${pass\#*:}; \
+    name=$$(basename $$sdc .sdc | cut -d. -f2)_$${corners//,/_}; \
+    export MODE_DB=$($(1)_DIR)/$(2).odb MODE_SDC=$$sdc MODE_SPEF=$(5) MODE_REPAIR=$(4) MODE_REPORT=$(2) \
+      FLOW_CORNERS=$$corners; \
+    $(call run_stage,$(1),$(2)_$$name,flow/common/mode_hold.tcl); \
+  done
+
 # stream_gds LEVEL
 GDS_TOOLS := $(FLOW_HOME)/util
 stream_gds = mkdir -p $($(1)_DIR)/gds && cp $(TECH_LEF) $($(1)_DIR)/gds/tech.lef && \
@@ -168,18 +179,16 @@ $(1)_CTS_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/ct
 $(1)_CTS := $$(call stamp_of,$$($(1)_DIR),4_cts,$$($(1)_CTS_HASH))
 $$($(1)_CTS): $$(call out_missing,$$($(1)_DIR)/4_cts.odb) | $$($(1)_PLACE)
 	$$(call run_stage,$(1),4_cts,$$(or $$($(1)_CTS_SCRIPT),flow/common/cts.tcl))
-	for sdc in $$($(1)_HOLD_MODES); do \
-	  export MODE_DB=$$($(1)_DIR)/4_cts.odb MODE_SDC=$$$$sdc MODE_SPEF= MODE_REPAIR=1 MODE_REPORT=4_cts; \
-	  $$(call run_stage,$(1),4_cts_$$$$(basename $$$$sdc .sdc | cut -d. -f2),flow/common/mode_hold.tcl); \
-	done
+	$$(call hold_passes,$(1),4_cts,$$($(1)_HOLD_PASSES),1,)
 	touch $$@
 
 # The repair and the global route that follows it run in two sessions.
 $(1)_GRT_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/grt.tcl flow/common/grt_route.tcl \
-    $(wildcard flow/$(1).*.sdc),$$($(1)_CTS_HASH))
+    flow/common/mode_hold.tcl $(wildcard flow/$(1)/grt.tcl) $(wildcard flow/$(1).*.sdc),$$($(1)_CTS_HASH))
 $(1)_GRT := $$(call stamp_of,$$($(1)_DIR),5_1_grt,$$($(1)_GRT_HASH))
 $$($(1)_GRT): $$(call out_missing,$$($(1)_DIR)/5_1_grt.odb) | $$($(1)_CTS)
-	$$(call run_stage,$(1),5_1_grt_repair,flow/common/grt.tcl)
+	$$(call run_stage,$(1),5_1_grt_repair,$$(or $$($(1)_GRT_SCRIPT),flow/common/grt.tcl))
+	$$(call hold_passes,$(1),5_1_grt_repair,$$($(1)_GRT_HOLD_PASSES),1,)
 	$$(call run_stage,$(1),5_1_grt,flow/common/grt_route.tcl)
 	touch $$@
 
@@ -193,26 +202,24 @@ $(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/ex
     $(wildcard flow/$(1).*.sdc),\
     $$($(1)_DRT_HASH))
 $(1)_ECO := $$(call stamp_of,$$($(1)_DIR),5_3_eco,$$($(1)_ECO_HASH))
-# The functional ECO comes first, then one for each other mode. Each reads
-# parasitics extracted from the database that it starts from.
+# The functional ECO comes first, then one for each other mode or corner.
+# Each reads parasitics extracted from the database that it starts from.
 $$($(1)_ECO): $$(call out_missing,$$($(1)_DIR)/5_3_eco.odb) | $$($(1)_DRT)
 	export EXTRACT_DB=$$($(1)_DIR)/5_2_route.odb EXTRACT_SPEF=$$($(1)_DIR)/5_3_route.spef; \
 	$$(call run_stage,$(1),5_3_extract,flow/common/extract.tcl)
-	export ECO_DB_IN=$$($(1)_DIR)/5_2_route.odb ECO_DB_OUT=$$($(1)_DIR)/5_3_eco.odb \
-	  ECO_SDC=func ECO_SPEF=$$($(1)_DIR)/5_3_route.spef \
-	  ECO_LOG=$$($(1)_DIR)/logs/5_3_eco.log; \
-	$$(call run_stage,$(1),5_3_eco,flow/common/eco.tcl)
+	cp $$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_3_eco.odb && rm -f $$($(1)_DIR)/5_3_eco.odb.repaired
 	spef=$$($(1)_DIR)/5_3_route.spef; \
-	for sdc in $$($(1)_HOLD_MODES); do \
-	  mode=$$$$(basename $$$$sdc .sdc | cut -d. -f2); \
+	for pass in $$($(1)_ECO_PASSES); do \
+	  sdc=$$$${pass%%:*}; corners=$$$${pass#*:}; \
+	  name=$$$$(basename $$$$sdc .sdc | cut -d. -f2)_$$$${corners//,/_}; \
 	  if [ -f $$($(1)_DIR)/5_3_eco.odb.repaired ]; then \
 	    spef=$$($(1)_DIR)/5_3_eco.spef; \
 	    export EXTRACT_DB=$$($(1)_DIR)/5_3_eco.odb EXTRACT_SPEF=$$$$spef; \
-	    $$(call run_stage,$(1),5_3_extract_$$$$mode,flow/common/extract.tcl); \
+	    $$(call run_stage,$(1),5_3_extract_$$$$name,flow/common/extract.tcl); \
 	  fi; \
 	  export ECO_DB_IN=$$($(1)_DIR)/5_3_eco.odb ECO_DB_OUT=$$($(1)_DIR)/5_3_eco.odb \
-	    ECO_SDC=$$$$sdc ECO_SPEF=$$$$spef ECO_LOG=$$($(1)_DIR)/logs/5_3_eco_$$$$mode.log; \
-	  $$(call run_stage,$(1),5_3_eco_$$$$mode,flow/common/eco.tcl); \
+	    ECO_SDC=$$$$sdc ECO_SPEF=$$$$spef ECO_LOG=$$($(1)_DIR)/logs/5_3_eco_$$$$name.log FLOW_CORNERS=$$$$corners; \
+	  $$(call run_stage,$(1),5_3_eco_$$$$name,flow/common/eco.tcl); \
 	done
 	touch $$@
 
@@ -224,11 +231,7 @@ $(1)_FINAL_DB := $$($(1)_DIR)/6_final.odb
 $(1)_FINAL_SPEF := $$($(1)_DIR)/6_final.spef
 $$($(1)_FINAL): $$(call out_missing,$$(addprefix $$($(1)_DIR)/6_final.,odb def v spef)) | $$($(1)_ECO)
 	$$(call run_stage,$(1),6_final,flow/common/final.tcl)
-	for sdc in $$($(1)_HOLD_MODES); do \
-	  export MODE_DB=$$($(1)_DIR)/6_final.odb MODE_SDC=$$$$sdc MODE_SPEF=$$($(1)_DIR)/6_final.spef \
-	    MODE_REPAIR=0 MODE_REPORT=6_final; \
-	  $$(call run_stage,$(1),6_final_$$$$(basename $$$$sdc .sdc | cut -d. -f2),flow/common/mode_hold.tcl); \
-	done
+	$$(call hold_passes,$(1),6_final,$$($(1)_HOLD_PASSES),0,$$($(1)_DIR)/6_final.spef)
 	touch $$@
 
 # GDS, streamed by KLayout from the final DEF with the cells' and the blocks'

@@ -17,6 +17,7 @@ if {$mode eq "func"} {
     open_tree_timing $mode
     set mode [lindex [split [file tail $mode] .] 1]
 }
+set mode ${mode}_[join $corners _]
 
 # The routed wires are timed with their extracted parasitics. The slacks of
 # the estimates that the earlier stages repaired against differ from these

@@ -1,12 +1,13 @@
 # ============================================================================
-# mode_hold.tcl    Hold repair or check in one test or power mode
+# mode_hold.tcl    Hold repair or check in one mode and corner
 # ============================================================================
-# The flow repairs in the functional SDC. Each other mode of sign-off gets a
-# session of its own, since its SDC cannot be read beside the functional
-# one: sign-off's port helpers refuse a second input delay on a port. The
-# test ports stay free of case analysis as in every flow session, so that
-# the clock gates pass the clock to the timer and the shift paths are timed
-# at both inputs of each scan flop.
+# Each mode of sign-off besides func gets a session of its own, since its SDC
+# cannot be read beside the functional one: sign-off's port helpers refuse a
+# second input delay on a port. A session may also load the fast corner
+# alone (FLOW_CORNERS in setup.tcl). The test ports stay free of case
+# analysis as in every flow session, so that the clock gates pass the clock
+# to the timer and the shift paths are timed at both inputs of each scan
+# flop.
 
 set stage_db $::env(MODE_DB)
 source flow/common/setup.tcl
@@ -14,9 +15,14 @@ source flow/common/checks.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
-set mode [file rootname [lindex [split [file tail $::env(MODE_SDC)] .] 1]]
-
-open_tree_timing $::env(MODE_SDC)
+if {$::env(MODE_SDC) eq "func"} {
+    set mode func
+    open_tree_timing
+} else {
+    set mode [lindex [split [file tail $::env(MODE_SDC)] .] 1]
+    open_tree_timing $::env(MODE_SDC)
+}
+set mode ${mode}_[join $corners _]
 set_wire_rc -clock -layer M5
 if {$::env(MODE_SPEF) ne ""} {
     read_spef $::env(MODE_SPEF)

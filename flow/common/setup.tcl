@@ -7,12 +7,20 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # Corners
 # SS for setup and FF for hold. The SRAMs have one typical view, read at both.
-define_corners ss ff
-foreach lib [concat $::env(LIBS_WC) $::env(MACRO_LIBS)] {
-    read_liberty -corner ss $lib
+# A session may load one of them (FLOW_CORNERS): with both loaded, a
+# generated clock takes the slow corner's latency up to its source at the
+# fast corner too, which the top's control clock showed as 27 ps of false
+# hold miss.
+set corners {ss ff}
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    set corners [split $::env(FLOW_CORNERS) ,]
 }
-foreach lib [concat $::env(LIBS_BC) $::env(MACRO_LIBS)] {
-    read_liberty -corner ff $lib
+define_corners {*}$corners
+foreach corner $corners {
+    set libs [dict get {ss LIBS_WC ff LIBS_BC} $corner]
+    foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Design
