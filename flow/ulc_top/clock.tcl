@@ -14,6 +14,7 @@
 proc hold_clock_gates {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set partition_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
     set gates {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -21,6 +22,7 @@ proc hold_clock_gates {} {
         }
         set name [$inst getName]
         if {[regexp {u_part_clock_gate(\d)} $name -> index]} {
+            $inst swapMaster $partition_gate
             set pin [[$block findInst u_part$index] findITerm clk]
             set box [$pin getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -55,4 +57,101 @@ proc join_clock_gates {gates} {
         [$gate findITerm CLK] connect [expr {$kind eq "partition" ? $early : $late}]
     }
     utl::info FLW 162 "Clock gates joined at [$early getName] and [$late getName]."
+}
+
+# ----------------------------------------------------------------------------
+# Partition and top registers in step
+# ----------------------------------------------------------------------------
+# The partitions' registers were clocked 52 ps (FF) and 130 ps (SS) after the
+# top's on average in flat timing of runs part-7 and top-7, behind an ICGx1
+# that drove the partition pin. The port budgets count from the mean clock
+# arrival at the registers, which flat timing takes over both levels and the
+# top alone over its own, so the two disagreed on the top's port hold by
+# 15 ps. The partition gates are therefore ICGx4 in SLVT, and the top's
+# register tree is then delayed at its root by buffers until its mean
+# arrival at FF meets the partitions' (pin arrival plus the middle of the
+# model's clock-tree paths).
+
+proc model_clock_tree_path {lib kind} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $kind]
+    if {![regexp $pattern $text -> value]} {
+        utl::error FLW 165 "No $kind clock-tree path in $lib."
+    }
+    return $value
+}
+
+proc mean_arrivals {} {
+    set top_fast 0.0
+    set top_slow 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match SDF* $master] && ![string match DFF* $master]} {
+            continue
+        }
+        set fast [get_property $pin arrival_min_rise]
+        set slow [get_property $pin arrival_max_rise]
+        if {![string is double -strict $fast] || ![string is double -strict $slow]} {
+            continue
+        }
+        set top_fast [expr {$top_fast + $fast}]
+        set top_slow [expr {$top_slow + $slow}]
+        incr count
+    }
+    set part_fast 0.0
+    set part_slow 0.0
+    set pins [get_pins u_part*/clk]
+    foreach pin $pins {
+        set part_fast [expr {$part_fast + [get_property $pin arrival_min_rise]}]
+        set part_slow [expr {$part_slow + [get_property $pin arrival_max_rise]}]
+    }
+    return [list [expr {$top_fast / $count}] [expr {$top_slow / $count}] \
+                 [expr {$part_fast / [llength $pins]}] [expr {$part_slow / [llength $pins]}]]
+}
+
+proc balance_register_tree {} {
+    set block [ord::get_db_block]
+    set fast_lib [lsearch -inline -glob $::env(LIBS_BC) *ulc_part_ff.lib]
+    set slow_lib [lsearch -inline -glob $::env(LIBS_WC) *ulc_part_ss.lib]
+    set inside_fast [expr {([model_clock_tree_path $fast_lib min] + [model_clock_tree_path $fast_lib max]) / 2}]
+    set inside_slow [expr {([model_clock_tree_path $slow_lib min] + [model_clock_tree_path $slow_lib max]) / 2}]
+
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set root [$block findInst clkbuf_0_clk]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    lassign [$root getLocation] x y
+    for {set added 0} {1} {incr added} {
+        lassign [mean_arrivals] top_fast top_slow part_fast part_slow
+        set late_fast [expr {$part_fast + $inside_fast - $top_fast}]
+        set late_slow [expr {$part_slow + $inside_slow - $top_slow}]
+        utl::info FLW 166 [format "Partition registers after the top's by %.1f ps (FF) and %.1f ps (SS), %d root buffers." \
+            $late_fast $late_slow $added]
+        if {$added == 0} {
+            set step 0
+        } else {
+            set step [expr {$last_fast - $late_fast}]
+        }
+        if {$late_fast < $step / 2 || $added >= 12} {
+            break
+        }
+        set last_fast $late_fast
+
+        # One more buffer between the early net and the root buffer
+        set input [$root findITerm A]
+        set early [$input getNet]
+        set buffer [odb::dbInst_create $block $master clkbuf_balance_$added]
+        set net [odb::dbNet_create $block clknet_balance_$added]
+        $net setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $early
+        [$buffer findITerm Y] connect $net
+        $input connect $net
+        $buffer setLocation $x [expr {$y + ($added + 1) * 270}]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+    }
 }

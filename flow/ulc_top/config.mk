@@ -19,8 +19,17 @@ ulc_top_CTS_SCRIPT := flow/ulc_top/cts.tcl
 ulc_top_FLOW_SDC := flow/ulc_top/flow.sdc
 
 # Repair aims 20% below the slew and capacitance limits: repaired to the
-# limit, 83 pins ended 35% over it after routing (run top-7). Each mode of
-# sign-off besides func gets its own hold repair after the tree and its own
-# ECO.
+# limit, 83 pins ended 35% over it after routing (run top-7).
 ulc_top_ENV += SLEW_MARGIN=20 ECO_HOLD_FLOOR=0
-ulc_top_HOLD_MODES := flow/ulc_top.shift.sdc flow/ulc_top.trkoff.sdc
+
+# Hold passes (SDC:corners). With both corners loaded the control clock
+# took the slow corner's latency up to its clock gate at the fast corner
+# too, and the tree stage repaired a false hold miss of 27 ps on every path
+# into it. Hold is therefore repaired with the fast corner alone, in every
+# mode, after the tree and after the global-route repair, whose sessions
+# leave hold alone (cts.tcl, grt.tcl here). The ECO judges setup at SS and
+# hold at FF in sessions of their own.
+ulc_top_GRT_SCRIPT       := flow/ulc_top/grt.tcl
+ulc_top_HOLD_PASSES      := func:ff flow/ulc_top.shift.sdc:ff flow/ulc_top.trkoff.sdc:ff
+ulc_top_GRT_HOLD_PASSES  := func:ff flow/ulc_top.shift.sdc:ff flow/ulc_top.trkoff.sdc:ff
+ulc_top_ECO_PASSES       := func:ss func:ff flow/ulc_top.shift.sdc:ff flow/ulc_top.trkoff.sdc:ff

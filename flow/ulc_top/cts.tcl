@@ -14,6 +14,17 @@ proc clock_tree_synthesis {args} {
     join_clock_gates $gates
     estimate_parasitics -placement
     repair_clock_nets
+    balance_register_tree
+}
+
+# Hold is repaired after this session with the fast corner alone (the
+# passes in config.mk). In this session the control clock would take the
+# slow corner's latency at the fast corner too.
+rename repair_timing repair_timing_both
+proc repair_timing {args} {
+    if {"-hold" ni $args} {
+        repair_timing_both {*}$args
+    }
 }
 
 source flow/common/cts.tcl
