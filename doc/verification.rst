@@ -192,6 +192,33 @@ track and DMRS symbol on purpose, outside the estimator's rule of section 3 of
 the interface specification. Sections 4.3 and 4.6 of the specification define
 the result.
 
+The sweep/write-back collision of section 4.5 of the specification is counted
+at the pins, since the bench does not reach inside the block. In DMRS symbol 7
+of ``inflight`` the track at sweep address 0 of each partition (user 4p, slot
+0, subband 0) gets a snapshot 1 to 4 beats after the first beat. The model
+takes its update as issued before the swap, because its latest issue is no
+later than the swap. The update then loses its own weight write, and it
+writes back after the sweep of the new symbol has started at that track.
+The case generator flags two kinds of beats of the track's user in
+``cmb.hex``, listed below.
+
+===========  ==================================================================
+Flag         The expected beat differs from the one given by
+===========  ==================================================================
+bit 66       the update's weight written before the swap (symbol 7)
+bit 67       the old state, or the new state with ``m = k + 1`` as from an
+             update issued after the swap (symbol 8)
+===========  ==================================================================
+
+Only a sweep that waited at the track in flight gives both symbols their
+expected values, because the update leaves the updated bit clear across the
+DMRS swap (``m = k + 1 + L``). A partition counts as a collision when beats of
+both kinds have matched. The run prints the count as ``sweep_collisions`` and
+fails at its end when it is zero. The cases give 4. The count was seen to
+fail with the snapshots moved to 40 beats after the first beat, and with the
+in-flight match removed from a copy of the tracker, where every partition
+also mismatches in symbol 8.
+
 *gaps* streams ``straddle`` with a gap on 15 % of the cycles (no gap within 64
 beats before an ``smp_sos`` beat, where the check flags of the case assume a
 gapless stream) and 13 beats without ``smp_sos`` in front of the case. Inputs
@@ -260,7 +287,11 @@ uses 100 ns and 200 ns.
 
 *bist* starts BIST with the trackers OFF and during a power-up (REFUSED
 only), then in mid-case with valid tracks and random snapshots at full rate,
-so that updates are in flight when the state leaves ON. It checks BUSY after
+so that updates are in flight when the state leaves ON. Before that start,
+tracks 191 and 255 of every partition are initialized with large
+measurements, so that the last words of the state SRAM, the snapshot buffer
+and weight bank 1 hold data. An engine that reads a word before it has
+written it then reports FAIL. The run checks BUSY after
 the start, state BIST, ``snp_ready`` low in state BIST, zero and SLVERR for
 ``SNAPSHOT`` reads taken while the state reads BIST, ``BIST_STATUS`` equal to
 DONE alone at the end with state ON, zero outputs for two symbols after the
@@ -340,6 +371,9 @@ Figure                           Run          Content
                                               ``snp_ready`` high
 ``bist_cycles``                  bist         start write to DONE read
 ``axi_transactions``             axi          completed transactions
+``sweep_collisions``             tracker      partitions with a sweep/write-back
+                                              collision proved at the pins,
+                                              at least 1
 ===============================  ===========  =================================
 
 The full-load window opens with the first snapshot of the second DMRS set, when
@@ -369,16 +403,40 @@ depends on it (``tests/cases/README.rst``, section 4). The update timing that
 ``inflight`` and ``cancel`` rely on was read from the RTL in simulation. An
 update issues 3 cycles after the handshake, the next update of the same track
 18 cycles after it, and the swap comes 12 cycles after the first beat. If the
-pipeline changes, the cases still pass but may stop reaching the swap, and
-the mutants that they catch (section 6) survive again.
+pipeline changes, the collisions of symbols 1 to 5 of ``inflight`` and those
+of ``cancel`` may stop reaching the swap without a failure, and the mutants
+that they catch (section 6) survive again. The DMRS collision of symbol 7
+fails the *tracker* run instead (section 2.1).
 
 The wait in state DRAIN for the credits of updates in flight has no effect at
 the pins, because the partitions are reset before their state is used again.
 The *bist* run drives it, but no check depends on it.
 
-``tests/faults/sram_stuck_bit.patch`` holds bit 10 of every
-``fakeram7_256x32`` word at 0. With it applied the *bist* run must fail with
-``BIST_STATUS.FAIL`` bits 16 to 19 set.
+Each configuration lists faults of its memory models as ``[[fault]]``
+entries. The sign-off command applies each patch to a copy of the project and
+runs the named check there, next to a clean copy that must pass. The faults
+and the ``BIST_STATUS.FAIL`` field (bits 31:16) that the *bist* run reports
+are listed below.
+
+=============  ==============================  ================================
+Configuration  Patch and fault                 FAIL field
+=============  ==============================  ================================
+``ulc_top``    ``sram_stuck_bit.patch``, bit   0x000F (snapshot buffers)
+               10 of every ``fakeram7_256x32``
+               word stuck at 0
+``ulc_part``   ``weight_bank_coupling.patch``, 0xDB60 (both weight banks of
+               a write of 0 to bit 3 of word   every partition)
+               5 of ``fakeram7_128x64`` sets
+               bit 3 of word 6
+``ulc_part``   ``state_stuck_bit.patch``, bit  0x2490 (state SRAM of every
+               77 of word 150 of               partition)
+               ``fakeram_256x128`` reads as 1
+=============  ==============================  ================================
+
+Only the last read pass of the March test finds the coupling fault, because
+the write of word 5 that sets the bit in word 6 comes after word 6 has been
+read in the descending pass. The partition's entries name the item
+``bench:run/test=bist``.
 
 6 Mutants
 =========
@@ -426,40 +484,70 @@ Mutant     Change and why no run detects it
 Mutants 96 and 107 show only with a failing memory. In a run outside the
 committed checks, with bit 10 stuck in the models of ``fakeram7_256x32`` and
 ``fakeram_256x128``, the *bist* run reported FAIL bits 0x249F without a mutant, 0x248F with mutant 96
-(macro 4 missing) and passed with mutant 107. The fault patch of section 5 is
-not applied in the mutant runs. The control bar is met with no margin, and all
-six control survivors are of the kinds above, so further stimulus will not
-raise it.
+(macro 4 missing) and passed with mutant 107. The control bar is met with no
+margin, and all six control survivors are of the kinds above, so further
+stimulus will not raise it.
+
+The ``[[fault]]`` entries of section 5 take no part in the mutant runs. The
+mutants check builds the bench once with the project's own memory models and
+runs every mutant on that build. The faults check applies each patch to a
+separate copy of the project and runs only the bench item that the entry
+names, with no mutant. A BIST mutant that shows only with a failing memory
+therefore stays a survivor, even where a fault entry would reveal it.
 
 The partition configuration (``signoff/ulc_part.toml``) draws its own mutants
-from the partition's modules and applies each to all four partitions. Its last
-run caught 25 of 30 over all modules, below the bar of 26, and 18 of 20 in
-control logic. The *tracker* run catches mutants 20, 26 and 109 of that draw.
-The survivors are listed below. None of them can be caught at the pins with
-healthy memories, so this draw cannot reach the bar of 26 by better tests.
+from the partition's modules and applies each to all four partitions. With
+the runs of this revision it catches 25 of 30 over all modules, below the bar
+of 26, and 19 of 20 in control logic (bar 14). The *tracker* run catches
+mutants 20, 26 and 109 of that draw. The *bist* run now also catches mutant
+92 (``element_end`` of the bank-1 BIST engine stuck at 1). Each element then
+covers one word, and the first descending element reads word 127 before the
+test has written it. That word holds the weights of tracks 191 and 255
+(section 2.3), so the run reports FAIL bits 0x9240 (weight bank 1 of every
+partition).
+
+The survivors are listed below. Mutants 1, 3, 19 and 28 change no output in
+any state that the top can reach, mutant 4 shows only with a failing memory,
+and mutant 107 only where the interface specification allows either result.
+This draw cannot reach the bar of 26 by better tests.
 
 =========  ===================================================================
 Mutant     Change and why no run detects it
 =========  ===================================================================
-1          Enable of weight bank 1 stuck at 1. The extra reads are never
-           used, because the lanes and the read-modify-write take the data of
-           the cycle after their own read.
-3          Sign bit of ``noise_negative`` stuck at 0. It only multiplies K2Q,
-           which is always zero, because p12Q is zero after the first update
-           and stays zero.
-4          Last element of the bank-1 BIST engine run downwards, so it reads
-           one word. This shows only with a failing memory.
+1          Enable of weight bank 1 stuck at 1. The added cycles are reads,
+           since the write enable is unchanged, and the bank contents stay the
+           same. A lane consumes the read data of a gap cycle only for the
+           product of that gap, which never enters the result that the top
+           takes in its one cycle. The read-modify-write uses only the read
+           of the cycle before its write, which is enabled anyway. In BIST
+           mode the wrapper takes the engine's enable.
+3          Sign bit of ``noise_negative`` stuck at 0. It only multiplies K2Q
+           in the p12Q update. An initialization writes p12Q = 0, and with
+           p12Q = 0 the update gives K2Q = rnd(0 + 2^(19-n), 20-n) = 0 and
+           p12Q' = rnd(0 + 1024, 11) = 0. p12Q and K2Q are therefore zero in
+           every state word that a valid track reads, whatever R.
+4          Last element of the bank-1 BIST engine run downwards from address
+           0, so it reads word 0 only. The element before has just written
+           zero to every word, so with a healthy memory every read of the
+           last element returns zero. Only a fault that the last read pass
+           alone finds shows it, such as the coupling fault of section 5.
 19         Bit 2 of the register ``gain_k1_c`` inverted at its output. The
-           register reloads its own inverted output while it holds, so the
-           value that the P11 product takes two cycles after the load is
-           correct again.
-28         Bit 5 of ``clear_addr`` inverted after its multiplexer. The clear
-           visits all 128 words in another order and ends after the same 128
-           cycles.
-92         ``element_end`` of the bank-1 BIST engine stuck at 1, so each
-           element covers one word. This shows only with a failing memory.
-107        ``pred_p22_sq`` loaded in every cycle but stage 12. The value at
-           stage 14 is the same, as for mutant 105 above.
+           hold path takes the inverted output, so the bit toggles in every
+           cycle after the load. The register is loaded in stage 8 and read
+           only as the P11 operand in stage 10, two cycles later, when the
+           value is correct again. The next load comes at least 5 cycles
+           later.
+28         Bit 5 of ``clear_addr`` inverted after the reset multiplexer. The
+           clear starts at 32 and steps by x' = (x + 1) XOR 32. This visits all
+           128 words and reaches 127 on the 128th cycle, as the plain count
+           does, so the same zeros are written and ``part_ready`` rises in
+           the same cycle. The toggling address after the clear is not used.
+107        ``pred_p22_sq`` loaded in every cycle but stage 12 (control draw).
+           Its only reader is stage 14, which then sees the product of stage
+           13. ``p22_upd`` holds from stage 12 until the next update's stage
+           11, so the value differs only if ``SPACING`` changes between
+           stages 12 and 13. Section 6 of the interface specification lets an
+           update in flight use either value of a setting in each step.
 =========  ===================================================================
 
 7 Code Coverage

@@ -399,8 +399,8 @@ def build_inflight():
     case = Case('inflight', 0x203, seed=505)
     realistic_settings(case)
 
-    for index in range(7):
-        case.symbol(index == 0 or index == 4, 2100 if index == 5 else 200)
+    for index in range(9):
+        case.symbol(index in (0, 4, 7), 2100 if index == 5 else 200)
     start = case.start
     tracks = subband_tracks(0)
 
@@ -440,10 +440,18 @@ def build_inflight():
     # period of DMRS symbol 4, slots 0 and 2 only
     case.group(start(4) + 60, rotated([t for t in tracks if t[1] % 2 == 0]))
 
+    # Track 0 again just after the first beat of DMRS symbol 7. The update
+    # issues before the swap and writes back after it, so the sweep of
+    # symbol 7 meets it in flight at its first read. Symbol 7 must show the
+    # old weight and symbol 8 the new state with m = 1 + L, which proves at
+    # the pins that the sweep waited (see collision_flags).
+    for part in range(ulc.PARTITIONS):
+        case.snapshot(start(7) + 1 + part, (4 * part, 0, 0))
+
     # The last update of every partition is for track 10 (user 4p, slot 0,
     # subband 10), which no later symbol shows. Its in-flight context outlives
     # the power cycle before the next case of the run.
-    case.group(start(6) + 400, [(4 * part, 0, 10) for part in range(4)])
+    case.group(start(8) + 400, [(4 * part, 0, 10) for part in range(4)])
     return case, {}
 
 
@@ -511,6 +519,108 @@ BUILDERS = {
 }
 
 # ============================================================================
+# Collision flags
+# ============================================================================
+
+# Flags of a combined beat in cmb.hex, above the check bit
+FLAG_BEFORE = 1
+FLAG_AFTER = 2
+
+
+def user_result(model, symbol, subcarrier, user, replaced):
+    """Combined (yI, yQ) of a user with the weights of some slots replaced."""
+    record = model.symbols[symbol]
+    subband = ulc.subband_of(subcarrier)
+    beams = record.subcarriers[subcarrier]
+    samples = [beams[record.beam_table[4 * user + slot]]
+               for slot in range(ulc.SLOTS)]
+    weights = []
+    for slot in range(ulc.SLOTS):
+        if slot in replaced:
+            weights.append(replaced[slot])
+        else:
+            options = model.track_weights(symbol, user, slot, subband)
+            weights.append(sorted(options)[0])
+    return ulc.combine(samples, weights, model.shift)
+
+
+def collision_flags(model):
+    """Flag the beats that prove a sweep/write-back collision at the pins.
+
+    A track at sweep address 0 whose snapshot is accepted after the first
+    beat of a DMRS symbol d, but issues before the swap, writes back after
+    the swap and loses its own weight write. The sweep of d starts with
+    that track, so it can only read the new state by waiting for the
+    write-back. Beats of d are flagged where the weight of that update
+    would show, and beats of d + 1 where the new state with the updated
+    bit clear (m = k + 1 + L) differs from the old state and from an update
+    issued after the swap (m = k + 1).
+
+    Returns {beat index: flags} and the number of proved collisions.
+    """
+    spacing = model.spacing
+    symbol_beats = []
+    total = 0
+    for record in model.symbols:
+        symbol_beats.append(total)
+        total += 8 * len(record.subcarriers)
+
+    flags = {}
+    proved = 0
+    for track, numbers in sorted(model.track_snapshots.items()):
+        if track & 0xFF:
+            continue
+        user, slot = track >> 6, (track >> 4) & 3
+        pair = next(index for index, users in enumerate(ulc.OUTPUT_PAIRS)
+                    if user in users)
+        chain = model.chains[track]
+        for position, number in enumerate(numbers):
+            before, valid = chain[position]
+            after = chain[position + 1][0]
+            for record in model.symbols[1:-1]:
+                start = record.start
+                if not (valid and record.dmrs
+                        and model.windows[number][0] > start
+                        and model.latest_issues[number]
+                        <= start + ulc.SWAP_DELAY):
+                    continue
+                index = record.index
+                k_prior = model.symbols[index - 1].k
+                k_here = record.k
+                wanted = ulc.weight(after, ulc.extrapolation(k_here, spacing,
+                                                             False))
+                if model.track_weights(index + 1, user, slot, 0) != \
+                        frozenset([wanted]) or \
+                        len(model.track_weights(index, user, slot, 0)) != 1:
+                    continue
+
+                # weight write before the swap, then a wrong sweep read
+                written = {ulc.weight(after, ulc.extrapolation(
+                    k_prior, spacing, updated)) for updated in (True, False)}
+                misread = {ulc.weight(after, k_here + 1),
+                           ulc.weight(before, k_here + 1),
+                           ulc.weight(before, ulc.extrapolation(
+                               k_here, spacing, False))} - {wanted}
+
+                found = 0
+                for target, others, flag in ((index, written, FLAG_BEFORE),
+                                             (index + 1, misread, FLAG_AFTER)):
+                    count = min(len(model.symbols[target].subcarriers),
+                                ulc.SUBBAND_WIDTH)
+                    for subcarrier in range(count):
+                        result = user_result(model, target, subcarrier, user,
+                                             {})
+                        if all(user_result(model, target, subcarrier, user,
+                                           {slot: other}) != result
+                               for other in others):
+                            beat = symbol_beats[target] + 8 * subcarrier + pair
+                            flags[beat] = flags.get(beat, 0) | flag
+                            found |= flag
+                if found == FLAG_BEFORE | FLAG_AFTER:
+                    proved += 1
+    return flags, proved
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -521,7 +631,8 @@ def write_lines(path, values, digits):
             handle.write('%0*x\n' % (digits, value))
 
 
-def write_case(folder, beats, snapshots, writes, expected):
+def write_case(folder, beats, snapshots, writes, expected, flags=None):
+    flags = flags or {}
     os.makedirs(folder, exist_ok=True)
     write_lines(os.path.join(folder, 'len.hex'),
                 (len(beats), len(snapshots), len(expected), len(writes)), 8)
@@ -534,13 +645,21 @@ def write_case(folder, beats, snapshots, writes, expected):
     write_lines(os.path.join(folder, 'snp.hex'),
                 ((beat << 42) | data for beat, data in snapshots), 16)
     write_lines(os.path.join(folder, 'cmb.hex'),
-                ((check << 65) | (sos << 64) | data
-                 for check, sos, data in expected), 17)
+                ((flags.get(index, 0) << 66) | (check << 65) | (sos << 64)
+                 | data for index, (check, sos, data) in enumerate(expected)),
+                17)
 
 
 def read_lines(path):
     with open(path) as handle:
         return [int(line, 16) for line in handle if line.strip()]
+
+
+def read_flags(folder):
+    """Return {beat index: flags} of the collision flags in cmb.hex."""
+    values = read_lines(os.path.join(folder, 'cmb.hex'))
+    return {index: value >> 66 for index, value in enumerate(values)
+            if value >> 66}
 
 
 def read_case(folder):
@@ -588,19 +707,22 @@ def generate(name, out_dir, verbose=True):
     case, overrides = BUILDERS[name]()
     beats = case.beats(overrides)
     snapshots = case.sorted_snapshots()
-    expected = ulc.simulate(beats, snapshots, case.writes)
+    model = ulc.UlcModel(beats, snapshots, case.writes)
+    expected = model.run()
+    flags, proved = collision_flags(model)
     write_case(os.path.join(out_dir, name), beats, snapshots, case.writes,
-               expected)
+               expected, flags)
     stats = statistics(expected)
+    stats['collisions'] = proved
     if not verbose:
         return stats
     symbols = ', '.join('%s%d' % ('D' if dmrs else '', count)
                         for dmrs, count in case.layout)
     print('%-9s symbols %-28s snapshots %5d  beats %6d  checked %6d  '
-          'unchecked %4d  saturated %d/%d  above 2^14 %d'
+          'unchecked %4d  saturated %d/%d  above 2^14 %d  collisions %d'
           % (name, symbols, len(snapshots), len(expected), stats['checked'],
              stats['unchecked'], stats['saturated'], stats['samples'],
-             stats['large']))
+             stats['large'], proved))
     return stats
 
 

@@ -275,6 +275,23 @@ class BlockModel(unittest.TestCase):
         self.assertTrue(all(check == 1 and data == 0 for check, _, data in
                             self.user_zero(output, 1)))
 
+    def test_issue_before_dmrs_swap_leaves_track_not_updated(self):
+        layout = [(True, 160), (False, 160), (True, 160), (False, 160)]
+        beats = stream(layout)
+        first = snapshot(8, 0, 0, 0, (16384, 0))
+        for offset, updated in ((1, False), (4, False), (30, True)):
+            second = snapshot(2 * 1280 + offset, 0, 0, 0, (8192, 4096))
+            model = ulc.UlcModel(beats, [first, second], [])
+            chain = model.chains[0]
+            self.assertEqual(model.latest_issues[1] <= 2 * 1280
+                             + ulc.SWAP_DELAY, not updated)
+            m = ulc.extrapolation(0, model.spacing, updated)
+            self.assertEqual(model.track_weights(3, 0, 0, 0),
+                             {ulc.weight(chain[2][0], m)})
+        second = snapshot(2 * 1280 + 10, 0, 0, 0, (8192, 4096))
+        model = ulc.UlcModel(beats, [first, second], [])
+        self.assertEqual(len(model.track_weights(3, 0, 0, 0)), 2)
+
     def test_short_symbol_refused(self):
         with self.assertRaises(ValueError):
             ulc.simulate(stream([(True, 100), (False, 160)]), [], [])
@@ -416,6 +433,38 @@ class Inflight(unittest.TestCase):
                              ulc.weight(chain[-1][0], m))
             self.assertNotEqual(ulc.weight(mixed, m), self.single(2, queued))
 
+    def test_dmrs_swap_collision_is_proved(self):
+        symbols = self.model.symbols
+        start = self.case.start(7)
+        self.assertTrue(symbols[7].dmrs)
+        for part in range(4):
+            track = (4 * part, 0, 0)
+            chain = self.model.chains[ulc.track_index(*track)]
+            numbers = self.numbers(track)
+            position = next(p for p, n in enumerate(numbers)
+                            if self.snapshots[n][0] == start + 1 + part)
+            number = numbers[position]
+            self.assertEqual(position, len(numbers) - 1)
+            self.assertGreater(self.model.windows[number][0], start)
+            self.assertLessEqual(self.model.latest_issues[number],
+                                 start + ulc.SWAP_DELAY)
+            before, after = chain[position][0], chain[position + 1][0]
+            self.assertIn(self.single(7, track),
+                          {ulc.weight(before, 3),
+                           ulc.weight(before, 3 + self.spacing)})
+            self.assertNotEqual(self.single(7, track), ulc.weight(after, 3))
+            wanted = ulc.weight(after, 1 + self.spacing)
+            self.assertEqual(self.single(8, track), wanted)
+            for other in (ulc.weight(after, 1), ulc.weight(before, 1),
+                          ulc.weight(before, 1 + self.spacing)):
+                self.assertNotEqual(other, wanted)
+        flags, proved = gen_cases.collision_flags(self.model)
+        self.assertEqual(proved, 4)
+        pairs = {(flag, index % 8) for index, flag in flags.items()}
+        self.assertEqual(pairs, {(flag, part) for part in range(4)
+                                 for flag in (gen_cases.FLAG_BEFORE,
+                                              gen_cases.FLAG_AFTER)})
+
     def test_last_update_of_each_partition(self):
         last = {}
         for beat, data in self.snapshots:
@@ -515,6 +564,17 @@ class Cases(unittest.TestCase):
             actual = ulc.simulate(beats, snapshots, writes)
             bad = mismatches(expected, actual)
             self.assertEqual(bad[:10], [], name)
+
+    def test_collision_flags_match_model(self):
+        for name in CASE_NAMES:
+            folder = os.path.join(CASES_DIR, name)
+            beats, snapshots, writes, expected = gen_cases.read_case(folder)
+            model = ulc.UlcModel(beats, snapshots, writes)
+            flags, proved = gen_cases.collision_flags(model)
+            self.assertEqual(gen_cases.read_flags(folder), flags, name)
+            self.assertEqual(proved, 4 if name == 'inflight' else 0, name)
+            for index in flags:
+                self.assertEqual(expected[index][0], 1, name)
 
     def test_mismatch_detects_corruption(self):
         folder = os.path.join(CASES_DIR, 'beam')

@@ -58,6 +58,13 @@ SWAP_LAG = 24
 # crossbar table of that symbol.
 BEAM_WRITE_LEAD = 64
 
+# The swap is the first lane beat of a symbol. It follows the first beat at
+# smp_data by the eight beats of the first subcarrier, the sample port and
+# staging bank (2 cycles) and the crossbar, feed and partition input registers
+# (3 cycles). An update whose latest issue falls on or before this cycle
+# belongs to the symbol before the swap.
+SWAP_DELAY = 7 + 2 + 3
+
 # Slowest acceptance assumed for the upper bound of a snapshot's handshake:
 # the testbench may present up to present_delay cycles late, an idle
 # partition issues pipe cycles after the handshake, a busy one every
@@ -316,11 +323,17 @@ def snapshot_track(data):
 
 def acceptance_windows(snapshots, timing=None):
     """Return (earliest, latest) handshake cycle of every snapshot."""
+    return acceptance_bounds(snapshots, timing)[0]
+
+
+def acceptance_bounds(snapshots, timing=None):
+    """Return the handshake windows and the latest issue of every snapshot."""
     timing = dict(DEFAULT_TIMING, **(timing or {}))
     credits = timing['credits']
     returns = [[] for _ in range(PARTITIONS)]
     last_issue = [None] * PARTITIONS
     windows = []
+    issues = []
     early = late = None
 
     for beat, data in snapshots:
@@ -344,7 +357,8 @@ def acceptance_windows(snapshots, timing=None):
         last_issue[part] = issue
         returns[part].append(issue + timing['credit_return'])
         windows.append((early, late))
-    return windows
+        issues.append(issue)
+    return windows, issues
 
 # ============================================================================
 # Block model
@@ -364,7 +378,8 @@ class UlcModel:
         self.snapshots = [(int(beat), int(data)) for beat, data in snapshots]
         self.writes = sorted(((int(i), int(a), int(d)) for i, a, d in writes),
                              key=lambda write: write[0])
-        self.windows = acceptance_windows(self.snapshots, timing)
+        self.windows, self.latest_issues = acceptance_bounds(self.snapshots,
+                                                             timing)
         self.weight_options = {}
 
         if not self.symbols:
@@ -498,6 +513,18 @@ class UlcModel:
         return sum(1 for number in numbers
                    if self.windows[number][side] <= limit)
 
+    def _cleared(self, numbers, dmrs_start):
+        """Count the track's snapshots that surely issue before the swap.
+
+        Their updates cannot set the updated bit of the DMRS period that
+        starts at dmrs_start, either because the snapshot is accepted ahead
+        of the symbol or because its latest issue comes no later than the
+        swap.
+        """
+        return sum(1 for number in numbers
+                   if self.windows[number][1] <= dmrs_start - INCLUDE_LEAD
+                   or self.latest_issues[number] <= dmrs_start + SWAP_DELAY)
+
     # ------------------------------------------------------------------------
     # Weights
     # ------------------------------------------------------------------------
@@ -519,7 +546,7 @@ class UlcModel:
             dmrs_start = self.symbols[sweep.last_dmrs].start
             early = self._count(numbers, symbol.start - INCLUDE_LEAD, True)
             late = self._count(numbers, symbol.start, False)
-            cleared_low = self._count(numbers, dmrs_start - INCLUDE_LEAD, True)
+            cleared_low = self._cleared(numbers, dmrs_start)
             cleared_high = self._count(numbers, dmrs_start + SWAP_LAG, False)
             chain = self.chains[track]
             cuts = self.invalidations[track]

@@ -62,3 +62,18 @@ input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# A coupling fault between two weight-bank words that only the last read
+# pass of the March test finds, and a stuck bit in the state SRAM. Each must
+# make the bist run fail.
+[[fault]]
+patch = "tests/faults/weight_bank_coupling.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/state_stuck_bit.patch"
+fails = "bench:run/test=bist"

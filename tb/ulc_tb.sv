@@ -206,7 +206,7 @@ module ulc_tb;
     reg [31:0] len_mem [0:3];
     reg [99:0] smp_mem [0:MAX_BEATS-1];
     reg [63:0] snp_mem [0:MAX_SNAPSHOTS-1];
-    reg [67:0] cmb_mem [0:MAX_BEATS-1];
+    reg [67:0] cmb_mem [0:MAX_BEATS-1];      // [67:66] collision flags
     reg [71:0] cfg_mem [0:MAX_WRITES-1];
     integer    n_smp;
     integer    n_snp;
@@ -344,6 +344,10 @@ module ulc_tb;
     reg                mini_valid [0:1023];
     reg signed [9:0]   mini_wi [0:1023];
     reg signed [9:0]   mini_wq [0:1023];
+
+    // sweep/write-back collisions proved at the pins, by output beat
+    reg [7:0] collision_before;
+    reg [7:0] collision_after;
 
     // background control port traffic
     reg     readback_on;
@@ -873,7 +877,9 @@ module ulc_tb;
             if (snp_mem[n_snp - 1] == {64{1'b1}}) fail({"case ", name, " snp.hex is short"});
         end
         if (n_cfg > 0) $readmemh({folder, "cfg.hex"}, cfg_mem);
-        if (smp_mem[n_smp - 1][99:98] != 2'd0 || cmb_mem[n_cmb - 1][67:66] != 2'd0)
+        // The last combined line is beat 7 of a subcarrier, so its sos bit is
+        // clear unless the file was short and the filler remained.
+        if (smp_mem[n_smp - 1][99:98] != 2'd0 || cmb_mem[n_cmb - 1][64] != 1'b0)
             fail({"case ", name, " smp.hex or cmb.hex is short"});
         case_name = name;
 
@@ -1294,7 +1300,12 @@ module ulc_tb;
             if (!(cmb_data[31:0] === expected[31:0] || cmb_data[31:0] === 32'd0))
                 mismatch($sformatf("beat %0d around a power event: %s (or zero)", out_beat,
                                user_text(pair_user(out_beat, 1), cmb_data[31:0], expected[31:0])));
-        end else if (cmb_data !== expected) begin
+        end else if (cmb_data === expected) begin
+            if (rule == RULE_CASE) begin
+                collision_before[out_beat] = collision_before[out_beat] | line[66];
+                collision_after[out_beat] = collision_after[out_beat] | line[67];
+            end
+        end else begin
             mismatch($sformatf("%s beat %0d of the subcarrier streamed by cycle %0d: %s, %s",
                            rule == RULE_CASE ? {"case ", case_name, $sformatf(" line %0d", rec_base[slot] + out_beat)} :
                            (rule == RULE_ZERO ? "zero-expected" : "single-track"),
@@ -1634,13 +1645,23 @@ module ulc_tb;
         check_idle_readback(8);
     endtask
 
+    // A collision counts once both of its flagged symbols have passed: the
+    // update's weight missing before the swap, and the new state with the
+    // updated bit clear after it. Nothing else produces that pair, so a
+    // case that no longer reaches the collision fails here.
     task automatic test_tracker();
+        integer collisions;
         watchdog_cycles = 120000;
         initial_reset();
+        collision_before = 8'd0;
+        collision_after = 8'd0;
         run_case("inflight", 0, 1'b0);
         run_case("corner", 0, 1'b0);
         run_case("cancel", 0, 1'b0);
         check_all_registers();
+        collisions = $countones(collision_before & collision_after);
+        print_figure("sweep_collisions", collisions);
+        if (collisions == 0) fail("no sweep/write-back collision seen at the pins");
     endtask
 
     task automatic test_burst();
@@ -2215,6 +2236,24 @@ module ulc_tb;
         // start in mid-traffic with valid tracks and snapshots in flight,
         // which the partitions must finish in DRAIN
         start_short_case_with_tail(4);
+
+        // The result must not depend on what the memories held. Tracks 191
+        // and 255 of every partition are written first, so the last words of
+        // the state SRAM, the snapshot buffer and weight bank 1 are not zero.
+        for (int part = 0; part < 4; part++) begin
+            list_data[2 * part] = {4'(4 * part + 2), 2'd3, 4'd15, 2'b01, 14'($urandom), 2'b01, 14'($urandom)};
+            list_data[2 * part + 1] = {4'(4 * part + 3), 2'd3, 4'd15, 2'b01, 14'($urandom), 2'b01, 14'($urandom)};
+        end
+        list_n = 8;
+        list_i = 0;
+        list_after = -1;
+        snp_mode = SNP_LIST;
+        start = cycle;
+        while (list_i != list_n) begin
+            if (cycle - start > 200) fail("last-address snapshots not accepted");
+            @(negedge clk);
+        end
+        wait_cycles(40);
         snp_mode = SNP_RANDOM;
         random_snp_pct = 100;
         wait_cycles(40);
@@ -2539,6 +2578,8 @@ module ulc_tb;
         readback_count = 0;
         axi_noise_on = 1'b0;
         state_seen = 0;
+        collision_before = 8'd0;
+        collision_after = 8'd0;
         shadow_reset();
         mini_reset();
         clear_history();
