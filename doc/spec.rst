@@ -120,6 +120,31 @@ controller is not in state ON (section 6). Sample beats during the core reset ar
 discarded. The ``s_axi_`` ready outputs are low while the control domain is in
 reset.
 
+2.3 Clock Gating
+----------------
+
+Synthesis gives every group of at least eight flops that share an enable a
+clock gate (ICGx1) in place of a multiplexer on each flop. The gate's test
+enable is joined to ``scan_en``, so every gate passes the clock in shift.
+The threshold follows from the gate's clock pin. Its 2.14 fF loads the tree
+as much as 4.6 flop clock pins (0.46 fF each), so a smaller group saves
+little clock power even when it is idle most of the time. The counts of the
+clock-gated synthesis are listed below.
+
+=========  ===========  ==============  ============  ==================
+Level      Flops        Behind a gate   Gates         Ungrouped enables
+=========  ===========  ==============  ============  ==================
+ulc_part   2,882        1,216           21            about 540, mostly
+                                                      the 512 valid and
+                                                      updated bits
+ulc_top    3,935        2,466           33 inferred,  short groups
+                                        5 placed
+=========  ===========  ==============  ============  ==================
+
+The five gates that the top instantiates (the control clock and one for each
+partition) are placed and fed by hand ahead of the register tree, because
+the registers behind them sit 170 to 190 ps (SS) further down.
+
 3 Sample Path and Combining
 ===========================
 
@@ -535,8 +560,12 @@ south band. Each ``fakeram_256x128`` counts 5 mW and each smaller macro 2 mW.
 The block has full scan with 20 chains: four per partition (``scan_in[4p+3:4p]``
 to ``scan_out[4p+3:4p]``) and four in the top (``scan_in[19:16]``). Chains are
 stitched by location after placement. No chain ends on the first stage of a
-synchronizer. ``test_mode`` holds isolation off and opens every clock gate, so
-scan test runs with VDD_TRK on. ``scan_en`` selects shift.
+synchronizer. Each chain leaves through an AND gate with ``scan_en``, so
+``scan_out`` is low outside shift, as the RTL drives it, and is known from
+reset on. ``test_mode`` holds isolation off and opens every clock gate, so
+scan test runs with VDD_TRK on. ``scan_en`` selects shift. It reaches every
+scan flop and clock gate through a buffer tree that is built by location
+after placement, with groups of 24 sinks under each leaf buffer.
 
 7.2 Memory BIST
 ---------------
@@ -631,24 +660,39 @@ BUFx2_ASAP7_75t_R and loaded with 4 fF.
 9 Sizes
 =======
 
-The planned cell counts are listed below. ``TRK_MULTS`` is planned at 4 and
-accepted from 3 to 6.
+The first estimate of each level's cell count was made before the RTL. It
+was about 40% short at both levels, with ``TRK_MULTS`` at 3, its lowest
+accepted value. The plan is therefore corrected to the synthesized size of
+the RTL at freeze (commit 154de91, runs part-7 and top-7). The table below
+lists both, with the counts of the clock-gated synthesis of section 2.3
+beside them. All counts are flat Yosys synthesis at SS, before placement.
 
-=========  =============  ==================================================
-Level      Planned cells  Main contributors
-=========  =============  ==================================================
-ulc_part   23,500         tracker and multipliers, two MAC lanes, extrapolator
-ulc_top    16,500         staging, crossbar, feed, snapshot path, collection,
-                          control, power control, clamps
-block      110,500        four partitions and the top
-=========  =============  ==================================================
+=========  ==============  ==============  ==============  =====================
+Level      First estimate  Corrected plan  Clock-gated     Main contributors
+=========  ==============  ==============  ==============  =====================
+ulc_part   23,500          34,464          32,253          tracker and
+                                                           multipliers, two MAC
+                                                           lanes, extrapolator
+ulc_top    16,500          22,661          18,216          staging, crossbar,
+                                                           feed, snapshot path,
+                                                           collection, control
+block      110,500         160,517         147,228         four partitions and
+                                                           the top
+=========  ==============  ==============  ==============  =====================
 
-Synthesis of the partition gave the counts below (flat Yosys synthesis at SS,
-before placement, with about 2,500 buffers that placement removes). The count
-at 3 comes from run part-5. The others come from the RTL revision before the
-beam-change mask, which added a few dozen cells. Values of ``TRK_MULTS`` with the same issue interval
-``ceil(14 / TRK_MULTS)`` build the same number of multipliers,
-``ceil(14 / II)``, so 6 builds 5.
+The estimate was short for three reasons. The two MAC lanes of a partition
+take about 8,200 cells against the 5,000 estimated. The valid and updated
+bits of the 256 tracks, with their 256-way read and write, take about 3,000
+cells that the estimate did not count. Most enabled registers were built with
+a multiplexer on each flop, because synthesis turned their constant branches
+into synchronous resets and inferred only five clock gates a partition. The
+clock-gated synthesis removes those multiplexers and takes 2,211 cells from
+a partition and 4,445 from the top. The locked ceiling on ``cells`` is twice
+the first estimate and is not a planned size.
+
+Synthesis of the partition at other values of ``TRK_MULTS`` gave the counts
+below (before clock gating). Values with the same issue interval
+``ceil(14 / TRK_MULTS)`` build the same number of multipliers, so 6 builds 5.
 
 ==========  ===============  ===========  ==============  ====================
 TRK_MULTS   Issue interval   Cells        Weight latency  1,024 snapshots
@@ -658,15 +702,9 @@ TRK_MULTS   Issue interval   Cells        Weight latency  1,024 snapshots
 5, 6        3                37,498       18 cycles       not measured
 ==========  ===============  ===========  ==============  ====================
 
-``TRK_MULTS`` is set to 3, the value nearest the planned size that still meets
-the 24-cycle weight budget and the 2,000-cycle update target. The partition
-stays about 40% above its plan at every value. The two MAC lanes take about
-8,200 cells against the planned 5,000, the valid and updated bits with their
-256-way read and write take about 3,000, and most enabled registers are built
-with a multiplexer because synthesis turns their constant branches into
-synchronous resets and then infers only five clock gates. The cell counts in
-this section come from the synthesis runs recorded in ``runs/``. The weight
-latencies in the table come from the partition's unit simulations. At
-``TRK_MULTS = 3`` the measurement bench (``scripts/measure_latency.sh``)
-finds 21 cycles in the burst case and 18 in the workload, from the handshake
-at the pins, and 1,294 cycles for the 256 updates of a partition's DMRS set.
+``TRK_MULTS`` is set to 3, the smallest value that meets the 24-cycle weight
+budget and the 2,000-cycle update target. The weight latencies in the table
+come from the partition's unit simulations. At ``TRK_MULTS = 3`` the
+measurement bench (``scripts/measure_latency.sh``) finds 21 cycles in the
+burst case and 18 in the workload, from the handshake at the pins, and 1,294
+cycles for the 256 updates of a partition's DMRS set.
