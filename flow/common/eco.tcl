@@ -39,7 +39,13 @@ set eco_report $reports/5_3_eco_$mode
 set hold_margin 5
 set repaired $::env(ECO_DB_OUT).repaired
 file delete -force ${eco_report}_drc.rpt $repaired
-set worst_setup [sta::worst_slack -max]
+# Setup is repaired in func only. The test modes run at 10 ns, and with
+# scan_en free of case analysis their only setup misses are paths that
+# sign-off never times, such as scan_en through the output gate to scan_out
+# (-2,364 ps in shift), on which repair_timing crashed in its unbuffering
+# move.
+set repair_setup [string match func* $mode]
+set worst_setup [expr {$repair_setup ? [sta::worst_slack -max] : 0}]
 set worst_hold  [sta::worst_slack -min]
 if {$worst_setup >= 0 && $worst_hold >= $::env(ECO_HOLD_FLOOR)} {
     utl::info FLW 153 [format "No repair: setup %.1f ps, hold %.1f ps." $worst_setup $worst_hold]

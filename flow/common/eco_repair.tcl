@@ -18,7 +18,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin 0
+if {$repair_setup} {
+    repair_timing -setup -setup_margin 0
+}
 
 set moved {}
 foreach inst [$block getInsts] {
