@@ -30,6 +30,7 @@ proc hold_clock_gates {} {
             $inst setLocation $x $y
             lappend gates $inst partition
         } elseif {[string match *u_ctrl_clock_gate* $name]} {
+            $inst swapMaster $partition_gate
             lappend gates $inst control
         } else {
             continue
@@ -154,4 +155,118 @@ proc balance_register_tree {} {
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
     }
+}
+
+# ----------------------------------------------------------------------------
+# Control clock in step with the core clock
+# ----------------------------------------------------------------------------
+# With the inferred clock gates below it, the control clock's registers came
+# 80 to 100 ps (FF) after the core clock's when its gate hung on the root
+# buffer's output, and the scan paths between the two domains took over
+# 4,300 hold buffers before repair gave up (RSZ-0060). The gate is tried on
+# each net of the root chain, from the root's output back to the clock
+# input, and left where the two means at FF are closest.
+
+proc control_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] || [string match DFF* $master]} {
+                lappend registers [$inst getName]
+            } elseif {![[$inst getMaster] isBlock]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean_fast_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_min_rise]
+        if {[string is double -strict $arrival]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc place_control_gate {} {
+    set block [ord::get_db_block]
+    set gate ""
+    foreach inst [$block getInsts] {
+        if {[string match *u_ctrl_clock_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            set gate $inst
+        }
+    }
+    set control {}
+    foreach name [control_registers $gate] {
+        dict set control $name 1
+    }
+    set control_pins {}
+    set core_pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![string match SDF* $master] && ![string match DFF* $master]} {
+            continue
+        }
+        if {[dict exists $control [get_full_name $cell]]} {
+            lappend control_pins $pin
+        } else {
+            lappend core_pins $pin
+        }
+    }
+
+    # Nets of the root chain, latest first
+    set root [$block findInst clkbuf_0_clk]
+    set taps [list [[$root findITerm Y] getNet]]
+    set net [[$root findITerm A] getNet]
+    while {1} {
+        lappend taps $net
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_balance_* [$driver getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+
+    set best ""
+    foreach tap $taps {
+        set input [$gate findITerm CLK]
+        $input disconnect
+        $input connect $tap
+        estimate_parasitics -placement
+        set late [expr {[mean_fast_arrival $control_pins] - [mean_fast_arrival $core_pins]}]
+        utl::info FLW 167 [format "Control registers after the core registers by %.1f ps (FF) with the gate on %s." \
+            $late [$tap getName]]
+        if {$best eq "" || abs($late) < $best_late} {
+            set best $tap
+            set best_late [expr {abs($late)}]
+        }
+    }
+    set input [$gate findITerm CLK]
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    utl::info FLW 168 "Control clock gate joined at [$best getName] ([llength $control_pins] registers)."
 }

@@ -15,6 +15,7 @@ proc clock_tree_synthesis {args} {
     estimate_parasitics -placement
     repair_clock_nets
     balance_register_tree
+    place_control_gate
 }
 
 # Hold is repaired after this session with the fast corner alone (the
