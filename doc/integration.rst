@@ -20,29 +20,154 @@ Specification).
 2 Views and Hand-Off
 ====================
 
-The views below are handed to the chip team.
+The views are written by ``make handoff`` from the final databases of both
+levels into one folder (``build/handoff``), which is handed to the chip team
+whole. The run that writes them is named by ``HANDOFF_RUN``.
 
-==================  ==========================================================
-View                Content
-==================  ==========================================================
-GDS                 layout of ``ulc_top`` with the four partitions placed
-LEF                 abstract of ``ulc_top`` with pins, power pins and routing
-                    obstructions
-Liberty             timing model of ``ulc_top`` at its pins
-Netlist             Verilog netlist of ``ulc_top`` and ``ulc_part`` with the
-                    scan chains stitched
-SPEF                extracted parasitics of ``ulc_top`` and ``ulc_part``
-SDC                 one file per mode and level (``flow/ulc_top.func.sdc``,
-                    ``.trkoff.sdc``, ``.shift.sdc``, and ``ulc_part`` in func
-                    and shift)
-UPF                 power intent with the domains, the rails and the isolation
-Pin order           order of the south-edge and west-edge pins
-Bump map            VDD, VDD_TRK and VSS bumps with their coordinates
-==================  ==========================================================
+2.1 Views
+---------
+
+The views and their sources are listed below. Each file carries the name of
+its level (``ulc_top.lef``, ``ulc_part_ss.lib``), and each SDC also its mode
+(``ulc_top.trkoff.sdc``).
+
+==========  ============  =====================================================
+View        Folder        Made from
+==========  ============  =====================================================
+GDS         ``gds``       final DEF of each level, streamed by KLayout with the
+                          cell layouts, the partition's GDS merged into the
+                          top's
+LEF         ``lef``       ``write_abstract_lef`` on the final database of each
+                          level
+Liberty     ``lib``       ``write_timing_model`` on the final database and its
+                          SPEF at SS, TT and FF, with the level's functional
+                          SDC
+Netlist     ``netlist``   ``write_verilog`` on the final database, without
+                          taps, fill and decaps, with the scan chains stitched
+SPEF        ``spef``      OpenRCX extraction of the final database
+SDC         ``sdc``       each mode's SDC read on the final database and its
+                          SPEF at SS, then written out by ``write_sdc``
+UPF         ``power``     ``flow/ulc.upf`` as it stands
+Pin order   ``pins``      pin shapes of the final ``ulc_top`` database
+Bump map    ``bumps``     bump rows of ``flow/ulc_top/bumps.tcl`` placed on the
+                          final die of ``ulc_top``
+Checks      ``checks``    one report for each check of section 2.5
+==========  ============  =====================================================
+
+Every text view begins with one comment line that gives the commit, the run
+and the files that it was made from. A commit with uncommitted changes to
+tracked files is marked ``-dirty``. ``MANIFEST.csv`` lists every file with its
+kind, source, commit, run and SHA-256, and it is the only record of commit and
+run for the GDS files.
+
+2.2 Constraints
+---------------
 
 The modes of the SDC are func (trackers on), trkoff (VDD_TRK off and the
-partitions isolated) and shift (scan shift). The die size and the bump
-coordinates are given in the floorplan scripts and the run records.
+partitions isolated) and shift (scan shift). ``ulc_part`` has func and shift.
+
+The flow's SDC computes the port delays from the mean clock arrival at the
+registers with procedures of the sign-off tool. The handed-off SDC holds the
+result instead. Each port delay is given against the register nearest that
+mean (``-reference_pin``), chosen at SS on the final parasitics, so the file
+sources no other file. The clocks are propagated, and the file must be read
+with the SPEF of the same run.
+
+A fresh session that reads the written SDC on the hand-off netlist must find
+the worst slacks of the original SDC to within 0.001 ps. The slacks of the
+hand-off made from the final databases of runs part-7 and top-7 are listed
+below, in ps at SS. The release run will regenerate them. Hold is signed off
+at FF, so the hold column only serves the comparison.
+
+===============  =======  =========  ==========  =========  ==========
+Level            Mode     Setup      Setup       Hold       Hold
+                          original   written     original   written
+===============  =======  =========  ==========  =========  ==========
+``ulc_part``     func     43.99      43.99       20.25      20.25
+``ulc_part``     shift    3,666.29   3,666.29    18.20      18.20
+``ulc_top``      func     18.80      18.80       12.42      12.42
+``ulc_top``      trkoff   127.86     127.86      12.42      12.42
+``ulc_top``      shift    850.82     850.82      12.42      12.42
+===============  =======  =========  ==========  =========  ==========
+
+2.3 Pin Order and Bump Map
+--------------------------
+
+The pin order lists every signal pin of ``ulc_top`` with its edge, index, pin
+name, x, y and layer. The south edge is indexed from west to east and the west
+edge from south to north. The coordinates are the centre of the pin shape in
+um from the lower-left corner of the die.
+
+The bump map lists every bump with its net, the centre of its pad in um and
+the layer M9, on which the pad lands on the supply straps. The pads are 16 um
+square on a 50 um pitch. The bumps are not drawn in the GDS. Both files begin
+with a comment line (``#``) that a CSV reader must skip.
+
+2.4 Typical Views and Estimates
+-------------------------------
+
+The views and figures below rest on data that is typical only or estimated.
+
+=========================  ===================================================
+View or figure             Rests on
+=========================  ===================================================
+Liberty of both levels,    the SRAM Liberty (``fakeram``), which has one
+every corner               typical view, read at SS, TT and FF with a cell
+                           derate of 0.90 early and 1.10 late
+Liberty of ``ulc_top``     the partition's own Liberty views
+Slacks of section 2.2      the typical SRAM view at SS with the same derate
+GDS                        the SRAM cells, which are empty because the kit has
+                           no SRAM layout
+Bump map                   the planned pad positions, which are checked
+                           against the M9 straps but not drawn
+Static drop (section 5.3)  5 mW for each ``fakeram_256x128`` and 2 mW for each
+                           smaller macro
+=========================  ===================================================
+
+2.5 Checks
+----------
+
+``make handoff`` checks the views as listed below. A check that cannot run
+stops it at once. A failed check ends it with an error after the folder and
+its manifest are written. The results are those of the hand-off made from the
+final databases of runs part-7 and top-7. The release run will regenerate
+them.
+
+==========  ============================================  ====================
+Check       Condition                                     part-7 and top-7
+==========  ============================================  ====================
+gds         every cell of the partition GDS is in the     pass
+            top GDS with the same geometry, and the
+            four copies stand where the top's DEF places
+            them
+views       LEF and Liberty of each level list the same   pass
+            pins, and the top's LEF holds the pin order
+pins        every signal pin is on the south or west      pass
+            edge, and the south edge runs ``smp_``,
+            ``snp_``, ``cmb_`` from west to east
+sdc         no ``source`` line, the same worst slacks     pass in all five
+            on read-back (section 2.2)                    modes
+upf         the domains, rails, clamps and isolation      fail
+            enables of the UPF are those of the top
+            database, and every partition output drives
+            its clamp alone
+bumps       every pad is on the die over its load and     fail
+            over an M9 strap of its net, and the feed
+            points of ``flow/ulc_top/bumps.toml`` are
+            those of the final straps
+==========  ============================================  ====================
+
+In the top-7 database, 84 of the 296 partition outputs reach their clamp
+through 93 buffers on VDD. These buffers are inputs of the always-on domain
+that are driven from VDD_TRK without isolation.
+
+The feed points of ``flow/ulc_top/bumps.toml`` were written on an earlier
+floorplan with a narrower die. Of the 32 VDD, 96 VDD_TRK and 128 VSS points of
+the final straps, 20, 64 and 88 are not in the file, so a static drop computed
+from the file does not use the bumps of top-7.
+
+In the top GDS, the 191 cells that the top shares with the partition hold
+each shape twice, once from each stream, with the same geometry.
 
 3 Clocks
 ========
@@ -116,7 +241,7 @@ VSS            top level and partitions            shared
 
 VDD and VDD_TRK have the same voltage, so there are no level shifters. The
 partition outputs are isolated by clamp-to-zero cells in the always-on south
-band under each partition. There is no retention. The trackers restart from
+band. There is no retention. The trackers restart from
 the first snapshot after every power-up, and their users read as zero at
 ``cmb_data`` while the trackers are not ON.
 
@@ -150,7 +275,7 @@ The board must respect the following rules.
 Supply enters from bumps on a 50 um pitch. Rows of VDD_TRK and VSS bumps stand
 over the partitions, and at least one row of VDD and VSS bumps stands over the
 south band. M8 and M9 carry power from the bumps. The bump coordinates are
-given in the floorplan scripts.
+given in the bump map (section 2.3).
 
 The static drop limit is 3% per rail at 1.25 times full-load power, which is
 3% / 1.25 = 2.4% at the power of the workload. The workload's power window is
