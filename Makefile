@@ -386,6 +386,20 @@ $(addprefix gate-,$(GATE_TESTS)): gate-%: part-final top-final
 gate: $(addprefix gate-,$(GATE_TESTS))
 .PHONY: gate $(addprefix gate-,$(GATE_TESTS))
 
+# Each check seen to fail: a clamp removed, the control reset's synchronizer
+# tied off, and a stuck bit in one SRAM model of a partition and one of the top
+gate-faults: part-final top-final
+	tests/faults/netlist_faults.sh clamp $(ulc_top_DIR)/6_final.v $(GATE_DIR)/faults/top_clamp.v
+	tests/faults/netlist_faults.sh ctrl_reset $(ulc_top_DIR)/6_final.v $(GATE_DIR)/faults/top_ctrl_reset.v
+	tests/faults/netlist_faults.sh sram $(GATE_DIR)/faults/models
+	! scripts/gate_sim.sh power_cycle $(GATE_DIR)/faults/top_clamp.v $(ulc_part_DIR)/6_final.v $(GATE_DIR)/faults/power_cycle
+	grep -q '^GATE FAIL power_cycle' $(GATE_DIR)/faults/power_cycle/power_cycle.log
+	! scripts/gate_sim.sh reset_x $(GATE_DIR)/faults/top_ctrl_reset.v $(ulc_part_DIR)/6_final.v $(GATE_DIR)/faults/reset_x
+	grep -q '^GATE FAIL reset_x' $(GATE_DIR)/faults/reset_x/reset_x.log
+	! scripts/gate_sim.sh --models $(GATE_DIR)/faults/models bist $(ulc_top_DIR)/6_final.v $(ulc_part_DIR)/6_final.v $(GATE_DIR)/faults/bist
+	grep -q '^GATE FAIL bist: BIST_STATUS 0x04020002' $(GATE_DIR)/faults/bist/bist.log
+.PHONY: gate-faults
+
 # Scan shift through every chain of the final netlists
 scan-shift: part-final top-final
 	scripts/scan_shift.sh part
@@ -397,7 +411,7 @@ flat-sta: part-final top-final
 	scripts/flat_sta.sh
 .PHONY: flat-sta
 
-own-checks: measure gate scan-shift flat-sta
+own-checks: measure gate gate-faults scan-shift flat-sta
 .PHONY: own-checks
 
 # ----------------------------------------------------------------------------

@@ -260,6 +260,72 @@ symbol with four snapshots must read zero. Every fourth recovery instead checks
 8 tracks with the bench's own expectation in the following symbol. The board
 uses 100 ns and 200 ns.
 
+The reset cases that section 2.2 of the specification calls for and the runs
+that apply them are listed below.
+*reset_x*, *power_cycle* and *bist* are the runs of the four-state netlist
+bench (section 8), which sees every register of the top and the partition
+resets. Lengths are given in ``clk`` cycles, so the 8 cycles of
+``ctrl_rst_n`` are its minimum of 4 ``clk_ctrl`` cycles.
+
+=========================  ============================  ========================================
+Reset case                 Runs                          Checked
+=========================  ============================  ========================================
+``rst_n`` alone            reset_core (24 cycles),       pin windows, registers at reset values,
+                           reset_min (8), reset_x (8)    state OFF, users zero, snapshot refused,
+                                                         recovery with a case (RTL), no unknown
+                                                         output or top register (netlist)
+``ctrl_rst_n`` alone       reset_ctrl (12), reset_min    as above, with the sample stream going
+                           (8), reset_x (8)              on and every user zero
+both together              reset_min (8 and 8),          as above
+                           reset_x (8 and 8)
+partition reset alone      every power-up and the end    short case after the power-up (RTL), at
+                           of BIST in all runs,          least 16 partition clock edges at every
+                           power_cycle, bist, reset_x    release (netlist, 16 seen in bist and
+                                                         17 at a power-up)
+``rst_n`` in               reset_core, reset_x           case samples, full-rate snapshots,
+mid-traffic                                              register traffic and a ``BEAM_TABLE``
+                                                         write in flight (RTL), trackers ON with
+                                                         random samples and a ``NOISE`` write in
+                                                         flight, supply then lost behind the
+                                                         clamps (netlist)
+``ctrl_rst_n`` in          reset_ctrl, reset_x           back-pressured snapshot port (RTL),
+mid-traffic                                              as for ``rst_n`` (netlist)
+both in mid-traffic        reset_min (random moments),   random samples, snapshots and register
+                           reset_x                       traffic (RTL), as for ``rst_n``
+                                                         (netlist)
+partition reset in         power, reset_ctrl,            power-up with the sample stream
+mid-traffic                power_cycle                   running, then the short case or the
+                                                         workload symbols
+access in the first cycle  reset_core, reset_x           samples from ``smp_sos``, a snapshot, a
+after ``rst_n``                                          write and a read of ``NOISE``: write
+                                                         first, new value read, snapshot refused
+access in the first cycle  reset_ctrl, reset_x           the same on ``TRK_CFG`` (RTL) and
+after ``ctrl_rst_n``                                     ``NOISE`` (netlist)
+access in the first cycle  reset_x                       write and read of ``NOISE``
+after both
+access in the first cycle  reset_x                       snapshot waiting through the power-up,
+after the partition reset                                taken in the first cycle of
+                                                         ``snp_ready`` and read back
+minimum lengths, alone     reset_min, reset_x            as for each reset alone
+and together
+from a random start state  reset_min, reset_x            up to 400 cycles of random traffic with
+                                                         the trackers off, powering up or ON
+                                                         (RTL), the all-unknown state at time 0
+                                                         (netlist)
+in each cycle of a         reset_min, reset_x            every cycle of a ``BEAM_TABLE`` write
+transfer between ``clk``                                 and a ``SNAPSHOT`` read, the 24 cycles
+and ``clk_ctrl``                                         after ``pwr_good`` rises and 24 around
+                                                         the end of the power-up, each kind
+                                                         (RTL), every cycle of a ``SNAPSHOT``
+                                                         read and the one after, each kind, 14
+                                                         cases (netlist)
+=========================  ============================  ========================================
+
+No RTL run presents an access in the first cycle after both resets are
+released together, or a snapshot that waits through a power-up, and no check
+at the pins can see the length of the partition reset. The netlist bench
+covers these three cases.
+
 2.3 Power and BIST Runs
 -----------------------
 
@@ -593,12 +659,17 @@ netlists of runs part-7 and top-7 unless stated otherwise.
 ===========================  ==========================  ========================================
 Check                        Target                      Result
 ===========================  ==========================  ========================================
-``make gate-bist``           all 16 SRAMs pass           PASS on placed netlists; stops on the
-                                                         final ones, ``scan_out[19:16]`` unknown
-``make gate-power_cycle``    no unknown at the top, one  PASS on the synthesized netlists of
-                             symbol passes               154de91; stops on the final ones, same
-``make gate-reset_x``        no unknown control output   PASS on the synthesized netlists of
-                             after reset                 154de91; stops on the final ones, same
+``make gate-bist``           all 16 SRAMs pass           PASS with gated scan outputs,
+                                                         ``BIST_STATUS`` 0x00000002, 3,259
+                                                         cycles; stops on the final ones,
+                                                         ``scan_out[19:16]`` unknown
+``make gate-power_cycle``    no unknown at the top, one  PASS with gated scan outputs, 4,684
+                             symbol passes               cycles, 3,200 beats compared; stops on
+                                                         the final ones, same
+``make gate-reset_x``        no unknown output or top    PASS with gated scan outputs, 6,325
+                             register, registers reset,  cycles, 46 resets; stops on the final
+                             first access after every    ones, same
+                             reset
 ``make scan-shift``          every chain shifts          PASS on all 20 chains (final netlists)
 ``make measure``             weight latency 24, DMRS     21 (burst), 18 (workload), 1,294 cycles
                              update 2,000
@@ -608,7 +679,19 @@ Check                        Target                      Result
                                                          -30.8 ps (shift), setup met
 ===========================  ==========================  ========================================
 
-Each check was seen to fail on a bad input: a bypassed clamp bit (power
-cycle), a control register without reset (reset), stuck SRAM bits (BIST), a
-cut chain link (scan shift), and tightened limits or altered databases
-(measurements).
+The netlists with gated scan outputs are copies of these final netlists with
+an AND gate with ``scan_en`` in place of each ``scan_out`` buffer, as the scan
+stitching of the next release places it. Each check was seen to fail on a
+bad input: a bypassed result clamp bit (power cycle), an inactive
+``ctrl_rst_n`` synchronizer and earlier a control register without reset
+(reset), stuck bits in one snapshot buffer and one state SRAM, with
+``BIST_STATUS`` 0x04020002 (BIST), a cut chain link (scan shift), and
+tightened limits or altered databases (measurements).
+
+The unknown-value rule on the top registers starts 24 cycles after the
+initial reset. Before that, the buffer BIST engines and the snapshot read
+registers of the core domain lose their reset values, because the BIST start
+and the snapshot read request come from control registers that are still
+unknown while ``clk_ctrl`` restarts, and the reset flag does not block them.
+Most of them stay unknown until the first BIST or ``SNAPSHOT`` read (ULC
+Gate-Level Checks: Power Cycling, Reset and BIST, section 6).

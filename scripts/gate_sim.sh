@@ -5,8 +5,16 @@
 
 set -euo pipefail
 
+repo=$(cd "$(dirname "$0")/.." && pwd)
+models=$repo/rtl/models
+
+if [ $# -ge 2 ] && [ "$1" = "--models" ]; then
+    models=$2
+    shift 2
+fi
+
 if [ $# -lt 4 ]; then
-    echo "usage: $0 power_cycle|reset_x|bist TOP_NETLIST PART_NETLIST OUT_DIR [+PLUSARG...]" >&2
+    echo "usage: $0 [--models DIR] power_cycle|reset_x|bist TOP_NETLIST PART_NETLIST OUT_DIR [+PLUSARG...]" >&2
     exit 2
 fi
 
@@ -22,7 +30,6 @@ for plusarg in "${plusargs[@]}"; do
         exit 2
     fi
 done
-repo=$(cd "$(dirname "$0")/.." && pwd)
 
 case $test_name in
     power_cycle|reset_x|bist) ;;
@@ -36,6 +43,17 @@ for file in "$top_netlist" "$part_netlist"; do
     fi
 done
 
+for model in fakeram7_128x64 fakeram7_256x32 fakeram_256x128; do
+    if [ ! -s "$models/$model.v" ]; then
+        echo "gate_sim: SRAM model $models/$model.v is missing" >&2
+        exit 1
+    fi
+done
+
+if [ "$models" != "$repo/rtl/models" ]; then
+    echo "gate_sim: SRAM models from $models"
+fi
+
 for tool in iverilog vvp timeout awk; do
     if ! command -v $tool > /dev/null; then
         echo "gate_sim: $tool not found" >&2
@@ -45,7 +63,8 @@ done
 
 mkdir -p "$out_dir"
 log=$out_dir/$test_name.log
-rm -f "$log" "$out_dir/sim.vvp"
+never_known=$out_dir/never_known.txt
+rm -f "$log" "$out_dir/sim.vvp" "$never_known"
 started=$(date +%s)
 
 # ----------------------------------------------------------------------------
@@ -66,7 +85,7 @@ awk -v top_file="$top_netlist" -v part_file="$part_netlist" -f "$repo/tb/gate/ul
 # ----------------------------------------------------------------------------
 
 iverilog -g2012 -o "$out_dir/sim.vvp" -s ulc_gate_tb -I "$out_dir" \
-    "$out_dir/cells.v" "$repo"/rtl/models/*.v "$top_netlist" "$part_netlist" \
+    "$out_dir/cells.v" "$models"/*.v "$top_netlist" "$part_netlist" \
     "$repo/tb/gate/ulc_gate_tb.v" > "$out_dir/build.log" 2>&1 \
     || { tail -n 20 "$out_dir/build.log"; echo "gate_sim: build failed" >&2; exit 1; }
 built=$(date +%s)
@@ -77,10 +96,16 @@ built=$(date +%s)
 
 status=0
 timeout 1800 vvp -n "$out_dir/sim.vvp" +test="$test_name" +case="$repo/tests/cases/workload" \
-    "${plusargs[@]}" > "$log" 2>&1 || status=$?
+    +never_known="$never_known" "${plusargs[@]}" > "$log" 2>&1 || status=$?
 finished=$(date +%s)
 
-grep -E '^(GATE|power-up|case|bist|  |combined|top registers)' "$log" || true
+grep -E '^(GATE|fault|power-up|case|bist|  |combined|top registers|partition reset|reset|snapshot)' "$log" || true
+
+# Registers never known, grouped by name without the bit index
+if [ -s "$never_known" ]; then
+    echo "gate_sim: $(wc -l < "$never_known") top registers never known, largest groups:"
+    sed -E 's/\$_[A-Z0-9_]+_$//; s/\[[0-9]+\]$//' "$never_known" | sort | uniq -c | sort -rn | head -n 12
+fi
 echo "gate_sim: $test_name build $((built - started)) s, run $((finished - built)) s"
 
 if [ $status -ne 0 ]; then

@@ -31,6 +31,7 @@ BEGIN {
     cell_count = 0
     port_count = 0
     memory_count = 0
+    top_memory_count = 0
 
     # partitions and top flops
     inside = 0
@@ -43,6 +44,11 @@ BEGIN {
         if (count >= 2 && flop(field[1])) {
             top[top_count] = field[2]
             top_pins[top_count++] = output_pin(field[1])
+        }
+        if (count >= 2 && match(field[1], /^fakeram[0-9]*_[0-9]+x[0-9]+$/)) {
+            split(substr(field[1], index(field[1], "_") + 1), size, "x")
+            top_memories[top_memory_count] = field[2]
+            top_depths[top_memory_count++] = size[1]
         }
     }
     close(top_file)
@@ -97,6 +103,16 @@ BEGIN {
     printf "    endcase\n"
     printf "endfunction\n\n"
 
+    # Words never written get random values, as an SRAM holds at power-up
+    printf "task automatic fill_top_memories();\n"
+    printf "    integer word;\n"
+    for (i = 0; i < top_memory_count; i++) {
+        printf "    for (word = 0; word < %d; word = word + 1)\n", top_depths[i]
+        printf "        if (^dut.%s.mem[word] === 1'bx) dut.%s.mem[word] = {4{$urandom}};\n", \
+               reference(top_memories[i]), reference(top_memories[i])
+    }
+    printf "endtask\n\n"
+
     printf "task automatic supply_off_regs();\n"
     printf "    integer word;\n"
     for (p = 0; p < part_count; p++) {
@@ -123,6 +139,6 @@ BEGIN {
     }
     printf "endtask\n"
 
-    printf "gate_sim: %d top flops, %d partition storage cells, %d partition ports, %d memories\n", \
-           top_count, cell_count, port_count, memory_count > "/dev/stderr"
+    printf "gate_sim: %d top flops, %d top memories, %d partition storage cells, %d partition ports, %d memories\n", \
+           top_count, top_memory_count, cell_count, port_count, memory_count > "/dev/stderr"
 }

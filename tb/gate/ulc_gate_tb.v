@@ -26,6 +26,7 @@ module ulc_gate_tb;
     localparam integer AXI_TIMEOUT        = 400;
     localparam integer POWER_TIMEOUT      = 4000;
     localparam integer BIST_TIMEOUT       = 12000;
+    localparam integer PART_RESET_MIN     = 16;
     localparam integer RANDOM_SUBCARRIERS = 160;
 
     localparam integer MAX_BEATS          = 32768;
@@ -37,13 +38,19 @@ module ulc_gate_tb;
     localparam [12:0] A_ID          = 13'h000;
     localparam [12:0] A_PWR_CTRL    = 13'h004;
     localparam [12:0] A_PWR_STATUS  = 13'h008;
+    localparam [12:0] A_TRK_CFG     = 13'h00C;
     localparam [12:0] A_NOISE       = 13'h010;
     localparam [12:0] A_BIST_CTRL   = 13'h020;
     localparam [12:0] A_BIST_STATUS = 13'h024;
+    localparam [12:0] A_SNAPSHOT    = 13'h1000;
 
     localparam [31:0] ID_VALUE      = 32'h554C4301;
-    localparam [31:0] NOISE_RESET   = 32'h00000100;
+    localparam [31:0] TRK_CFG_RESET = 32'h00000204;
     localparam [31:0] BIST_DONE     = 32'h00000002;
+
+    localparam [7:0]  SNAPSHOT_INDEX = 8'h23;
+    localparam [31:0] SNAPSHOT_MEAS  = 32'h5A5AC3C3;
+    localparam [12:0] SNAPSHOT_READ  = A_SNAPSHOT + {2'd1, SNAPSHOT_INDEX, 2'b00};
 
     localparam [1:0]  OKAY          = 2'd0;
 
@@ -243,6 +250,7 @@ module ulc_gate_tb;
     reg [1:0]  b_resp;
     reg [1:0]  r_resp;
     reg [31:0] r_data;
+    reg        transfer_cut;
 
     // handshakes on control edges
     task automatic count_handshakes();
@@ -270,54 +278,85 @@ module ulc_gate_tb;
         endcase
     endfunction
 
-    task automatic axi_wait(input string what, input integer channel, input integer start);
+    // A reset pin going low abandons the transfer in progress
+    task automatic axi_wait(input string what, input integer channel, input integer start, output reg cut);
         integer waited;
         waited = 0;
+        cut = 1'b0;
         while (handshakes(channel) == start) begin
             @(negedge clk);
+            if (rst_n !== 1'b1 || ctrl_rst_n !== 1'b1) begin
+                cut = 1'b1;
+                transfer_cut = 1'b1;
+                return;
+            end
             waited = waited + 1;
             if (waited > AXI_TIMEOUT) fail($sformatf("no %s within %0d cycles", what, AXI_TIMEOUT));
         end
     endtask
 
-    task automatic axi_write(input [12:0] addr, input [31:0] data);
+    // presented at the current falling edge
+    task automatic write_now(input [12:0] addr, input [31:0] data);
         integer aw_start;
         integer b_start;
+        reg     cut;
         aw_start = aw_count;
         b_start = b_count;
-        @(negedge clk);
         s_axi_awaddr = addr;
         s_axi_awvalid = 1'b1;
         s_axi_wdata = data;
         s_axi_wstrb = 4'hF;
         s_axi_wvalid = 1'b1;
         s_axi_bready = 1'b1;
-        axi_wait($sformatf("write address handshake at 0x%03x", addr), 0, aw_start);
+        axi_wait($sformatf("write address handshake at 0x%03x", addr), 0, aw_start, cut);
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
         s_axi_awaddr = $urandom;
         s_axi_wdata = $urandom;
-        axi_wait($sformatf("write response at 0x%03x", addr), 1, b_start);
+        if (!cut) axi_wait($sformatf("write response at 0x%03x", addr), 1, b_start, cut);
         s_axi_bready = 1'b0;
-        if (b_resp !== OKAY) fail($sformatf("write of 0x%03x answered %b", addr, b_resp));
+        if (!cut && b_resp !== OKAY) fail($sformatf("write of 0x%03x answered %b", addr, b_resp));
     endtask
 
-    task automatic axi_read(input [12:0] addr, output [31:0] data);
+    task automatic read_now(input [12:0] addr, output [31:0] data);
         integer ar_start;
         integer r_start;
+        reg     cut;
         ar_start = ar_count;
         r_start = r_count;
-        @(negedge clk);
         s_axi_araddr = addr;
         s_axi_arvalid = 1'b1;
         s_axi_rready = 1'b1;
-        axi_wait($sformatf("read address handshake at 0x%03x", addr), 2, ar_start);
+        axi_wait($sformatf("read address handshake at 0x%03x", addr), 2, ar_start, cut);
         s_axi_arvalid = 1'b0;
         s_axi_araddr = $urandom;
-        axi_wait($sformatf("read data at 0x%03x", addr), 3, r_start);
+        if (!cut) axi_wait($sformatf("read data at 0x%03x", addr), 3, r_start, cut);
         s_axi_rready = 1'b0;
-        if (r_resp !== OKAY) fail($sformatf("read of 0x%03x answered %b", addr, r_resp));
-        data = r_data;
+        if (!cut && r_resp !== OKAY) fail($sformatf("read of 0x%03x answered %b", addr, r_resp));
+        data = cut ? 32'bx : r_data;
+    endtask
+
+    task automatic axi_write(input [12:0] addr, input [31:0] data);
+        @(negedge clk);
+        write_now(addr, data);
+    endtask
+
+    task automatic axi_read(input [12:0] addr, output [31:0] data);
+        @(negedge clk);
+        read_now(addr, data);
+    endtask
+
+    // Write and read of one register presented in the same cycle. The
+    // write must be taken first, so the read returns the new value.
+    task automatic write_and_read(input [12:0] addr, input [31:0] value);
+        reg [31:0] data;
+        fork
+            write_now(addr, value);
+            read_now(addr, data);
+        join
+        if (transfer_cut) fail("access after the reset was cut");
+        if (data !== value) fail($sformatf("read of 0x%03x with its write gave 0x%08x, expected 0x%08x", addr, data,
+                                           value));
     endtask
 
     task automatic expect_read(input [12:0] addr, input [31:0] value);
@@ -366,9 +405,13 @@ module ulc_gate_tb;
     integer quiet_from;
     integer quiet_until;
 
+    // The core reset ends the sample stream, which the test restarts.
     task automatic pulse_reset(input reg core, input reg control, input integer cycles);
         @(negedge clk);
-        if (core) rst_n = 1'b0;
+        if (core) begin
+            rst_n = 1'b0;
+            stop_stream();
+        end
         if (control) ctrl_rst_n = 1'b0;
         wait_cycles(cycles);
         rst_n = 1'b1;
@@ -468,6 +511,47 @@ module ulc_gate_tb;
             if (!regs_known[index]) regs_unknown = regs_unknown + 1;
     endtask
 
+    task automatic write_never_known();
+        string  path;
+        integer file;
+        integer index;
+        if (!$value$plusargs("never_known=%s", path)) return;
+        file = $fopen(path, "w");
+        if (file == 0) fail($sformatf("cannot write %0s", path));
+        for (index = 0; index < TOP_REGS; index = index + 1)
+            if (!regs_known_ever[index]) $fdisplay(file, "%0s", top_reg_name(index));
+        $fclose(file);
+    endtask
+
+    // ========================================================================
+    // Partition resets
+    // ========================================================================
+
+    // Counted in partition clock edges, because the partition resets are
+    // synchronous and act only while the partition clock runs.
+
+    integer part_reset_edges [0:3];
+    integer part_reset_shortest;
+    integer part_resets;
+
+    task automatic count_part_reset(input integer part, input reg part_clk, input reg part_rst_n);
+        if (part_clk !== 1'b1) return;
+        if (part_rst_n === 1'b0) begin
+            part_reset_edges[part] = part_reset_edges[part] + 1;
+        end else if (part_rst_n === 1'b1 && part_reset_edges[part] > 0) begin
+            if (part_reset_edges[part] < PART_RESET_MIN)
+                fail($sformatf("reset of u_part%0d released after %0d clock edges", part, part_reset_edges[part]));
+            if (part_reset_edges[part] < part_reset_shortest) part_reset_shortest = part_reset_edges[part];
+            part_resets = part_resets + 1;
+            part_reset_edges[part] = 0;
+        end
+    endtask
+
+    always @(posedge dut.u_part0.clk) if (!finished) count_part_reset(0, dut.u_part0.clk, dut.u_part0.rst_n);
+    always @(posedge dut.u_part1.clk) if (!finished) count_part_reset(1, dut.u_part1.clk, dut.u_part1.rst_n);
+    always @(posedge dut.u_part2.clk) if (!finished) count_part_reset(2, dut.u_part2.clk, dut.u_part2.rst_n);
+    always @(posedge dut.u_part3.clk) if (!finished) count_part_reset(3, dut.u_part3.clk, dut.u_part3.rst_n);
+
     // ========================================================================
     // Case vectors
     // ========================================================================
@@ -537,6 +621,10 @@ module ulc_gate_tb;
     integer snp_next;
     reg     snp_taken;
     reg     snp_case;
+    reg     snp_single;
+    reg [41:0] snp_single_data;
+    integer snp_taken_cycle;
+    integer snp_closed_cycle;
 
     // expected combined beats
     reg [63:0] expect_data [0:QUEUE_DEPTH-1];
@@ -548,6 +636,7 @@ module ulc_gate_tb;
     integer    driven_beat;
     integer    driven_line;
     reg        driven_first;
+    reg        driven_framed;
     integer    out_beat;
     integer    case_checked;
     integer    combined_beats;
@@ -557,6 +646,12 @@ module ulc_gate_tb;
         smp_sos = $urandom;
         smp_dmrs = $urandom;
         smp_data = {$urandom, $urandom, $urandom};
+    endtask
+
+    task automatic stop_stream();
+        stream_mode = STREAM_IDLE;
+        stream_next = STREAM_IDLE;
+        drive_idle();
     endtask
 
     task automatic drive_sources();
@@ -592,9 +687,13 @@ module ulc_gate_tb;
 
         if (snp_taken) begin
             snp_taken = 1'b0;
-            snp_next = snp_next + 1;
+            if (snp_single) snp_single = 1'b0;
+            else snp_next = snp_next + 1;
         end
-        if (snp_case && snp_next < case_snapshots && snp_mem[snp_next][63:42] < case_next) begin
+        if (snp_single) begin
+            snp_valid = 1'b1;
+            snp_data = snp_single_data;
+        end else if (snp_case && snp_next < case_snapshots && snp_mem[snp_next][63:42] < case_next) begin
             snp_valid = 1'b1;
             snp_data = snp_mem[snp_next][41:0];
         end else begin
@@ -635,8 +734,9 @@ module ulc_gate_tb;
                 if (smp_sos) begin
                     driven_beat = 0;
                     driven_first = 1'b1;
+                    driven_framed = 1'b1;
                 end
-                driven_beat = driven_beat + 1;
+                if (driven_framed) driven_beat = driven_beat + 1;
                 if (driven_beat == 8) begin
                     push_subcarrier();
                     driven_beat = 0;
@@ -644,7 +744,11 @@ module ulc_gate_tb;
                 end
             end
 
-            if (snp_valid && snp_ready === 1'b1) snp_taken = 1'b1;
+            if (snp_valid && snp_ready === 1'b1) begin
+                snp_taken = 1'b1;
+                snp_taken_cycle = cycle;
+            end
+            if (snp_ready !== 1'b1) snp_closed_cycle = cycle;
 
             if (cmb_valid === 1'b1) begin
                 if (expect_count == 0) fail("cmb_valid with no subcarrier pending");
@@ -667,6 +771,13 @@ module ulc_gate_tb;
                 if (expect_count > 0 && cycle > expect_last[expect_head] + LATENCY_LIMIT)
                     fail($sformatf("no output for the subcarrier ended at cycle %0d", expect_last[expect_head]));
             end
+        end else begin
+            // subcarriers in flight are lost in the core reset
+            expect_count = 0;
+            out_beat = 0;
+            driven_beat = 0;
+            driven_first = 1'b0;
+            driven_framed = 1'b0;
         end
     endtask
 
@@ -786,8 +897,39 @@ module ulc_gate_tb;
     endtask
 
     // reset_x
+
+    // Kinds 0 (rst_n), 1 (ctrl_rst_n) and 2 (both) at their minimum
+    // lengths. The 8 clk cycles of ctrl_rst_n are 4 clk_ctrl cycles.
+    task automatic reset_kind(input integer kind);
+        pulse_reset(kind != 1, kind != 0, RESET_CYCLES);
+    endtask
+
+    function automatic string reset_name(input integer kind);
+        case (kind)
+            0:       reset_name = "rst_n";
+            1:       reset_name = "ctrl_rst_n";
+            default: reset_name = "rst_n and ctrl_rst_n";
+        endcase
+    endfunction
+
+    // access in the first cycle after the release, then the reset values
+    task automatic come_back(input [31:0] noise);
+        reg [31:0] data;
+        write_and_read(A_NOISE, noise);
+        expect_read(A_PWR_CTRL, 32'd0);
+        expect_read(A_TRK_CFG, TRK_CFG_RESET);
+        axi_read(A_PWR_STATUS, data);
+        if (data[3:0] !== S_OFF || data[8] !== 1'b0) fail($sformatf("PWR_STATUS 0x%08x after the reset", data));
+    endtask
+
     task automatic test_reset_x();
         reg [31:0] data;
+        integer    kind;
+        integer    offset;
+        integer    start;
+        integer    read_cycles;
+        integer    transfer_resets;
+        integer    part;
 
         // both resets from the unknown start, released in one cycle
         start_after_reset(1'b1);
@@ -795,16 +937,91 @@ module ulc_gate_tb;
         axi_write(A_NOISE, 32'h1234);
         expect_read(A_NOISE, 32'h1234);
 
-        // rst_n alone, then ctrl_rst_n alone
-        pulse_reset(1'b1, 1'b0, RESET_CYCLES);
-        wait_cycles(CONTROL_SETTLE);
-        expect_read(A_NOISE, NOISE_RESET);
-        axi_write(A_NOISE, 32'h4321);
-        pulse_reset(1'b0, 1'b1, RESET_CYCLES);
-        wait_cycles(CONTROL_SETTLE);
-        expect_read(A_NOISE, NOISE_RESET);
-        axi_read(A_PWR_STATUS, data);
-        if (data[3:0] !== S_OFF) fail($sformatf("PWR_STATUS 0x%08x after reset", data));
+        // Each kind in mid-traffic with the trackers ON and a write in
+        // flight. The supply then goes down behind the clamps.
+        stream_next = STREAM_RANDOM;
+        for (kind = 0; kind < 3; kind = kind + 1) begin
+            power_up();
+            axi_write(A_TRK_CFG, 32'h00000203);
+            wait_cycles(16);
+            start = cycle;
+            fork
+                axi_write(A_NOISE, 32'h00004321);
+                begin
+                    wait_cycles(3);
+                    reset_kind(kind);
+                end
+            join
+            transfer_cut = 1'b0;
+            come_back(32'h00001000 + kind);
+            stream_next = STREAM_RANDOM;
+            while (vdd_trk) begin
+                if (cycle - start > POWER_TIMEOUT) fail("VDD_TRK still on after the reset");
+                @(negedge clk);
+            end
+            $display("reset %0s in mid-traffic: VDD_TRK off %0d cycles after the reset, %0d beats combined so far",
+                     reset_name(kind), cycle - (kind == 1 ? ctrl_fall : rst_fall), combined_beats);
+            wait_cycles(32);
+        end
+
+        // One snapshot for each buffer, each read back once. The first
+        // waits through the power-up and must be taken in the first cycle of
+        // snp_ready after the partition reset.
+        stream_next = STREAM_IDLE;
+        while (stream_mode != STREAM_IDLE || expect_count != 0) @(negedge clk);
+        for (part = 0; part < 4; part = part + 1) begin
+            snp_single_data = {part[1:0], SNAPSHOT_INDEX, SNAPSHOT_MEAS ^ part};
+            snp_single = 1'b1;
+            if (part == 0) power_up();
+            start = cycle;
+            while (snp_single) begin
+                if (cycle - start > 64) fail("snapshot not accepted within 64 cycles");
+                @(negedge clk);
+            end
+            if (part == 0 && snp_taken_cycle != snp_closed_cycle + 1)
+                fail($sformatf("snapshot waiting at the power-up taken at cycle %0d, snp_ready high from cycle %0d",
+                               snp_taken_cycle, snp_closed_cycle + 1));
+        end
+        for (part = 0; part < 4; part = part + 1) begin
+            @(negedge clk);
+            start = cycle;
+            read_now(A_SNAPSHOT + {part[1:0], SNAPSHOT_INDEX, 2'b00}, data);
+            read_cycles = cycle - start;
+            if (data !== (SNAPSHOT_MEAS ^ part))
+                fail($sformatf("SNAPSHOT read of partition %0d gave 0x%08x", part, data));
+        end
+        $display("snapshot read: %0d cycles from the address to the data", read_cycles);
+
+        // A reset in mid-read can leave the core side to finish the read
+        // with the read address cleared, or with a later address from the
+        // bus that the port never accepted. The buffer words and outputs are
+        // therefore made known first, as they are in silicon.
+        fill_top_memories();
+
+        // Each kind asserted in every cycle of the read, which crosses from
+        // clk_ctrl to clk and back, and in the cycle after it.
+        transfer_resets = 0;
+        for (kind = 0; kind < 3; kind = kind + 1) begin
+            for (offset = 0; offset <= read_cycles; offset = offset + 1) begin
+                axi_write(A_TRK_CFG, 32'h00000203);
+                transfer_cut = 1'b0;
+                fork
+                    axi_read(SNAPSHOT_READ, data);
+                    begin
+                        wait_cycles(offset);
+                        reset_kind(kind);
+                    end
+                join
+                if (!transfer_cut && data !== (SNAPSHOT_MEAS ^ 1))
+                    fail($sformatf("SNAPSHOT read before the reset gave 0x%08x", data));
+                transfer_cut = 1'b0;
+                come_back(32'h00002000 + transfer_resets);
+                expect_read(SNAPSHOT_READ, SNAPSHOT_MEAS ^ 1);
+                transfer_resets = transfer_resets + 1;
+            end
+            $display("reset %0s in each cycle of the snapshot read: %0d resets", reset_name(kind), read_cycles + 1);
+        end
+
         wait_cycles(64);
         count_unknown_regs();
         $display("top registers %0d, never known %0d", TOP_REGS, regs_unknown);
@@ -893,11 +1110,23 @@ module ulc_gate_tb;
         snp_next = 0;
         snp_taken = 1'b0;
         snp_case = 1'b0;
+        snp_single = 1'b0;
+        snp_single_data = 42'd0;
+        snp_taken_cycle = 0;
+        snp_closed_cycle = 0;
+        transfer_cut = 1'b0;
+        part_reset_edges[0] = 0;
+        part_reset_edges[1] = 0;
+        part_reset_edges[2] = 0;
+        part_reset_edges[3] = 0;
+        part_reset_shortest = 32'h3FFFFFFF;
+        part_resets = 0;
         expect_head = 0;
         expect_count = 0;
         driven_beat = 0;
         driven_line = -1;
         driven_first = 1'b0;
+        driven_framed = 1'b0;
         out_beat = 0;
         case_checked = 0;
         combined_beats = 0;
@@ -914,6 +1143,11 @@ module ulc_gate_tb;
         else if (test_name == "reset_x") test_reset_x();
         else if (test_name == "bist") test_bist();
         else fail("unknown test, give +test=power_cycle, reset_x or bist");
+        if (part_resets > 0)
+            $display("partition resets %0d, shortest %0d clock edges", part_resets, part_reset_shortest);
+        else
+            $display("partition resets 0");
+        write_never_known();
         pass();
     end
 
