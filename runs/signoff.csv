@@ -10,19 +10,20 @@ ulc_part,bench_reset_cases,240
 ulc_part,bench_snapshot_entries_checked,1024
 ulc_part,bench_snapshot_readbacks,90
 ulc_part,bench_snapshot_set_cycles,1278
+ulc_part,bench_sweep_collisions,4
 ulc_part,bench_symbol_cycles,26229
-ulc_part,cell_area_um2,4526.62
-ulc_part,core_area_um2,12541.2
-ulc_part,die_area_um2,13032.2
+ulc_part,cell_area_um2,4403.16
+ulc_part,core_area_um2,12119.6
+ulc_part,die_area_um2,12603.2
 ulc_part,excepted_endpoints,0
 ulc_part,exceptions,2
-ulc_part,hold_slack_ns,0.002
+ulc_part,hold_slack_ns,0.006059
 ulc_part,period_ns,1.25
-ulc_part,power_mw,28.2639
-ulc_part,setup_slack_ns,0.043989
-ulc_part,synth_cells,34464
-ulc_part,timed_endpoints,12250
-ulc_part,wire_length_um,165068
+ulc_part,power_mw,27.1573
+ulc_part,setup_slack_ns,0.041018
+ulc_part,synth_cells,32250
+ulc_part,timed_endpoints,12282
+ulc_part,wire_length_um,156652
 ulc_top,bench_axi_transactions,958
 ulc_top,bench_bist_cycles,2741
 ulc_top,bench_combine_latency_cycles,22
