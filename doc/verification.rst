@@ -484,20 +484,20 @@ runs the named check there, next to a clean copy that must pass. The faults
 and the ``BIST_STATUS.FAIL`` field (bits 31:16) that the *bist* run reports
 are listed below.
 
-=============  ==============================  ================================
-Configuration  Patch and fault                 FAIL field
-=============  ==============================  ================================
-``ulc_top``    ``sram_stuck_bit.patch``, bit   0x000F (snapshot buffers)
-               10 of every ``fakeram7_256x32``
-               word stuck at 0
-``ulc_part``   ``weight_bank_coupling.patch``, 0xDB60 (both weight banks of
-               a write of 0 to bit 3 of word   every partition)
-               5 of ``fakeram7_128x64`` sets
-               bit 3 of word 6
-``ulc_part``   ``state_stuck_bit.patch``, bit  0x2490 (state SRAM of every
-               77 of word 150 of               partition)
-               ``fakeram_256x128`` reads as 1
-=============  ==============================  ================================
+=============  ===================================  ================================
+Configuration  Patch and fault                      FAIL field
+=============  ===================================  ================================
+``ulc_top``    ``sram_stuck_bit.patch``, bit 10 of  0x000F (snapshot buffers)
+               every ``fakeram7_256x32`` word
+               stuck at 0
+``ulc_part``   ``weight_bank_coupling.patch``, a    0xDB60 (both weight banks of
+               write of 0 to bit 3 of word 5 of     every partition)
+               ``fakeram7_128x64`` sets bit 3 of
+               word 6
+``ulc_part``   ``state_stuck_bit.patch``, bit 77    0x2490 (state SRAM of every
+               of word 150 of ``fakeram_256x128``   partition)
+               reads as 1
+=============  ===================================  ================================
 
 Only the last read pass of the March test finds the coupling fault, because
 the write of word 5 that sets the bit in word 6 comes after word 6 has been
@@ -512,7 +512,7 @@ with *tracker* caught 29 of 30 mutants over all modules and 14 of 20 in
 control logic, against bars of 26 and 14. The *tracker* run catches mutants 0,
 25 and 28, which no earlier run caught. Mutant 28 (the sweep's in-flight match
 of context 0 stuck at 0 in partition 2) fails three symbols of ``inflight``,
-which shows that the DR-7 collision (ULC Design Review, section 2.7) is
+which shows that the DR-7 collision (ULC Design Review, DR-7) is
 exercised.
 
 The survivors are listed below. None of them can be caught at the pins of the

@@ -35,6 +35,8 @@ top-5      RTL, 22.6k       global route      -156.1  n/a    -98.0   4,546      
 top-6      RTL, 22.6k       global route      -143.7  n/a    -3.5    0          n/a    n/a    405.6 x 174.7
 part-7     RTL, 34.5k       GDS, sign-off     +44.0   0      +2.0    0          0      53.4%  101.2 x 123.9
 top-7      RTL, 22.7k       GDS, sign-off     +18.8   0      -29.6   0          0      77%    428.5 x 174.7
+part-8     RTL, 32.3k       GDS, sign-off     +41.0   0      +6.1    0          0      54%    97.8 x 123.9
+top-8      RTL, 18.2k       global route      -210.0  n/a    +10.0   0          n/a    76%    414.9 x 174.7
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -44,6 +46,12 @@ Runs top-4 to top-6 are recorded in ``top_route.rst``. Their setup figures
 are those of the test ports, which the flow times without case analysis.
 Run top-6 routed globally without overflow but stopped in the incremental
 route after its repair (GRT-0229).
+
+Runs part-8 and top-8 are the first on the clock-gated netlist
+(``closure_8.rst``). Run part-8's figures are those of its whole sign-off
+run. Run top-8 was stopped in detailed routing. Its setup figure is that of
+the global-route repair session at SS, and its hold figure that of the hold
+passes with FF alone.
 
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
@@ -76,6 +84,7 @@ Record                               Subject
 ``top_first_place.rst``              first placement of the top on the partition views
 ``part_route.rst``                   first routed partition, its clock tree, ECO and fill
 ``top_route.rst``                    top clock gates and the global-route overflow
+``closure_8.rst``                    clock gating, scan output gates, hold by mode and corner
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
