@@ -72,6 +72,15 @@ proc join_clock_gates {gates} {
 # register tree is then delayed at its root by buffers until its mean
 # arrival at FF meets the partitions' (pin arrival plus the middle of the
 # model's clock-tree paths).
+#
+# With inferred clock gates the tree builder makes two trees from the root
+# net: one for the gates (root clkbuf_0_clk) and one for the registers that
+# no gate drives (root clkbuf_regs_0_clk, behind its own delay buffer), and
+# balances the two. The delay buffers therefore go in ahead of both roots,
+# so that every sink of the root net moves behind them except the branches
+# to the partition gates. Put ahead of clkbuf_0_clk alone, five buffers
+# delayed only the gated registers, which then came 40 ps (FF) and 100 ps
+# (SS) after the others, and hold repair took 3,796 buffers (run top-8).
 
 proc model_clock_tree_path {lib kind} {
     set handle [open $lib]
@@ -113,6 +122,27 @@ proc mean_arrivals {} {
                  [expr {$part_fast / [llength $pins]}] [expr {$part_slow / [llength $pins]}]]
 }
 
+# feeds_partition_gate INST: whether INST is a partition clock gate or a
+# buffer in front of one
+proc feeds_partition_gate {inst} {
+    if {[regexp {u_part_clock_gate\d} [$inst getName]]} {
+        return 1
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [feeds_partition_gate [$term getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc balance_register_tree {} {
     set block [ord::get_db_block]
     set fast_lib [lsearch -inline -glob $::env(LIBS_BC) *ulc_part_ff.lib]
@@ -123,8 +153,13 @@ proc balance_register_tree {} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set root [$block findInst clkbuf_0_clk]
+    set root_net [[$root findITerm A] getNet]
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     lassign [$root getLocation] x y
+    set trees [lmap term [$root_net getITerms] {
+        expr {[$term isInputSignal] && ![feeds_partition_gate [$term getInst]] ? [[$term getInst] getName] : [continue]}
+    }]
+    utl::info FLW 163 "Register trees on [$root_net getName]: [join $trees {, }]."
     for {set added 0} {1} {incr added} {
         lassign [mean_arrivals] top_fast top_slow part_fast part_slow
         set late_fast [expr {$part_fast + $inside_fast - $top_fast}]
@@ -141,16 +176,26 @@ proc balance_register_tree {} {
         }
         set last_fast $late_fast
 
-        # One more buffer between the early net and the root buffer
-        set input [$root findITerm A]
-        set early [$input getNet]
+        # One more buffer between the root net and every sink on it that
+        # does not lead to a partition gate
+        set movers {}
+        foreach term [$root_net getITerms] {
+            if {[$term isInputSignal] && ![feeds_partition_gate [$term getInst]]} {
+                lappend movers $term
+            }
+        }
+        if {![llength $movers]} {
+            utl::error FLW 164 "No register tree on [$root_net getName]."
+        }
         set buffer [odb::dbInst_create $block $master clkbuf_balance_$added]
         set net [odb::dbNet_create $block clknet_balance_$added]
         $net setSigType CLOCK
-        $input disconnect
-        [$buffer findITerm A] connect $early
+        foreach term $movers {
+            $term disconnect
+            $term connect $net
+        }
+        [$buffer findITerm A] connect $root_net
         [$buffer findITerm Y] connect $net
-        $input connect $net
         $buffer setLocation $x [expr {$y + ($added + 1) * 270}]
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement

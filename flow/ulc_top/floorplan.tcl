@@ -35,9 +35,16 @@ proc fix_macro {name x y rounding} {
 # Outline
 # ----------------------------------------------------------------------------
 # The four partitions stand in a row along the north edge. The band under them
-# is set by the 42 um snapshot buffers, a 2 um halo over them and 4.5 um of
-# rows for the clamps and feed registers, 180 rows in all. The die is as wide
-# as the row of partitions and as tall as the band and a partition.
+# is set by the 42 um snapshot buffers, a 2 um halo over them and rows for
+# the clamps, the feed registers and the east-west wiring, 200 rows in all.
+# The partitions block M1 to M6, so every horizontal top wire runs in the
+# band. With 180 rows (48.6 um) the global route of run top-8 began with
+# 35,011 overflows, nearly all along the partitions' south edge, where their
+# pins are, and beside the second snapshot buffer. It ended without overflow
+# only by detours (route guides up to 15 times a net's extent), and setup
+# went from +32 ps on placement estimates to -387 ps.
+# The die is as wide as the row of partitions and as tall as the band and a
+# partition.
 
 set partitions {}
 set buffers {}
@@ -55,7 +62,7 @@ set part_height [microns [$part_master getHeight]]
 set margin      1.080
 set site_width  0.054
 set row_height  0.270
-set band_rows   180
+set band_rows   200
 set part_gap    [expr {80 * $site_width}]
 
 set band_height [expr {$band_rows * $row_height}]
@@ -124,7 +131,7 @@ tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2.0 -halo_width_y 2.0
 
-# Every buffer is a 42 um wall in the 48.6 um band. East-west traffic crosses
+# Every buffer is a 42 um wall in the 54 um band. East-west traffic crosses
 # it on M6 or in the few rows above it, and its pins face west on M4. Cells
 # packed against the west face left no room for the pins and the layer
 # changes there, and global routing overflowed in that column (run top-4). A

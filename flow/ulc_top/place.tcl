@@ -21,6 +21,30 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 remove_buffers
 buffer_ports -inputs -outputs
 
+# Partition outputs
+# Each output of a partition is clamped in the always-on band, and the
+# clamp must be the first cell that it drives: a buffer between them sits on
+# VDD with a floating input while VDD_TRK is off. Repair had put 93 buffers
+# on 84 of these nets (run top-7, hand-off power intent check), so the nets
+# are kept from every repair from here on.
+set block [ord::get_db_block]
+set kept 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ulc_part"} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            [$term getNet] setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+if {$kept == 0} {
+    utl::error FLW 240 "No partition output nets found to keep."
+}
+utl::info FLW 241 "$kept partition output nets kept from repair."
+
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source flow/common/scan_stitch.tcl
