@@ -349,7 +349,17 @@ top-image: top-place
 	$(call layout_env,ulc_top) python3 flow/common/image.py $(ulc_top_DIR)/3_place.def \
 	  $(ulc_top_DIR)/reports/3_place.png
 
-.PHONY: test check-floorplan early early-part early-top ci-flow part-image top-image
+# Pictures of the routed levels, with the signal wires by layer
+part-route-image: part-final
+	$(call layout_env,ulc_part) python3 flow/common/image.py $(ulc_part_DIR)/6_final.def \
+	  $(ulc_part_DIR)/reports/6_final.png wires
+
+top-route-image: top-final
+	$(call layout_env,ulc_top) python3 flow/common/image.py $(ulc_top_DIR)/6_final.def \
+	  $(ulc_top_DIR)/reports/6_final.png wires
+
+.PHONY: test check-floorplan early early-part early-top ci-flow part-image top-image \
+        part-route-image top-route-image
 
 # ----------------------------------------------------------------------------
 # Own measurements and checks

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.py    PNG of a placed level, cells coloured by unit
+# image.py    PNG of a placed or routed level, cells by unit
 # ============================================================================
 import os
 import re
@@ -9,6 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+with_wires = len(sys.argv) > 3 and sys.argv[3] == "wires"
 lef_files = os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
 
 # Units by instance name, first match wins
@@ -76,6 +77,35 @@ if "\nPINS" in text:
         x, y = int(x) / scale, int(y) / scale
         top.shapes(pins).insert(db.DBox(x - 0.2, y - 0.2, x + 0.2, y + 1.2))
 
+# Wires of a routed level
+# Signal and clock wires from the DEF's NETS section, drawn 0.1 um wide so
+# that they show at this scale. Supply straps are special nets and stay out.
+wiring = {"M2": (20, 0x3060c0), "M3": (30, 0x30a060), "M4": (40, 0xd08020),
+          "M5": (50, 0xa040a0), "M6": (60, 0x40a0c0), "M7": (70, 0xc04040)}
+if with_wires:
+    if "\nNETS" not in text:
+        sys.exit(f"image.py: {def_file} has no NETS section")
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    segments = 0
+    for found in re.finditer(r"(?:ROUTED|NEW)\s+(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", section):
+        layer_name, points = found.groups()
+        if layer_name not in wiring:
+            continue
+        target = layout.layer(wiring[layer_name][0], 0)
+        last = None
+        for x, y in point.findall(points):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            if last is not None and (x, y) != last:
+                box = db.DBox(min(x, last[0]) / scale - 0.05, min(y, last[1]) / scale - 0.05,
+                              max(x, last[0]) / scale + 0.05, max(y, last[1]) / scale + 0.05)
+                top.shapes(target).insert(box)
+                segments += 1
+            last = (x, y)
+    if segments == 0:
+        sys.exit(f"image.py: no routed wires in {def_file}")
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -92,6 +122,15 @@ for number, (unit, _, colour) in enumerate(units):
     props.dither_pattern = 0
     props.name = unit
     view.insert_layer(view.end_layers(), props)
+if with_wires:
+    for number, colour in wiring.values():
+        props = lay.LayerPropertiesNode()
+        props.source = f"{number}/0"
+        props.frame_color = colour
+        props.fill_color = colour
+        props.dither_pattern = 0
+        props.width = 0
+        view.insert_layer(view.end_layers(), props)
 for source, colour in (("100/0", 0x000000), ("101/0", 0xff0000)):
     props = lay.LayerPropertiesNode()
     props.source = source
