@@ -7,8 +7,12 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := all
 
 # Threads
-# Pinned so that runs repeat exactly.
+# A layout stage's result depends on its thread count, so each level's count
+# is pinned: these are the counts of the recorded runs (part-8 and top-9).
+# NUM_CORES sets the parallelism of the checks and the hand-off only.
 NUM_CORES ?= 6
+ulc_part_THREADS := 8
+ulc_top_THREADS  := 10
 
 include flow/common/kit.mk
 include flow/common/stamp.mk
@@ -68,7 +72,7 @@ VIEW_SCRIPTS      = $(OPEN_SCRIPTS) flow/common/views.tcl flow/common/checks.tcl
 
 # level_env LEVEL
 level_env = DESIGN=$(1) LEVEL_DIR=$($(1)_DIR) LEVEL_FLOW=flow/$(1) \
-            SDC_FUNC=flow/$(1).func.sdc $($(1)_ENV)
+            SDC_FUNC=flow/$(1).func.sdc NUM_CORES=$($(1)_THREADS) $($(1)_ENV)
 
 # layout_env LEVEL
 # The layout stages of a level read its hardened blocks as macros, with the
@@ -89,7 +93,7 @@ layout_env  = $(call level_env,$(1)) $(if $($(1)_FLOW_SDC),SDC_FUNC=$($(1)_FLOW_
 view_session = $(call layout_env,$(1)) SDC_FUNC=flow/$(1).func.sdc VIEW_CORNER=$(2) VIEW_DIR=$($(1)_DIR) \
     VIEW_DB=$($(1)_$($(1)_VIEW_STAGE)_DB) VIEW_SPEF=$($(1)_$($(1)_VIEW_STAGE)_SPEF) \
     VIEW_LEF=$(if $(filter ss,$(2)),$($(1)_DIR)/$(1).lef) \
-    openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+    openroad -exit -no_init -no_splash -threads $($(1)_THREADS) \
     -log $($(1)_DIR)/logs/views_$(2).log flow/common/views.tcl > $($(1)_DIR)/logs/views_$(2).out 2>&1 \
     || { tail -n 5 $($(1)_DIR)/logs/views_$(2).out; exit 1; }
 
@@ -97,7 +101,7 @@ STAGE_SCRIPTS = $(OPEN_SCRIPTS) flow/common/checks.tcl $(LEVEL_SCRIPTS)
 
 # run_stage LEVEL, STAGE, SCRIPT
 run_stage = rm -f $($(1)_DIR)/stamps/$(2).* && \
-    $(call layout_env,$(1)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+    $(call layout_env,$(1)) openroad -exit -no_init -no_splash -threads $($(1)_THREADS) \
     -log $($(1)_DIR)/logs/$(2).log $(3) > $($(1)_DIR)/logs/$(2).out 2>&1 \
     || { tail -n 5 $($(1)_DIR)/logs/$(2).out; exit 1; }
 
@@ -150,7 +154,7 @@ $(1)_FLOORPLAN := $$(call stamp_of,$$($(1)_DIR),2_floorplan,$$($(1)_FLOORPLAN_HA
 $$($(1)_FLOORPLAN): $$(call out_missing,$$($(1)_DIR)/2_floorplan.odb) | $$($(1)_SYNTH) $$($(1)_BLOCK_VIEWS) $(LIBS_BC)
 	@test -f flow/$(1)/config.mk || { echo "$(1): flow/$(1)/config.mk is missing"; exit 1; }
 	rm -f $$($(1)_DIR)/stamps/2_floorplan.*
-	$(call layout_env,$(1)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	$(call layout_env,$(1)) openroad -exit -no_init -no_splash -threads $($(1)_THREADS) \
 	  -log $$($(1)_DIR)/logs/2_floorplan.log flow/common/floorplan.tcl > $$($(1)_DIR)/logs/2_floorplan.out 2>&1 \
 	  || { tail -n 5 $$($(1)_DIR)/logs/2_floorplan.out; exit 1; }
 	touch $$@
@@ -163,7 +167,7 @@ $(1)_PLACE_DB := $$($(1)_DIR)/3_place.odb
 
 $$($(1)_PLACE): $$(call out_missing,$$($(1)_PLACE_DB)) | $$($(1)_FLOORPLAN)
 	rm -f $$($(1)_DIR)/stamps/3_place.*
-	$(call layout_env,$(1)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	$(call layout_env,$(1)) openroad -exit -no_init -no_splash -threads $($(1)_THREADS) \
 	  -log $$($(1)_DIR)/logs/3_place.log $$(or $$($(1)_PLACE_SCRIPT),flow/common/place.tcl) \
 	  > $$($(1)_DIR)/logs/3_place.out 2>&1 \
 	  || { tail -n 5 $$($(1)_DIR)/logs/3_place.out; exit 1; }

@@ -12,7 +12,7 @@ ulc_top_IR := $(call stamp_of,$(ulc_top_DIR),early_ir,$(ulc_top_IR_HASH))
 
 $(ulc_top_IR): $(call out_missing,$(ulc_top_DIR)/reports/early_ir.txt) | $(ulc_top_PLACE)
 	rm -f $(ulc_top_DIR)/stamps/early_ir.*
-	$(call layout_env,ulc_top) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	$(call layout_env,ulc_top) openroad -exit -no_init -no_splash -threads $(ulc_top_THREADS) \
 	  -log $(ulc_top_DIR)/logs/early_ir.log flow/ulc_top/ir.tcl > $(ulc_top_DIR)/logs/early_ir.out 2>&1 \
 	  || { tail -n 5 $(ulc_top_DIR)/logs/early_ir.out; exit 1; }
 	touch $@
