@@ -575,7 +575,19 @@ partition).
 The survivors are listed below. Mutants 1, 3, 19 and 28 change no output in
 any state that the top can reach, mutant 4 shows only with a failing memory,
 and mutant 107 only where the interface specification allows either result.
-This draw cannot reach the bar of 26 by better tests.
+This draw cannot reach the bar of 26 by better tests. Mutant 107 belongs to
+the control draw, so only 1, 3, 4, 19 and 28 count against the bar of 26.
+
+A further search for an observable difference ran each of these mutants with
+the *workload*, *tracker* and *bist* runs. Every log matched the healthy one
+line for line (26,229 symbol cycles, 4 sweep collisions, 2,741 BIST cycles).
+In a separate bench of the BIST engine with a plain memory, mutant 4
+shortened the bank engine from 1,281 to 1,154 cycles, but the state SRAM
+engine takes 2,561 and ``bist_done`` is the AND of the partition's three
+engines, so the pin rose in the same cycle. The read data of bank 1 was the
+same in every cycle. A separate bench of the bank clear with mutant 28 gave
+``clear_done`` 128 cycles after reset in both cases, with every word of both
+banks zero.
 
 =========  ===================================================================
 Mutant     Change and why no run detects it
