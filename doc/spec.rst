@@ -614,15 +614,19 @@ keep-out.
 
 The top's die follows the partition's LEF. Its width is that of the four
 partitions, the gaps between them and 2.16 um at each side. Its height is that
-of a partition, the band and 1.08 um margins. The band is 48.6 um (180 rows):
-the 42 um snapshot buffer, a 2 um halo and 4.5 um of rows for the clamps and
-feed registers. Each snapshot buffer stands on the south edge of the core under
-its partition with its pins facing west, buffers 0 and 1 by their
-partition's snapshot pins and buffers 2 and 3 at the east end of their
-partition, out of the crossbar's path to the collection unit. The south pins lie at 30 to 50%
-(``smp_``), 53 to 62% (``snp_``) and 76 to 96% (``cmb_``) of the die width.
-The first placed top (run top-3) has a die of 407.8 x 176.9 um, a ratio of
-2.3:1, with gaps of under 2 um between the partitions.
+of a partition, the band and 1.08 um margins. The band is 54.0 um (200 rows):
+the 42 um snapshot buffer, a 2 um halo and 10 um of rows for the clamps, the
+feed registers and the east-west wiring. The partitions block M1 to M6, so
+every horizontal wire of the top runs in the band. With 180 rows the global
+route of run top-8 began with 35,011 overflows along the partitions' south edge
+and cleared them only by detours that cost about 400 ps of setup. With 200 rows
+it needed 3 extra iterations (run top-9). Each snapshot buffer stands on the
+south edge of the core under its partition with its pins facing west, buffers 0
+and 1 by their partition's snapshot pins and buffers 2 and 3 at the east end of
+their partition, out of the crossbar's path to the collection unit. The south
+pins lie at 30 to 50% (``smp_``), 53 to 62% (``snp_``) and 76 to 96% (``cmb_``)
+of the die width. The first placed top (run top-3) has a die of 407.8 x 176.9
+um, a ratio of 2.3:1, with gaps of under 2 um between the partitions.
 
 8.1 Floorplan at RTL Freeze
 ---------------------------

@@ -116,6 +116,10 @@ the 337 ps above, which global-route repair did not recover. The run was
 stopped in detailed routing. The hold passes need setup at SS in view, or a
 setup and slew repair after them, before the next top run.
 
+That diagnosis did not hold. The same database has +32.3 ps on placement
+estimates, and the loss came from detours in the global route of a band
+that was too low (``closure_9.rst`` section 1).
+
 4 Not Checked
 =============
 
