@@ -434,11 +434,14 @@ own-checks: measure gate gate-faults scan-shift flat-sta
 # The partition is judged whole before the top, whose check 'levels' reads
 # the partition's run.
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv with the run's figures.
+SIGNOFF_ARGS ?=
+
 signoff-part: part-gds part-views
-	signoff run signoff/ulc_part.toml -j $(NUM_CORES)
+	signoff run signoff/ulc_part.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-part top-gds
-	signoff run signoff/ulc_top.toml -j $(NUM_CORES)
+	signoff run signoff/ulc_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 signoff: signoff-top own-checks
 .PHONY: signoff signoff-part signoff-top
