@@ -47,6 +47,45 @@ utl::info FLW 241 "$kept partition output nets kept from repair."
 
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Clamps under their pins
+# A partition output net is kept from repair, so its clamp is moved under the
+# partition pin that drives it, in the first rows below the partition's halo.
+# Left to the timing-driven placer, the clamps of u_part3 lay up to 240 um from
+# their pins, and 72 clamp inputs saw up to 0.63 ns of slew at SS (run top-9).
+set dbu [$block getDbUnitsPerMicron]
+set below [expr {round(2.6 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ulc_part"} {
+        continue
+    }
+    set edge [[$inst getBBox] yMin]
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set pin_x [[$term getBBox] xCenter]
+        foreach sink [[$term getNet] getITerms] {
+            set clamp [$sink getInst]
+            if {$clamp eq $inst || ![$sink isInputSignal]} {
+                continue
+            }
+            if {![string match *clamp* [$clamp getName]]} {
+                utl::error FLW 242 "[$term getName] drives [$clamp getName], which is no clamp."
+            }
+            $clamp setLocation [expr {$pin_x - [[$clamp getMaster] getWidth] / 2}] \
+                [expr {$edge - $below - [[$clamp getMaster] getHeight]}]
+            $clamp setPlacementStatus PLACED
+            incr moved
+        }
+    }
+}
+if {$moved != $kept} {
+    utl::error FLW 243 "$moved clamps moved for $kept partition outputs."
+}
+utl::info FLW 244 "$moved clamps moved under their partition pins."
+
 source flow/common/scan_stitch.tcl
 source flow/common/scan_enable.tcl
 build_scan_enable_tree scan_en 24 12
