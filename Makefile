@@ -379,13 +379,16 @@ measure-latency:
 	scripts/measure_latency.sh
 	MEASURE_TEST=burst MEASURE_DIR=$(MEASURE_DIR)/latency_burst scripts/measure_latency.sh
 
+# Both levels are measured before a miss of either fails the target.
 measure-layout: part-final top-final
 	mkdir -p $(MEASURE_DIR)
+	status=0; \
 	DESIGN=ulc_part STAGE_DB=$(ulc_part_DIR)/6_final.odb REPORT=$(MEASURE_DIR)/ulc_part_layout.txt \
-	  openroad -exit -no_init -no_splash -threads 2 scripts/measure_layout.tcl
+	  openroad -exit -no_init -no_splash -threads 2 scripts/measure_layout.tcl || status=1; \
 	DESIGN=ulc_top STAGE_DB=$(ulc_top_DIR)/6_final.odb PART_DB=$(ulc_part_DIR)/6_final.odb \
 	  REPORT=$(MEASURE_DIR)/ulc_top_layout.txt \
-	  openroad -exit -no_init -no_splash -threads 2 scripts/measure_layout.tcl
+	  openroad -exit -no_init -no_splash -threads 2 scripts/measure_layout.tcl || status=1; \
+	exit $$status
 
 measure: measure-latency measure-layout
 .PHONY: measure measure-latency measure-layout

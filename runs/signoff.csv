@@ -35,18 +35,19 @@ ulc_top,bench_reset_cases,240
 ulc_top,bench_snapshot_entries_checked,1024
 ulc_top,bench_snapshot_readbacks,90
 ulc_top,bench_snapshot_set_cycles,1278
+ulc_top,bench_sweep_collisions,4
 ulc_top,bench_symbol_cycles,26229
-ulc_top,cell_area_um2,3735.82
-ulc_top,core_area_um2,74862.4
-ulc_top,die_area_um2,76170
+ulc_top,cell_area_um2,3276.83
+ulc_top,core_area_um2,74725.8
+ulc_top,die_area_um2,76015.7
 ulc_top,excepted_endpoints,42
 ulc_top,exceptions,13
-ulc_top,hold_slack_ns,-0.029552
+ulc_top,hold_slack_ns,5.8e-05
 ulc_top,max_delays_ns,1.25
 ulc_top,multicycles,3
 ulc_top,period_ns,1.25
-ulc_top,power_mw,141.031
-ulc_top,setup_slack_ns,0.018801
-ulc_top,synth_cells,22653
-ulc_top,timed_endpoints,26021
-ulc_top,wire_length_um,354305
+ulc_top,power_mw,133.182
+ulc_top,setup_slack_ns,0.106986
+ulc_top,synth_cells,18208
+ulc_top,timed_endpoints,25844
+ulc_top,wire_length_um,322972
