@@ -315,3 +315,57 @@ proc place_control_gate {} {
     estimate_parasitics -placement
     utl::info FLW 168 "Control clock gate joined at [$best getName] ([llength $control_pins] registers)."
 }
+
+# ----------------------------------------------------------------------------
+# Gated leaves that reach far
+# ----------------------------------------------------------------------------
+# The common tree stage splits only the register tree's leaves. A leaf behind
+# a clock gate reached 68 um from its buffer, and its last register had
+# 62.1 ps of clock-pin slew at TT against 60 (run top-9). Its registers beyond
+# 40 um move to a second buffer at their centre, as on the register tree.
+proc split_gated_leaves {} {
+    set block [ord::get_db_block]
+    set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+    set split 0
+    foreach driver [$block getInsts] {
+        set name [$driver getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]
+            || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set leaf_net [[$driver findITerm Y] getNet]
+        lassign [$driver getLocation] driver_x driver_y
+        set far {}
+        foreach sink [$leaf_net getITerms] {
+            if {[[$sink getMTerm] getName] ne "CLK"
+                || ![regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [pin_centre $sink] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far $sink $x $y
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_far]
+        set net [odb::dbNet_create $block ${name}_far_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach {sink x y} $far {
+            $sink disconnect
+            $sink connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [expr {[llength $far] / 3}]
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    utl::info FLW 169 "$split gated leaves split for registers more than 40 um from their buffer."
+}

@@ -16,6 +16,7 @@ proc clock_tree_synthesis {args} {
     repair_clock_nets
     balance_register_tree
     place_control_gate
+    split_gated_leaves
 }
 
 # Hold is repaired after this session with the fast corner alone (the
