@@ -15,11 +15,8 @@ Section numbers refer to the specification (ULC Specification) unless another
 document is named. Bench runs are those of the top-level testbench (ULC
 Verification: Top-Level Testbench, section 2) and are run by ``make test``.
 Four-state runs are the gate-level checks (ULC Gate-Level Checks: Power
-Cycling, Reset and BIST). On the final netlists of runs part-7 and top-7 they
-stop at their first check with ``scan_out[19:16]`` unknown. Those netlists
-predate the clock gating of section 2.3 and the AND with ``scan_en`` at the end
-of every scan chain (section 7.1), and no four-state run on netlists with
-these gates is recorded yet.
+Cycling, Reset and BIST). They pass on the final netlists of runs part-8
+and top-9, whose results are recorded in ``runs/closure_9.rst``.
 
 The findings are listed below with the fix and the run that covers each.
 
@@ -79,8 +76,8 @@ The findings are listed below with the fix and the run that covers each.
        placed top. Four bump rows on a 50 um pitch give each partition three
        VDD_TRK and three VSS bumps, and the M8 and M9 straps are 2 um wide
        (sections 6.4 and 8).
-     - Sign-off check ir passes at both levels, 0.42% in run part-7 (share
-       0.5%) and 1.89% in run top-7 (share 1.9%).
+     - Sign-off check ir passes at both levels, 0.476% in run part-8 (share
+       0.5%) and 1.64% in run top-9 (share 1.9%).
    * - DR-5
      - Two synchronizer stages and a register take 4 to 10 core cycles after
        a fall of ``pwr_good``, while a partition that loses its supply can
@@ -126,7 +123,7 @@ The findings are listed below with the fix and the run that covers each.
        combining, with every user active (section 6.4).
      - Bench run workload gives the full-load window (5,178 to 6,805 ns),
        which both sign-off configurations take. Sign-off checks power and ir
-       pass in runs part-7 and top-7.
+       pass in runs part-8 and top-9.
    * - DR-9
      - ``clk_ctrl`` is made by a clock gate, so its high phase is one core
        half-period and its duty cycle 25%, not the 50% that ``-divide_by 2``
@@ -135,7 +132,7 @@ The findings are listed below with the fix and the run that covers each.
      - The SDC creates ``clk_ctrl`` on the gate output with
        ``-edges {1 2 5}`` (section 2.1).
      - Pulse-width check of sign-off in modes func and trkoff. No record
-       gives its result. None of the misses of the top-7 sign-off is a
+       gives its result. None of the misses of the top-9 sign-off is a
        pulse-width miss.
    * - DR-10
      - Forwarding a snapshot through the single port of the snapshot buffer

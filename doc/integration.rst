@@ -75,19 +75,19 @@ with the SPEF of the same run.
 
 A fresh session that reads the written SDC on the hand-off netlist must find
 the worst slacks of the original SDC to within 0.001 ps. The slacks of the
-hand-off made from the final databases of runs part-7 and top-7 are listed
-below, in ps at SS. The release run will regenerate them. Hold is signed off
-at FF, so the hold column only serves the comparison.
+hand-off made from the final databases of runs part-8 and top-9 are listed
+below, in ps at SS. Hold is signed off at FF, so the hold column only serves
+the comparison.
 
 ===============  =======  =========  ==========  =========  ==========
 Level            Mode     Setup      Setup       Hold       Hold
                           original   written     original   written
 ===============  =======  =========  ==========  =========  ==========
-``ulc_part``     func     43.99      43.99       20.25      20.25
-``ulc_part``     shift    3,666.29   3,666.29    18.20      18.20
-``ulc_top``      func     18.80      18.80       12.42      12.42
-``ulc_top``      trkoff   127.86     127.86      12.42      12.42
-``ulc_top``      shift    850.82     850.82      12.42      12.42
+``ulc_part``     func     41.02      41.02       26.82      26.82
+``ulc_part``     shift    3,659.90   3,659.90    25.93      25.93
+``ulc_top``      func     106.99     106.99      6.28       6.28
+``ulc_top``      trkoff   106.99     106.99      6.28       6.28
+``ulc_top``      shift    739.68     739.68      27.48      27.48
 ===============  =======  =========  ==========  =========  ==========
 
 2.3 Pin Order and Bump Map
@@ -130,11 +130,10 @@ Static drop (section 5.3)  5 mW for each ``fakeram_256x128`` and 2 mW for each
 ``make handoff`` checks the views as listed below. A check that cannot run
 stops it at once. A failed check ends it with an error after the folder and
 its manifest are written. The results are those of the hand-off made from the
-final databases of runs part-7 and top-7. The release run will regenerate
-them.
+final databases of runs part-8 and top-9.
 
 ==========  ============================================  ====================
-Check       Condition                                     part-7 and top-7
+Check       Condition                                     part-8 and top-9
 ==========  ============================================  ====================
 gds         every cell of the partition GDS is in the     pass
             top GDS with the same geometry, and the
@@ -147,26 +146,23 @@ pins        every signal pin is on the south or west      pass
             ``snp_``, ``cmb_`` from west to east
 sdc         no ``source`` line, the same worst slacks     pass in all five
             on read-back (section 2.2)                    modes
-upf         the domains, rails, clamps and isolation      fail
+upf         the domains, rails, clamps and isolation      pass
             enables of the UPF are those of the top
             database, and every partition output drives
             its clamp alone
-bumps       every pad is on the die over its load and     fail
+bumps       every pad is on the die over its load and     pass
             over an M9 strap of its net, and the feed
             points of ``flow/ulc_top/bumps.toml`` are
             those of the final straps
 ==========  ============================================  ====================
 
-In the top-7 database, 84 of the 296 partition outputs reach their clamp
-through 93 buffers on VDD. These buffers are inputs of the always-on domain
-that are driven from VDD_TRK without isolation.
+Every partition output drives its clamp alone, because the top's flow keeps
+the 296 partition output nets from repair. The 256 result clamps and 40
+status clamps stand on VDD with their enables active low. The feed points of
+``flow/ulc_top/bumps.toml`` are those of the final straps (32 VDD, 96 VDD_TRK
+and 128 VSS).
 
-The feed points of ``flow/ulc_top/bumps.toml`` were written on an earlier
-floorplan with a narrower die. Of the 32 VDD, 96 VDD_TRK and 128 VSS points of
-the final straps, 20, 64 and 88 are not in the file, so a static drop computed
-from the file does not use the bumps of top-7.
-
-In the top GDS, the 191 cells that the top shares with the partition hold
+In the top GDS, the 198 cells that the top shares with the partition hold
 each shape twice, once from each stream, with the same geometry.
 
 3 Clocks

@@ -632,23 +632,25 @@ um, a ratio of 2.3:1, with gaps of under 2 um between the partitions.
 ---------------------------
 
 The outlines and utilizations that the floorplan reaches with the frozen RTL
-are listed below. The partition figures come from run part-7 and its
-sign-off run, the top's from its floorplan of run top-7. Utilization counts
-cells, taps and macros over the core, without fill, and the top's counts the
-partitions as macros.
+are listed below. The figures come from the sign-off runs of part-8 and
+top-9. Utilization counts cells, taps and macros over the core, without fill
+and decap, and the top's counts the partitions as macros.
 
 ============  ====================  ====================  ==============
 Level         Die (um)              Core (um)             Utilization
 ============  ====================  ====================  ==============
-``ulc_part``  103.356 x 126.090     101.196 x 123.930     53.42% routed
-``ulc_top``   430.704 x 176.850     428.544 x 174.690     77% routed
+``ulc_part``  99.954 x 126.090      97.794 x 123.930      54.25% routed
+``ulc_top``   417.096 x 182.250     414.936 x 180.090     73.8% routed
 ============  ====================  ====================  ==============
 
 The partition's core is sized for 54% of the scan netlist's cells and macros
 with 7% growth of the cell area still to come. The clock tree and its hold
 buffers, most of them on the shift paths between neighbouring scan flops,
 grew the cell area by 5.4% in run part-6, whose core was sized without that
-allowance and ended at 55.95%.
+allowance and ended at 55.95%. On the clock-gated netlist the cells and taps
+grew by about 8% (run part-8), so the routed partition stands at 54.25%,
+above the 54% target. A growth allowance of 8% would widen the core by about
+0.6 um.
 
 8.2 Partition Port Budgets
 --------------------------

@@ -666,39 +666,37 @@ The project's own checks cover what the sign-off command does not. Each
 runs from ``make`` and fails on a missing input, an unreadable report or a
 missed target. Their benches are described in ``tb/gate/ulc_gate_checks.rst``
 and ``tb/measure/README.rst``. The results below come from the final
-netlists of runs part-7 and top-7 unless stated otherwise.
+netlists and databases of runs part-8 and top-9, in the ``make signoff`` run
+recorded in ``runs/closure_9.rst``.
 
 ===========================  ==========================  ========================================
 Check                        Target                      Result
 ===========================  ==========================  ========================================
-``make gate-bist``           all 16 SRAMs pass           PASS with gated scan outputs,
-                                                         ``BIST_STATUS`` 0x00000002, 3,259
-                                                         cycles; stops on the final ones,
-                                                         ``scan_out[19:16]`` unknown
-``make gate-power_cycle``    no unknown at the top, one  PASS with gated scan outputs, 4,684
-                             symbol passes               cycles, 3,200 beats compared; stops on
-                                                         the final ones, same
-``make gate-reset_x``        no unknown output or top    PASS with gated scan outputs, 6,325
-                             register, registers reset,  cycles, 46 resets; stops on the final
-                             first access after every    ones, same
+``make gate-bist``           all 16 SRAMs pass           PASS, ``BIST_STATUS`` 0x00000002, 3,259
+                                                         cycles
+``make gate-power_cycle``    no unknown at the top, one  PASS, 4,684 cycles, 3,200 beats
+                             symbol passes               compared
+``make gate-reset_x``        no unknown output or top    PASS, 6,325 cycles, 46 resets
+                             register, registers reset,
+                             first access after every
                              reset
-``make scan-shift``          every chain shifts          PASS on all 20 chains (final netlists)
+``make gate-faults``         each faulty copy fails      PASS, all three fail as expected
+``make scan-shift``          every chain shifts          PASS, partition 4 chains (2,050 bits),
+                                                         top 20 chains (14,457 bits)
 ``make measure``             weight latency 24, DMRS     21 (burst), 18 (workload), 1,294 cycles
                              update 2,000
-``make measure``             SLVT 25%, channels 10 um,   16.71%, 4.3 um and 53.42% (runs part-7
-                             utilization 54%             and top-7)
-``make flat-sta``            no negative slack           FAIL, hold at FF -15.2 ps (func) and
-                                                         -30.8 ps (shift), setup met
+``make measure``             SLVT 25%, channels 10 um,   partition 19.29%, 2.1 um and 54.25%:
+                             utilization 54%             FAIL on utilization; the top was not
+                                                         measured in this run
+``make flat-sta``            no negative slack           PASS, setup +41.0 ps at SS, hold
+                                                         +0.1 ps at FF, func, trkoff and shift
 ===========================  ==========================  ========================================
 
-The netlists with gated scan outputs are copies of these final netlists with
-an AND gate with ``scan_en`` in place of each ``scan_out`` buffer, as the scan
-stitching of the next release places it. Each check was seen to fail on a
-bad input: a bypassed result clamp bit (power cycle), an inactive
-``ctrl_rst_n`` synchronizer and earlier a control register without reset
-(reset), stuck bits in one snapshot buffer and one state SRAM, with
-``BIST_STATUS`` 0x04020002 (BIST), a cut chain link (scan shift), and
-tightened limits or altered databases (measurements).
+Each check was seen to fail on a bad input: a bypassed result clamp bit
+(power cycle), an inactive ``ctrl_rst_n`` synchronizer and earlier a control
+register without reset (reset), stuck bits in one snapshot buffer and one
+state SRAM, with ``BIST_STATUS`` 0x04020002 (BIST), a cut chain link (scan
+shift), and tightened limits or altered databases (measurements).
 
 The unknown-value rule on the top registers starts 24 cycles after the
 initial reset. Before that, the buffer BIST engines and the snapshot read

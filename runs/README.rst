@@ -37,6 +37,7 @@ part-7     RTL, 34.5k       GDS, sign-off     +44.0   0      +2.0    0          
 top-7      RTL, 22.7k       GDS, sign-off     +18.8   0      -29.6   0          0      77%    428.5 x 174.7
 part-8     RTL, 32.3k       GDS, sign-off     +41.0   0      +6.1    0          0      54%    97.8 x 123.9
 top-8      RTL, 18.2k       global route      -210.0  n/a    +10.0   0          n/a    76%    414.9 x 174.7
+top-9      RTL, 18.2k       GDS, sign-off     +107.0  0      +0.1    0          0      73.8%  414.9 x 180.1
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -52,6 +53,13 @@ Runs part-8 and top-8 are the first on the clock-gated netlist
 run. Run top-8 was stopped in detailed routing. Its setup figure is that of
 the global-route repair session at SS, and its hold figure that of the hold
 passes with FF alone.
+
+Run top-9 has a band of 200 rows and the delay buffers ahead of both
+register trees (``closure_9.rst``). Runs part-8 and top-9 were built a second
+time from an empty build folder and gave the same figures at every stage. The
+figures of both rows are those of the whole ``make signoff`` run at commit
+3fba6d8 on that second build, which took 1,928 s with the layout stages up to
+date (partition 42 minutes and top 92 minutes to GDS and views before it).
 
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
@@ -85,6 +93,7 @@ Record                               Subject
 ``part_route.rst``                   first routed partition, its clock tree, ECO and fill
 ``top_route.rst``                    top clock gates and the global-route overflow
 ``closure_8.rst``                    clock gating, scan output gates, hold by mode and corner
+``closure_9.rst``                    band height, register trees in step, sign-off of top-9
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
@@ -92,4 +101,6 @@ Record                               Subject
 weight banks in the north-east, tracker flops blue, extrapolator green, lane 0
 orange, lane 1 magenta, gates olive). ``top_place.png`` is the placed top of
 run top-3 (partitions and snapshot buffers grey, staging and crossbar blue,
-snapshot path green, collection orange, control red, gates olive).
+snapshot path green, collection orange, control red, gates olive). ``part_route.png`` is the routed partition of run part-8 and
+``top_route.png`` the routed top of run top-9, with the signal wires coloured
+by layer (M2 blue, M3 green, M4 orange, M5 magenta, M6 cyan, M7 red).

@@ -8,62 +8,64 @@ lanes per partition combine each subcarrier in 8 cycles. The block is
 implemented in ASAP7 at 800 MHz as a top level (`ulc_top`) and four copies of
 a hardened tracker partition (`ulc_part`) on the switched supply VDD_TRK.
 
-![Placed ulc_top](runs/top_place.png)
+![Routed ulc_top](runs/top_route.png)
 
-The placed top level above (run top-3 in `runs/README.rst`, before the partitions widened) shows the four
-partitions in a row along the north edge and the band below them with the
-snapshot buffers, staging and crossbar in the centre and output collection in
-the east.
+The routed top of run top-9 above shows the four partitions in a row along
+the north edge and the band below them, with the signal wires coloured by
+layer. The snapshot buffers stand on the band's south edge, and the band's
+east-west wiring runs on M2, M4 and M6.
 
 ## Status
 
-The design is **not signed off**. The partition has been rebuilt from the
-clock-gated netlist to GDS and judged by a whole `signoff` run (run part-8 in
-`runs/README.rst`, figures in `runs/signoff.csv`). It ends OPEN with 28 checks
-passed. Only the mutant bar is open (25 of 30 against 26): the six survivors
-cannot be seen at the pins with healthy memories, as `doc/verification.rst`
-section 6 explains. Slew, which run part-7 missed at the SE pins, now passes.
+The design is **not signed off**, and release 1.0 has not been made. The
+figures below come from one `make signoff` run at commit 3fba6d8 on runs
+part-8 and top-9, built from an empty build folder (`runs/README.rst`,
+`runs/closure_9.rst`). Timing rests on the SRAMs' typical-only views
+(derated by 10%), so every slack is an estimate.
 
-The top (run top-8) was rebuilt through placement, the clock tree and global
-routing on the part-8 views and had not finished detailed routing when these
-figures were taken. After global routing it misses setup by 210 ps at the
-snapshot buffers' write data: the hold passes with the fast corner alone,
-which mend the shift-mode and control-clock hold misses, cannot see setup at
-SS. The top's last whole `signoff` run is therefore still top-7 (FAIL, 25
-checks passed), whose misses and the fixes now in the flow are listed in
-`signoff/pending`. That list also holds the project's own checks that have not
-yet run on a routed netlist with the scan output gates, and a hand-off fault:
-84 partition outputs reach their clamps through repair buffers on VDD.
+- `ulc_part` is OPEN with 28 checks passed. Only the mutant bar is open
+  (25 of 30 against 26): the five survivors that count cannot be seen at the
+  pins with healthy memories (`doc/verification.rst` section 6).
+- `ulc_top` is FAIL with 26 checks passed. Setup (+107.0 ps) and hold
+  (+0.06 ps) pass in every mode and corner, but the pending list still held
+  the slack row, which fails the check. Still open: slew of up to 0.634 ns on
+  72 clamp inputs, where the clamps lay far from their partition pins; the
+  clock-pin slew of one register (62.1 ps at TT against 60); the port skew of
+  `ctrl_phase` (63.6 ps against 62.5); and the check `levels`, which needs the
+  partition's run to pass.
+- The project's own checks pass on the final netlists (flat timing, scan
+  shift, the four-state and BIST simulations and their faulty copies, the
+  latencies and the hand-off), except the partition's routed utilization:
+  54.25% against 54%.
 
-The RTL is frozen at commit 154de91, apart from a style pass over `rtl/part`
-(a5294b1) that was proved equivalent module by module. Synthesis now gives
-every enable shared by eight flops or more a clock gate (specification section
-2.3). The figures below come from commit 2e5134b: runs part-8 and top-8 for
-the partition and the top's synthesis, run top-7 for the rest of the top.
-Timing rests on the SRAMs' typical-only views (derated by 10%), so every slack
-is an estimate.
+`signoff/pending` lists each open item with its best figure. The RTL is
+frozen at commit 154de91, apart from a style pass over `rtl/part` (a5294b1)
+that was proved equivalent module by module.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +41.0 ps, hold +6.1 ps; top setup +18.8 ps, hold -29.6 ps (shift, FF) | `signoff` runs of part-8 and top-7 | partition met, top hold missed (estimate) |
-| Flat timing | 1.25 ns | setup +23.1 ps, hold -15.2 ps (func, FF), -30.8 ps (shift, FF) | `scripts/flat_sta.sh` on part-7 and top-7 | hold missed |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +41.0 ps, hold +6.1 ps; top setup +107.0 ps, hold +0.06 ps (FF) | `signoff`, part-8 and top-9 | met (estimate) |
+| Flat timing | 1.25 ns | setup +41.0 ps (SS), hold +0.1 ps (FF) in func, trkoff and shift | `scripts/flat_sta.sh`, part-8 and top-9 | met (estimate) |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
 | Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh` | met |
 | DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh` | met |
-| Partition size | first estimate 23,500 cells, plan 34,464 | 32,253 cells at synthesis, 21 clock gates | `signoff` run of part-8 | within plan |
-| Top size | first estimate 16,500 cells, plan 22,661 | 18,216 cells at synthesis, 38 clock gates | synthesis of run top-8 | within plan |
-| Partition outline | 13,100 um2 | 12,603 um2 (99.954 x 126.090 um) | `signoff` run of part-8 | met |
-| Top outline | 76,500 um2 | 73,763 um2 (417.096 x 176.850 um) | floorplan of run top-8 | met |
-| Partition utilization | 54% | 54% routed | run part-8 | met |
-| SLVT share | 25% of cells | 16.71% of 171,774 cells | `scripts/measure_layout.tcl`, part-7 and top-7 | met |
-| Static IR drop | 0.5% partition, 1.9% top | partition 0.476%; top 1.89% (top-7), 1.66% early estimate on top-8's placement | `signoff` runs of part-8 and top-7 | met |
-| Full-load power | none | partition 27.16 mW (28.26 before clock gating) | `signoff` runs of part-8 and part-7 | figure |
-| Clock-pin slew at TT | 60 ps | partition 34.7 ps; top 66.4 ps on 2 of 3,935 registers (top-7) | `signoff` runs | top missed |
-| Slew | 0.32 ns | partition 0.2407 ns; top 0.4311 ns on 83 pins (top-7) | `signoff` runs | top missed |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 14 of 20; partition 25 of 30 and 19 of 20 | `make test`, `signoff` run of part-8 | partition missed |
-| Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `make test` | met |
-| Scan shift | all 20 chains | partition's 4 chains pass on part-8 (2,050 bits); top not yet rerun | `scripts/scan_shift.sh` | partition met |
+| Partition size | first estimate 23,500 cells, plan 34,464 | 32,250 cells at synthesis, 21 clock gates | `signoff`, part-8 | within plan |
+| Top size | first estimate 16,500 cells, plan 22,661 | 18,208 cells at synthesis, 38 clock gates | `signoff`, top-9 | within plan |
+| Partition outline | 13,100 um2 | 12,603 um2 (99.954 x 126.090 um) | `signoff`, part-8 | met |
+| Top outline | 76,500 um2 | 76,016 um2 (417.096 x 182.250 um) | `signoff`, top-9 | met |
+| Partition utilization | 54% | 54.25% routed | `scripts/measure_layout.tcl`, part-8 | missed |
+| SLVT share | 25% of cells | partition 19.29% of 34,797 cells; top and block not measured | `scripts/measure_layout.tcl`, part-8 | partition met |
+| Static IR drop | 0.5% partition, 1.9% top | partition 0.476%, top 1.64% | `signoff`, part-8 and top-9 | met (estimate) |
+| Full-load power | none | partition 27.16 mW, block 133.2 mW | `signoff`, part-8 and top-9 | figure (estimate) |
+| Clock-pin slew at TT | 60 ps | partition 34.7 ps; top 62.1 ps on 1 of 3,935 registers | `signoff`, part-8 and top-9 | top missed |
+| Port skew | 62.5 ps | partition 11.1 ps; top 63.6 ps at `ctrl_phase` (FF) | `signoff`, part-8 and top-9 | top missed |
+| Slew | 0.32 ns | partition passes; top 0.634 ns on 72 clamp inputs (SS) | `signoff`, part-8 and top-9 | top missed |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 14 of 20; partition 25 of 30 and 19 of 20 | `signoff`, part-8 and top-9 | partition missed |
+| Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `signoff`, part-8 and top-9 | met |
+| Scan shift | all 20 chains | partition 4 chains (2,050 bits), top 20 chains (14,457 bits) | `scripts/scan_shift.sh`, part-8 and top-9 | met |
+| Four-state power cycle, resets, BIST | no unknown output, BIST passes | 4,684, 6,325 and 3,259 cycles, each faulty copy fails | `make gate gate-faults`, part-8 and top-9 | met |
+| DRC, LVS | stock classes only | 0 router violations, `drc` and `lvs` pass at both levels | `signoff`, part-8 and top-9 | met |
 
 ## Building and testing
 
@@ -87,6 +89,10 @@ which must fail (`make gate-faults`), the scan shift simulation
 `make handoff` writes the GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC
 of every mode, UPF, pin order and bump map into `build/handoff/`, each named
 with its commit and run, and checks them (`doc/integration.rst`).
+
+The layout stages run at a thread count pinned for each level (8 for the
+partition, 10 for the top), since their results repeat exactly only at the
+same count. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Each stage keeps its database in `build/` and is redone only when the
 content of its inputs changes: `make part-place`, `part-cts`, `part-grt`,
