@@ -143,7 +143,10 @@ ulc_top    3,935        2,466           33 inferred,  short groups
 
 The five gates that the top instantiates (the control clock and one for each
 partition) are placed and fed by hand ahead of the register tree, because
-the registers behind them sit 170 to 190 ps (SS) further down.
+the registers behind them sit 170 to 190 ps (SS) further down. Every leaf of
+either tree, behind a gate or not, drives registers within 40 um of its
+buffer. Registers further away get a second buffer at their centre, to keep
+the clock-pin slew at TT under 60 ps.
 
 3 Sample Path and Combining
 ===========================
@@ -485,7 +488,9 @@ four partitions, VDD_TRK), with VSS shared and no level shifters, since both
 rails have the same voltage. Isolation is clamp-to-zero in the parent. It is
 implemented by the RTL clamps (plain AND gates of the kit, behind a wrapper) on
 every partition output, placed in the always-on band under each partition.
-There is no retention. The trackers restart from the first snapshot after
+Each clamp stands directly under the partition pin that drives it, because
+nothing may buffer a partition output ahead of its clamp. There is no
+retention. The trackers restart from the first snapshot after
 power-up.
 
 6.2 Sequences

@@ -38,6 +38,8 @@ top-7      RTL, 22.7k       GDS, sign-off     +18.8   0      -29.6   0          
 part-8     RTL, 32.3k       GDS, sign-off     +41.0   0      +6.1    0          0      54%    97.8 x 123.9
 top-8      RTL, 18.2k       global route      -210.0  n/a    +10.0   0          n/a    76%    414.9 x 174.7
 top-9      RTL, 18.2k       GDS, sign-off     +107.0  0      +0.1    0          0      73.8%  414.9 x 180.1
+top-10     RTL, 18.2k       ECO, stopped      -30.8   n/a    -8.7    0          0      n/a    414.9 x 180.1
+top-11     RTL, 18.2k       ECO, stopped      +108.9  n/a    -15.0   0          0      n/a    414.9 x 180.1
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -60,6 +62,15 @@ time from an empty build folder and gave the same figures at every stage. The
 figures of both rows are those of the whole ``make signoff`` run at commit
 3fba6d8 on that second build, which took 1,928 s with the layout stages up to
 date (partition 42 minutes and top 92 minutes to GDS and views before it).
+
+Run top-10 moved each partition output's clamp under its pin and split the
+far registers of gated clock leaves (``closure_10.rst``). Its ECO stopped
+in the first pass with ODB-0373, on a setup repair of a path to
+``scan_out[14]`` that no sign-off mode times. Its figures are those of the
+stopped ECO session at SS.
+Run top-11 adds a false path to ``scan_out`` in the flow's SDC and was
+stopped in the first ECO pass, before its fast-corner passes and sign-off.
+Its figures are those of that pass before repair, at SS.
 
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
@@ -94,6 +105,7 @@ Record                               Subject
 ``top_route.rst``                    top clock gates and the global-route overflow
 ``closure_8.rst``                    clock gating, scan output gates, hold by mode and corner
 ``closure_9.rst``                    band height, register trees in step, sign-off of top-9
+``closure_10.rst``                   clamps under their pins, gated leaves, the ECO stop
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and

@@ -38,6 +38,16 @@ part-8 and top-9, built from an empty build folder (`runs/README.rst`,
   latencies and the hand-off), except the partition's routed utilization:
   54.25% against 54%.
 
+The top's flow has since changed twice. Run top-10 moved each partition
+output's clamp under its pin and split the far registers of gated clock
+leaves, and stopped in its ECO on a setup repair of a path that no sign-off
+mode times (`runs/closure_10.rst`). Run top-11 adds a false path for it in the
+flow's own SDC. Its first ECO pass found no setup miss (+108.9 ps at SS), but
+the run was stopped before its fast-corner passes and sign-off, so the fixes
+for the clamp-input slew and the gated leaves are not yet measured on a routed
+top. The flow at the head of this repository is that of run top-11; the
+figures below can be rebuilt from commit 3fba6d8.
+
 `signoff/pending` lists each open item with its best figure. The RTL is
 frozen at commit 154de91, apart from a style pass over `rtl/part` (a5294b1)
 that was proved equivalent module by module.
