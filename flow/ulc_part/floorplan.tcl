@@ -17,9 +17,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # over the core, counted with the growth of the cell area from here to the
 # final database: 4,262 um2 grew to 4,493 um2 (5.4%) with the scan, tree and
 # repair cells of run part-6, whose core sized on the floorplan's cells alone
-# ended at 55.95%. A growth of 7% leaves a margin for other netlists.
+# ended at 55.95%. With 7% allowed, the cells of run part-8 grew from
+# 4,127 um2 to 4,447 um2 (7.75%) and the core ended at 54.25%. An 8%
+# allowance widens the core by 0.594 um, and the four partitions widen the
+# top by 2.376 um, which keeps its die under its 76,500 um2 outline.
 set utilization 0.54
-set cell_growth 1.07
+set cell_growth 1.08
 set core_height [expr {459 * 0.270}]
 set site_width  0.054
 set margin      1.080
