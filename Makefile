@@ -203,6 +203,7 @@ $$($(1)_DRT): $$(call out_missing,$$($(1)_DIR)/5_2_route.odb) | $$($(1)_GRT)
 	touch $$@
 
 $(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_repair.tcl \
+    flow/common/port_skew.tcl \
     $(wildcard flow/$(1).*.sdc),\
     $$($(1)_DRT_HASH))
 $(1)_ECO := $$(call stamp_of,$$($(1)_DIR),5_3_eco,$$($(1)_ECO_HASH))

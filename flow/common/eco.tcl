@@ -47,7 +47,30 @@ file delete -force ${eco_report}_drc.rpt $repaired
 set repair_setup [string match func* $mode]
 set worst_setup [expr {$repair_setup ? [sta::worst_slack -max] : 0}]
 set worst_hold  [sta::worst_slack -min]
-if {$worst_setup >= 0 && $worst_hold >= $::env(ECO_HOLD_FLOOR)} {
+
+# Slew and capacitance are repaired in the functional pass at SS, where they
+# are worst, with the level's margin below the limits. With the clamps under
+# their partition pins, the nets from the clamp outputs, buffered at
+# placement, reached 0.436 ns at SS once routed (run top-11 before its ECO)
+# against a limit of 0.32 ns.
+set repair_electrical [string match func_ss* $mode]
+set electrical_misses [expr {$repair_electrical
+    ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
+if {$repair_electrical} {
+    utl::info FLW 176 "$electrical_misses slew and capacitance misses."
+}
+
+# A level that names ECO_SKEW_PORTS has the port registers of ECO_SKEW_CLOCK
+# joined to a leaf nearer the mean arrival in its functional pass at FF
+# (port_skew.tcl). The hold passes at FF come after it.
+set skew_moves {}
+if {[info exists ::env(ECO_SKEW_PORTS)] && $mode eq "func_ff"} {
+    source flow/common/port_skew.tcl
+    set skew_moves [port_skew_moves $::env(ECO_SKEW_CLOCK) $::env(ECO_SKEW_PORTS) $::env(ECO_SKEW_LIMIT)]
+}
+
+if {$worst_setup >= 0 && $worst_hold >= $::env(ECO_HOLD_FLOOR) && ![llength $skew_moves]
+    && $electrical_misses == 0} {
     utl::info FLW 153 [format "No repair: setup %.1f ps, hold %.1f ps." $worst_setup $worst_hold]
 } else {
     source flow/common/eco_repair.tcl

@@ -17,6 +17,19 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Port registers that move to another leaf (eco.tcl): both clock nets are
+# routed again.
+set skew_nets {}
+foreach {term net} $skew_moves {
+    lappend skew_nets [$term getNet] $net
+    $term disconnect
+    $term connect $net
+}
+
+if {$electrical_misses} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+}
 repair_timing -hold -hold_margin $hold_margin
 if {$repair_setup} {
     repair_timing -setup -setup_margin 0
@@ -84,6 +97,9 @@ foreach inst $cells {
             dict set changed [$net getName] $net
         }
     }
+}
+foreach net $skew_nets {
+    dict set changed [$net getName] $net
 }
 dict for {name net} $changed {
     set wire [$net getWire]

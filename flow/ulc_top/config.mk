@@ -33,3 +33,9 @@ ulc_top_GRT_SCRIPT       := flow/ulc_top/grt.tcl
 ulc_top_HOLD_PASSES      := func:ff flow/ulc_top.shift.sdc:ff flow/ulc_top.trkoff.sdc:ff
 ulc_top_GRT_HOLD_PASSES  := func:ff flow/ulc_top.shift.sdc:ff flow/ulc_top.trkoff.sdc:ff
 ulc_top_ECO_PASSES       := func:ss func:ff flow/ulc_top.shift.sdc:ff flow/ulc_top.trkoff.sdc:ff
+
+# Sign-off holds the registers on the clk ports within 62.5 ps of the mean
+# clock arrival. The ECO's functional pass at FF moves those more than 45 ps
+# from it to a nearby leaf nearer the mean (flow/common/port_skew.tcl).
+ulc_top_ENV += ECO_SKEW_CLOCK=clk ECO_SKEW_LIMIT=45 \
+               ECO_SKEW_PORTS='smp_* snp_valid snp_data* snp_ready cmb_* ctrl_phase'
