@@ -35,11 +35,17 @@ if {$repair_setup} {
     repair_timing -setup -setup_margin 0
 }
 
+# A resized cell keeps the lock that it had before repair, and grew in
+# place over its neighbours when repair_design resized 44 cells (DPL-0033,
+# top-11 before its ECO): new and resized cells are all unlocked here.
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]} {
         continue
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
     }
     lappend moved $inst
 }
