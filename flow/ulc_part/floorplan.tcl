@@ -87,10 +87,32 @@ set state_y [on_grid [expr {$core_y1 - $state_height}] $pitch floor]
 place_macro -macro_name [get_full_name $state_sram] -orientation MY -exact \
     -location [list $state_x $state_y]
 
+# Each SRAM's M4 supply bars join the M5 straps of pdn.tcl that cross it.
+# Those straps come in pairs on a 5.4 um pitch: VSS centred at core x0 +
+# 0.3 um + 5.4 k and VDD_TRK 0.192 um east of it, each 0.12 um wide, so a
+# pair spans 0.312 um and four pairs fit across a 16.72 um SRAM only where
+# the first begins within 0.208 um of its west edge. The state SRAM, flush
+# with the west edge, is crossed by four. Flush with the east edge of the
+# 98.388 um core, each weight bank was crossed by three, and the drop on
+# VDD_TRK at bank 0 rose from 0.476% (run part-8, four pairs) to 0.506%
+# against 0.5% (run part-9). The banks therefore stand where the first pair
+# begins 0.104 to 0.152 um inside their west edge, up to one pitch west of
+# the flush position. The strip left at the core's east edge lies within
+# the SRAMs' 2 um halo, where no row is cut.
+set strap_pitch   5.4
+set strap_offset  0.3
+set strap_width   0.12
+set strap_spacing 0.072
+
 set bank_width  16.72
 set bank_height 21.6
 set bank_gap    1.08
-set bank_x [on_grid [expr {$core_x1 - $bank_width}] $pitch floor]
+set pair_edge [expr {$core_x0 + $strap_offset - $strap_width / 2}]
+set flush_x   [expr {$core_x1 - $bank_width}]
+set pairs     [expr {floor(($flush_x + 0.104 - $pair_edge) / $strap_pitch)}]
+set bank_x [on_grid [expr {$pair_edge + $pairs * $strap_pitch - 0.104}] $pitch floor]
+utl::info FLW 145 [format "Weight banks at x = %.3f um, %.3f um west of the core's east edge." \
+    $bank_x [expr {$core_x1 - $bank_width - $bank_x}]]
 set top $core_y1
 foreach bank $weight_banks {
     set bank_y [on_grid [expr {$top - $bank_height}] $pitch floor]
