@@ -40,6 +40,9 @@ top-8      RTL, 18.2k       global route      -210.0  n/a    +10.0   0          
 top-9      RTL, 18.2k       GDS, sign-off     +107.0  0      +0.1    0          0      73.8%  414.9 x 180.1
 top-10     RTL, 18.2k       ECO, stopped      -30.8   n/a    -8.7    0          0      n/a    414.9 x 180.1
 top-11     RTL, 18.2k       ECO, stopped      +108.9  n/a    -15.0   0          0      n/a    414.9 x 180.1
+part-9     RTL, 32.3k       GDS, sign-off     +32.2   0      +10.4   0          0      53.9%  98.4 x 123.9
+top-12     RTL, 18.2k       GDS, sign-off     -227.1  -0.99  -8.6    0          0      73.9%  417.3 x 180.1
+part-10    RTL, 32.3k       GDS, --only       +53.4   0      +8.9    0          0      54.0%  98.4 x 123.9
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -71,6 +74,13 @@ stopped ECO session at SS.
 Run top-11 adds a false path to ``scan_out`` in the flow's SDC and was
 stopped in the first ECO pass, before its fast-corner passes and sign-off.
 Its figures are those of that pass before repair, at SS.
+
+Runs part-9 and top-12 are the release run (``closure_11.rst``), built
+from an empty build folder at commit 52a2cb1; their figures are those of
+the sign-off of both levels. Run top-12's setup figure is the func output
+setup to ``scan_out`` and its hold figure the shift mode's at FF. Run
+part-10 is the partition alone with the weight banks under whole strap
+pairs, judged by sign-off checks run with ``--only``.
 
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
@@ -106,6 +116,7 @@ Record                               Subject
 ``closure_8.rst``                    clock gating, scan output gates, hold by mode and corner
 ``closure_9.rst``                    band height, register trees in step, sign-off of top-9
 ``closure_10.rst``                   clamps under their pins, gated leaves, the ECO stop
+``closure_11.rst``                   release run, port skew and slew by ECO, strap pairs
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
@@ -113,6 +124,6 @@ Record                               Subject
 weight banks in the north-east, tracker flops blue, extrapolator green, lane 0
 orange, lane 1 magenta, gates olive). ``top_place.png`` is the placed top of
 run top-3 (partitions and snapshot buffers grey, staging and crossbar blue,
-snapshot path green, collection orange, control red, gates olive). ``part_route.png`` is the routed partition of run part-8 and
-``top_route.png`` the routed top of run top-9, with the signal wires coloured
+snapshot path green, collection orange, control red, gates olive). ``part_route.png`` is the routed partition of run part-9 and
+``top_route.png`` the routed top of run top-12, with the signal wires coloured
 by layer (M2 blue, M3 green, M4 orange, M5 magenta, M6 cyan, M7 red).
