@@ -41,7 +41,7 @@ top-9      RTL, 18.2k       GDS, sign-off     +107.0  0      +0.1    0          
 top-10     RTL, 18.2k       ECO, stopped      -30.8   n/a    -8.7    0          0      n/a    414.9 x 180.1
 top-11     RTL, 18.2k       ECO, stopped      +108.9  n/a    -15.0   0          0      n/a    414.9 x 180.1
 part-9     RTL, 32.3k       GDS, sign-off     +32.2   0      +10.4   0          0      53.9%  98.4 x 123.9
-top-12     RTL, 18.2k       GDS, sign-off     -227.1  -0.99  -8.6    0          0      73.9%  417.3 x 180.1
+top-12     RTL, 18.2k       GDS, sign-off     -227.1  -991.5 -8.6    0          0      73.9%  417.3 x 180.1
 part-10    RTL, 32.3k       GDS, --only       +53.4   0      +8.9    0          0      54.0%  98.4 x 123.9
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 
