@@ -26,4 +26,13 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Each chain leaves its partition through an AND with scan_en (the output
+# gate of flow/common/scan_stitch.tcl, whose trace in the final stage fails a
+# netlist without it), so with scan_en at 0 every partition scan output is 0.
+# The partition's timing model carries no function and so cannot pass that
+# constant on: without this line the enable of the status clamps was timed
+# through them to scan_out and missed setup by 227 ps at SS. The gate-level
+# bench fails any cycle with scan_out other than 0 while scan_en is 0.
+set_case_analysis 0 [get_pins {u_part*/scan_out[*]}]
+
 source [file join [file dirname [info script]] ulc_top.ports.sdc]

@@ -10,6 +10,13 @@ source flow/common/checks.tcl
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 
+# The routed wires are timed with their extracted parasitics. The slacks of
+# the estimates that the earlier stages repaired against differ from these
+# by up to 10 ps at the SRAM inputs. They are read ahead of the SDC, as in
+# sign-off, since the SDC chooses its reference registers for the port delays
+# by their clock arrival (at_mean_arrival).
+read_spef $::env(ECO_SPEF)
+
 set mode $::env(ECO_SDC)
 if {$mode eq "func"} {
     open_tree_timing
@@ -18,11 +25,6 @@ if {$mode eq "func"} {
     set mode [lindex [split [file tail $mode] .] 1]
 }
 set mode ${mode}_[join $corners _]
-
-# The routed wires are timed with their extracted parasitics. The slacks of
-# the estimates that the earlier stages repaired against differ from these
-# by up to 10 ps at the SRAM inputs.
-read_spef $::env(ECO_SPEF)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -38,10 +38,19 @@ CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # Liberty copies
-# The run-time copies are unpacked once, outside the repository.
+# The run-time copies are unpacked once, outside the repository. In the clock
+# gates' falling arc from CLK to GCLK, the condition "(ENA) + (!ENA * SE)"
+# disables the default arc, so that OpenSTA passes no rising edge through a
+# gate whose ENA or SE is held at 1, and leaves its registers without a clock
+# arrival. The copies drop that condition, as sign-off's do. Before, the
+# shift SDC's reference register for the port delays (at_mean_arrival) was
+# chosen among the ungated registers only, 9 ps later than sign-off's, and the
+# flow read +0.6 ps of shift hold at FF where sign-off read -8.6 ps (release
+# run of 52a2cb1).
 $(KIT_DIR)/lib/%.lib: | $(KIT_DIR)/lib
 	if [ -f $(NLDM_DIR)/$*.lib.gz ]; then gunzip -c $(NLDM_DIR)/$*.lib.gz > $@.tmp; \
 	else cp $(NLDM_DIR)/$*.lib $@.tmp; fi
+	perl -0pi -e 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $@.tmp
 	mv $@.tmp $@
 
 $(KIT_DIR)/lib:

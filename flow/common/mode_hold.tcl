@@ -15,6 +15,16 @@ source flow/common/checks.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
+# Parasitics come ahead of the SDC, as in sign-off, since the SDC chooses its
+# reference registers for the port delays by their clock arrival
+# (at_mean_arrival).
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_wire_rc -clock -layer M5
+if {$::env(MODE_SPEF) ne ""} {
+    read_spef $::env(MODE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 if {$::env(MODE_SDC) eq "func"} {
     set mode func
     open_tree_timing
@@ -23,10 +33,9 @@ if {$::env(MODE_SDC) eq "func"} {
     open_tree_timing $::env(MODE_SDC)
 }
 set mode ${mode}_[join $corners _]
-set_wire_rc -clock -layer M5
-if {$::env(MODE_SPEF) ne ""} {
-    read_spef $::env(MODE_SPEF)
-} else {
+# The clock nets take the clock layer's resistance only once the SDC has
+# named the clocks.
+if {$::env(MODE_SPEF) eq ""} {
     estimate_parasitics -placement
 }
 

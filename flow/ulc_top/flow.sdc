@@ -14,10 +14,3 @@ source [file join [file dirname [info script]] .. ulc_top.func.sdc]
 
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
-# The chain ends reach scan_out through the partitions' status clamps and an
-# AND with scan_en, so scan_en at 0 holds every scan_out at 0 in func and
-# trkoff. With the clamps under their partitions, the path from the clamp
-# enable of u_part3 to scan_out[14] on the west edge missed setup by 30.8 ps
-# here (run top-10), and its repair stopped the ECO. Shift, the only mode
-# that times scan_out, has its own SDC.
-set_false_path -setup -to [get_ports {scan_out[*]}]

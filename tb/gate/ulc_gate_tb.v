@@ -489,6 +489,12 @@ module ulc_gate_tb;
                            s_axi_rdata, s_axi_rresp, s_axi_rvalid, ctrl_phase, pwr_req, snp_ready,
                            cmb_valid, cmb_sos, scan_out));
 
+        // scan_en is held at 0 here, so every scan output stays at 0, powered
+        // or clamped. The functional SDC of the top rests on this (case
+        // analysis on the partitions' scan outputs in ulc_top.func.sdc).
+        if (cycle >= control_check_from && scan_out !== 20'd0)
+            fail($sformatf("scan_out %h while scan_en is 0", scan_out));
+
         data_known = ~(cmb_data ^ cmb_data);
         if (cycle >= data_check_from && ~data_known != 64'd0)
             fail($sformatf("cmb_data unknown: %h", cmb_data));
