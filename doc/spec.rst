@@ -567,7 +567,11 @@ to ``scan_out[4p+3:4p]``) and four in the top (``scan_in[19:16]``). Chains are
 stitched by location after placement. No chain ends on the first stage of a
 synchronizer. Each chain leaves through an AND gate with ``scan_en``, so
 ``scan_out`` is low outside shift, as the RTL drives it, and is known from
-reset on. ``test_mode`` holds isolation off and opens every clock gate, so
+reset on. The partition's timing model carries no function, so the top's
+functional SDC states that constant by case analysis on the partitions'
+``scan_out`` pins. The final stage's chain trace fails a netlist whose chain
+ends are not gated so, and the gate-level bench fails any cycle in which
+``scan_out`` is not 0 while ``scan_en`` is 0. ``test_mode`` holds isolation off and opens every clock gate, so
 scan test runs with VDD_TRK on. ``scan_en`` selects shift. It reaches every
 scan flop and clock gate through a buffer tree that is built by location
 after placement, with groups of 24 sinks under each leaf buffer.
