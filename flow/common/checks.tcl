@@ -42,6 +42,15 @@ proc read_flow_sdc {file} {
             unset_case_analysis $found
         }
     }
+    # The top's functional SDC holds the partitions' scan outputs at 0, which
+    # follows from scan_en at 0. Held so in the flow, the 16 scan_out ports
+    # of the top got no port buffer (buffer_ports passes over an output with
+    # a constant driver), and sign-off's electrical check failed them in the
+    # release run of fa448e8.
+    set found [get_pins -quiet {u_part*/scan_out[*]}]
+    if {[llength $found]} {
+        unset_case_analysis $found
+    }
 }
 
 # check_setup reports but always returns 0, so its report is read instead.

@@ -14,3 +14,12 @@ source [file join [file dirname [info script]] .. ulc_top.func.sdc]
 
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
+
+# The chain ends reach scan_out through the partitions' status clamps. Sign-off
+# holds the partitions' scan outputs at 0 in func by case analysis
+# (ulc_top.func.sdc), which the flow takes off with that of scan_en, so that
+# the scan_out ports get their buffers and the shift paths their repair. The
+# path from the clamp enable through the clamps to scan_out, which no
+# sign-off mode times, is then taken out of setup here, as are the test
+# ports' own paths above.
+set_false_path -setup -to [get_ports {scan_out[*]}]
