@@ -15,8 +15,9 @@ Section numbers refer to the specification (ULC Specification) unless another
 document is named. Bench runs are those of the top-level testbench (ULC
 Verification: Top-Level Testbench, section 2) and are run by ``make test``.
 Four-state runs are the gate-level checks (ULC Gate-Level Checks: Power
-Cycling, Reset and BIST). They pass on the final netlists of runs part-8
-and top-9, whose results are recorded in ``runs/closure_9.rst``.
+Cycling, Reset and BIST). They pass on the final netlists of release run 2
+(runs part-11 and top-14, commit fa448e8), whose results are recorded in
+``runs/closure_12.rst``.
 
 The findings are listed below with the fix and the run that covers each.
 
@@ -39,8 +40,8 @@ The findings are listed below with the fix and the run that covers each.
        during the clear, and isolation opens only after ``part_ready``
        (sections 4.2, 4.4, 4.5 and 6.2).
      - Bench runs power, reset_min, bist and the case runs pass. Four-state
-       power_cycle passes on the synthesized netlists of commit 154de91 and
-       stops on the final netlists.
+       power_cycle passes on the final netlists of release run 2 (4,684
+       cycles) and fails with a result clamp removed.
    * - DR-2
      - With a registered ``snp_ready`` and one queue entry per partition,
        back-to-back snapshots to one partition lose a snapshot or miss the
@@ -66,8 +67,8 @@ The findings are listed below with the fix and the run that covers each.
        until ``clk_ctrl`` has made eight rising edges after the core reset
        (section 2.2).
      - Bench runs reset_core, reset_ctrl and reset_min (240 resets) pass.
-       Four-state reset_x passes on the synthesized netlists of commit 154de91
-       and stops on the final netlists.
+       Four-state reset_x passes on the final netlists of release run 2
+       (6,325 cycles).
    * - DR-4
      - With one row of eight VDD_TRK bumps feeding all four partitions, the
        static drop in the top may exceed its 1.9% share.
@@ -76,8 +77,8 @@ The findings are listed below with the fix and the run that covers each.
        placed top. Four bump rows on a 50 um pitch give each partition three
        VDD_TRK and three VSS bumps, and the M8 and M9 straps are 2 um wide
        (sections 6.4 and 8).
-     - Sign-off check ir passes at both levels, 0.476% in run part-8 (share
-       0.5%) and 1.64% in run top-9 (share 1.9%).
+     - Sign-off check ir passes at both levels in release run 2, 0.466% in
+       run part-11 (share 0.5%) and 1.67% in run top-14 (share 1.9%).
    * - DR-5
      - Two synchronizer stages and a register take 4 to 10 core cycles after
        a fall of ``pwr_good``, while a partition that loses its supply can
@@ -88,8 +89,8 @@ The findings are listed below with the fix and the run that covers each.
        its range (ULC Integration Notes, section 5.2).
      - Bench runs power (``pwr_req`` low and users zero within 10 cycles of
        a collapse), axi and bist pass. Four-state power_cycle, with
-       VDD_TRK lost 50 ns after the fall, passes on the synthesized netlists
-       of commit 154de91 and stops on the final netlists.
+       VDD_TRK lost 50 ns after the fall, passes on the final netlists of
+       release run 2 (4,684 cycles).
    * - DR-6
      - A track not yet updated after a DMRS symbol is extrapolated with the
        ``m`` of the new DMRS symbol. With a pilot spacing of 4 and DMRS
@@ -123,7 +124,7 @@ The findings are listed below with the fix and the run that covers each.
        combining, with every user active (section 6.4).
      - Bench run workload gives the full-load window (5,178 to 6,805 ns),
        which both sign-off configurations take. Sign-off checks power and ir
-       pass in runs part-8 and top-9.
+       pass in release run 2 (runs part-11 and top-14).
    * - DR-9
      - ``clk_ctrl`` is made by a clock gate, so its high phase is one core
        half-period and its duty cycle 25%, not the 50% that ``-divide_by 2``
@@ -131,9 +132,8 @@ The findings are listed below with the fix and the run that covers each.
      - Low
      - The SDC creates ``clk_ctrl`` on the gate output with
        ``-edges {1 2 5}`` (section 2.1).
-     - Pulse-width check of sign-off in modes func and trkoff. No record
-       gives its result. None of the misses of the top-9 sign-off is a
-       pulse-width miss.
+     - Pulse-width check of sign-off passes in every mode and corner of
+       release run 2 (run top-14): worst 0.544 ns at SS in func and trkoff.
    * - DR-10
      - Forwarding a snapshot through the single port of the snapshot buffer
        adds a cycle to the weight path, and a run of snapshot writes holds
@@ -172,8 +172,7 @@ The findings are listed below with the fix and the run that covers each.
        control-domain reset ends, forces isolation on, ``pwr_req`` low and
        every ``s_axi_`` ready and valid output low (section 2.2).
      - Bench runs reset_core and reset_min pass. Four-state reset_x passes on
-       the synthesized netlists of commit 154de91 and stops on the final
-       netlists.
+       the final netlists of release run 2 (6,325 cycles).
    * - R2-4
      - A quick off-on request takes the old ``pwr_good`` as the answer and
        can connect a partition that was never reset.

@@ -641,25 +641,29 @@ um, a ratio of 2.3:1, with gaps of under 2 um between the partitions.
 ---------------------------
 
 The outlines and utilizations that the floorplan reaches with the frozen RTL
-are listed below. The figures come from the sign-off runs of part-8 and
-top-9. Utilization counts cells, taps and macros over the core, without fill
-and decap, and the top's counts the partitions as macros.
+are listed below. The figures come from release run 2 (runs part-11 and
+top-14, commit fa448e8). Utilization counts cells, taps and macros over the
+core, without fill and decap, and the top's counts the partitions as
+macros.
 
 ============  ====================  ====================  ==============
 Level         Die (um)              Core (um)             Utilization
 ============  ====================  ====================  ==============
-``ulc_part``  99.954 x 126.090      97.794 x 123.930      54.25% routed
-``ulc_top``   417.096 x 182.250     414.936 x 180.090     73.8% routed
+``ulc_part``  100.548 x 126.090     98.388 x 123.930      53.97% routed
+``ulc_top``   419.472 x 182.250     417.312 x 180.090     73.8% routed
 ============  ====================  ====================  ==============
 
-The partition's core is sized for 54% of the scan netlist's cells and macros
-with 7% growth of the cell area still to come. The clock tree and its hold
-buffers, most of them on the shift paths between neighbouring scan flops,
-grew the cell area by 5.4% in run part-6, whose core was sized without that
-allowance and ended at 55.95%. On the clock-gated netlist the cells and taps
-grew by about 8% (run part-8), so the routed partition stands at 54.25%,
-above the 54% target. A growth allowance of 8% would widen the core by about
-0.6 um.
+The partition's core is sized at the floorplan for 54% of the scan
+netlist's cells and macros with 8% growth of the cell area still to come.
+The clock tree and its hold buffers, most of them on the shift paths
+between neighbouring scan flops, grew the cell area by 5.4% in run part-6,
+whose core was sized without that allowance and ended at 55.95%. On the
+clock-gated netlist the cells and taps grew by about 8% (run part-8, 7%
+allowed, 54.25% routed), so the allowance is 8%, which widens the core by
+0.594 um; the routed partition stands at 53.97%. The weight banks stand
+0.572 um west of the core's east edge, where four whole pairs of M5 straps
+(VDD_TRK and VSS) cross each bank; flush with the edge, three pairs crossed
+it and the drop on VDD_TRK read 0.506% (run part-9).
 
 8.2 Partition Port Budgets
 --------------------------
@@ -723,3 +727,26 @@ come from the partition's unit simulations. At ``TRK_MULTS = 3`` the
 measurement bench (``scripts/measure_latency.sh``) finds 21 cycles in the
 burst case and 18 in the workload, from the handshake at the pins, and 1,294
 cycles for the 256 updates of a partition's DMRS set.
+
+10 Release
+==========
+
+Release 1.0 is the design at commit fa448e8, built from a clean checkout
+with an empty build folder by one ``make signoff`` and one ``make handoff``
+(release run 2, ``runs/closure_12.rst``). It consists of:
+
+- the RTL of both levels, frozen at commit 154de91 with the style pass over
+  ``rtl/part`` (a5294b1), and the bench, models and test cases;
+- the flow in ``flow/`` that builds both levels to GDS, with its
+  constraints of the modes func, trkoff and shift;
+- the views of ``make handoff`` (ULC Integration Notes, section 2): GDS of
+  the top with the partitions merged and of the partition, UPF, LEF and
+  Liberty of both levels, netlists, SPEF, stand-alone SDC of every mode, pin
+  order and bump map, each named with its commit and run;
+- the sign-off records of both levels in ``runs/``.
+
+Neither level is signed off in release 1.0. The partition is OPEN with only
+its mutants check on the pending list. The top fails hold by 2.2 ps, the
+clock-pin slew limit by 2.0 ps on one leaf and the port-buffer rule on the 16
+partition scan outputs, and its levels check is open while the partition is
+OPEN. The README lists each open item with its figure.

@@ -666,8 +666,8 @@ The project's own checks cover what the sign-off command does not. Each
 runs from ``make`` and fails on a missing input, an unreadable report or a
 missed target. Their benches are described in ``tb/gate/ulc_gate_checks.rst``
 and ``tb/measure/README.rst``. The results below come from the final
-netlists and databases of runs part-8 and top-9, in the ``make signoff`` run
-recorded in ``runs/closure_9.rst``.
+netlists and databases of release run 2 (runs part-11 and top-14, commit
+fa448e8), in the ``make signoff`` run recorded in ``runs/closure_12.rst``.
 
 ===========================  ==========================  ========================================
 Check                        Target                      Result
@@ -676,7 +676,7 @@ Check                        Target                      Result
                                                          cycles
 ``make gate-power_cycle``    no unknown at the top, one  PASS, 4,684 cycles, 3,200 beats
                              symbol passes               compared
-``make gate-reset_x``        no unknown output or top    PASS, 6,325 cycles, 46 resets
+``make gate-reset_x``        no unknown output or top    PASS, 6,325 cycles
                              register, registers reset,
                              first access after every
                              reset
@@ -684,13 +684,21 @@ Check                        Target                      Result
 ``make scan-shift``          every chain shifts          PASS, partition 4 chains (2,050 bits),
                                                          top 20 chains (14,457 bits)
 ``make measure``             weight latency 24, DMRS     21 (burst), 18 (workload), 1,294 cycles
-                             update 2,000
-``make measure``             SLVT 25%, channels 10 um,   partition 19.29%, 2.1 um and 54.25%:
-                             utilization 54%             FAIL on utilization; the top was not
-                                                         measured in this run
-``make flat-sta``            no negative slack           PASS, setup +41.0 ps at SS, hold
-                                                         +0.1 ps at FF, func, trkoff and shift
+                             update 2,000                (workload), 1,446 (burst): PASS
+``make measure``             SLVT 25%, channels 10 um,   PASS: SLVT 19.31% partition, 9.85% top,
+                             utilization 54%             18.01% block; widest channel 2.118 um
+                                                         partition, 4.332 um top; utilization
+                                                         53.97%
+``make flat-sta``            no negative slack           FAIL: setup +45.9 ps at SS; hold -3.1 ps
+                                                         at FF in func, -2.2 ps in trkoff and
+                                                         shift
 ===========================  ==========================  ========================================
+
+The gate-level bench also fails any cycle in which ``scan_out`` is not 0
+while ``scan_en`` is 0, since the top's functional SDC holds the
+partitions' scan outputs at 0 on that ground (ULC Specification, section
+7.1). The check is part of ``make gate`` from commit 52eb1c0 on and passed
+in release run 2; it has not been seen to fail on a bad input.
 
 Each check was seen to fail on a bad input: a bypassed result clamp bit
 (power cycle), an inactive ``ctrl_rst_n`` synchronizer and earlier a control

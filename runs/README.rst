@@ -43,6 +43,9 @@ top-11     RTL, 18.2k       ECO, stopped      +108.9  n/a    -15.0   0          
 part-9     RTL, 32.3k       GDS, sign-off     +32.2   0      +10.4   0          0      53.9%  98.4 x 123.9
 top-12     RTL, 18.2k       GDS, sign-off     -227.1  -991.5 -8.6    0          0      73.9%  417.3 x 180.1
 part-10    RTL, 32.3k       GDS, --only       +53.4   0      +8.9    0          0      54.0%  98.4 x 123.9
+top-13     RTL, 18.2k       detailed route    n/a     n/a    n/a     0          n/a    n/a    417.3 x 180.1
+part-11    RTL, 32.3k       GDS, sign-off     +45.9   0      +8.9    0          0      54.0%  98.4 x 123.9
+top-14     RTL, 18.2k       GDS, sign-off     +80.0   0      -2.2    0          0      73.8%  417.3 x 180.1
 =========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -82,6 +85,12 @@ setup to ``scan_out`` and its hold figure the shift mode's at FF. Run
 part-10 is the partition alone with the weight banks under whole strap
 pairs, judged by sign-off checks run with ``--only``.
 
+Run top-13 was the top on run part-10, stopped in detailed routing to land
+the release records; it gave no figure. Runs part-11 and top-14 are
+release run 2 (``closure_12.rst``), built from an empty build folder at
+commit fa448e8; their figures are those of the sign-off of both levels, and
+run top-14's hold figure is the worst at FF of every mode.
+
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
 changed between the runs part-1 to part-4, so their netlists differ. Run
@@ -117,6 +126,7 @@ Record                               Subject
 ``closure_9.rst``                    band height, register trees in step, sign-off of top-9
 ``closure_10.rst``                   clamps under their pins, gated leaves, the ECO stop
 ``closure_11.rst``                   release run, port skew and slew by ECO, strap pairs
+``closure_12.rst``                   release run 2, flow timing as sign-off reads it
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
@@ -124,6 +134,6 @@ Record                               Subject
 weight banks in the north-east, tracker flops blue, extrapolator green, lane 0
 orange, lane 1 magenta, gates olive). ``top_place.png`` is the placed top of
 run top-3 (partitions and snapshot buffers grey, staging and crossbar blue,
-snapshot path green, collection orange, control red, gates olive). ``part_route.png`` is the routed partition of run part-9 and
-``top_route.png`` the routed top of run top-12, with the signal wires coloured
+snapshot path green, collection orange, control red, gates olive). ``part_route.png`` is the routed partition of run part-11 and
+``top_route.png`` the routed top of run top-14, both of release run 2, with the signal wires coloured
 by layer (M2 blue, M3 green, M4 orange, M5 magenta, M6 cyan, M7 red).

@@ -10,39 +10,44 @@ a hardened tracker partition (`ulc_part`) on the switched supply VDD_TRK.
 
 ![Routed ulc_top](runs/top_route.png)
 
-The routed top of the release run (top-12) above shows the four partitions in a row along
+The routed top of release run 2 (top-14) above shows the four partitions in a row along
 the north edge and the band below them, with the signal wires coloured by
 layer.
 
 ## Status
 
-Release 1.0 is made at commit 53b5b67, and **neither level is signed off**.
-The figures below come from the release run: a clean clone of commit 52a2cb1
-built from an empty build folder by one `make signoff` (9,240 s), then, at
-53b5b67 (bump feed points written again for the wider die, no layout stage
-changed), `make handoff` (all 10 checks pass) and the top's `signoff run`
-(`runs/closure_11.rst`). Timing rests on the SRAMs' typical-only views
-(derated by 10%), so every slack is an estimate.
+Release 1.0 is made at commit fa448e8, and **neither level is signed off**.
+The figures below come from release run 2 (`runs/closure_12.rst`): a clean
+clone of fa448e8 built from an empty build folder by one `make signoff`
+(10,390 s, layout of both levels, both sign-off runs and the own checks),
+then `make handoff` on the clean tree (all 10 checks pass, 194 s). Timing
+rests on the SRAMs' typical-only views (derated by 10%), so every slack is
+an estimate. The first release run (52a2cb1, runs part-9 and top-12) is in
+`runs/closure_11.rst`.
 
-- `ulc_part` (run part-9) is FAIL with 27 checks passed: static drop on
-  VDD_TRK is 0.506% against 0.5%, after the wider core moved the weight banks
-  off a pair of M5 straps; mutants stay open (25 of 30 against 26).
-- `ulc_top` (run top-12) is FAIL with 28 checks passed: output setup misses
-  by 227.1 ps at SS (27.9 ps at TT) from `control_rst_n` through the status
-  clamps of `u_part3` to `scan_out[12:15]`, paths that the flow's SDC wrongly
-  takes out of setup; shift-mode hold misses by 8.6 ps at FF on 55 control
-  inputs; `levels` is open while the partition fails. Clocks, slew and drop
-  now pass.
-- The own checks pass on the final netlists: flat timing, scan shift, the
-  four-state and BIST simulations and their faulty copies, the latencies,
-  the layout measures (partition utilization 53.93%) and the hand-off.
+- `ulc_part` (run part-11) is OPEN with 28 checks passed: every check passes
+  but mutants, which is pending (25 of 30 caught against 26).
+- `ulc_top` (run top-14) is FAIL with 26 checks passed; levels is open while
+  the partition is OPEN. Pending, with their best figures:
+  - slack: hold misses by 2.2 ps at FF and 1.7 ps at SS, one scan-input
+    endpoint each (the ECO repairs hold at FF only); no fix yet.
+  - clocks: clock-pin slew at TT is 62.0 ps against 60 ps on 5 registers of
+    one leaf (41.6 ps in run top-12); cause not found.
+  - electrical: the 16 `scan_out` ports of the partitions' chains have no
+    port buffer, since the flow held them constant by the new case analysis;
+    the flow is fixed at HEAD but not run again.
+- Own checks on the final netlists: scan shift, the four-state and BIST
+  simulations and their faulty copies, the latencies, the layout measures
+  and the hand-off pass. Flat timing fails: hold -3.1 ps at FF in func,
+  -2.2 ps in trkoff and shift.
 
-Since the release, the partition's floorplan places the weight banks under
-whole strap pairs (commit 387bccc). Partition run part-10, built alone with
-it, passes `ir` (0.466%), `slack` (+53.4 ps, +8.9 ps), `clocks`,
-`electrical`, `drc`, `grid`, `macros` and `placement` when those are run with
-`--only`; no top has been signed off on it. The top's setup and shift-hold
-misses have no fix in the flow yet.
+Release run 2 fixed the two misses of the first release's top at their
+causes: the flow now reads parasitics ahead of the SDC and Liberty copies
+whose clock-gate arcs pass the clock as sign-off's do, so its shift pass
+saw and repaired the control-port hold miss, and the functional SDC holds
+the partitions' scan outputs at 0 by case analysis, which removed the
+-227.1 ps setup miss to `scan_out`. The partition's drop passes since the
+weight banks stand under whole strap pairs.
 
 `signoff/pending` lists each open item with its best figure. The RTL is
 frozen at commit 154de91, apart from a style pass over `rtl/part` (a5294b1)
@@ -50,28 +55,28 @@ that was proved equivalent module by module.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +32.2 ps, hold +10.4 ps; top setup -227.1 ps (func, to `scan_out`), hold +0.6 ps func, -8.6 ps shift (FF) | `signoff`, release | top missed (estimate) |
-| Flat timing | 1.25 ns | setup +32.2 ps (SS), hold +0.6 ps (FF) in func, trkoff and shift | `scripts/flat_sta.sh`, release | met (estimate) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +45.9 ps, hold +8.9 ps; top setup +80.0 ps, hold -2.2 ps (FF), -1.7 ps (SS) | `signoff`, release 2 | top hold missed (estimate) |
+| Flat timing | 1.25 ns | setup +45.9 ps (SS), hold -3.1 ps (FF) in func, -2.2 ps in trkoff and shift | `scripts/flat_sta.sh`, release 2 | hold missed (estimate) |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
-| Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh` | met |
-| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh` | met |
-| Partition size | first estimate 23,500 cells, plan 34,464 | 32,250 cells at synthesis, 21 clock gates | `signoff`, release | within plan |
-| Top size | first estimate 16,500 cells, plan 22,661 | 18,208 cells at synthesis, 38 clock gates | `signoff`, release | within plan |
-| Partition outline | 13,100 um2 | 12,678 um2 (100.548 x 126.090 um) | `signoff`, release | met |
-| Top outline | 76,500 um2 | 76,449 um2 (419.472 x 182.250 um) | `signoff`, release | met |
-| Partition utilization | 54% | 53.93% routed | `scripts/measure_layout.tcl`, release | met |
-| SLVT share | 25% of cells | partition 19.30%, top 9.62%, block 17.95% | `scripts/measure_layout.tcl`, release | met |
-| Static IR drop | 0.5% partition, 1.9% top | partition 0.506% (0.466% in part-10), top 1.67% | `signoff`, release | partition missed (estimate) |
-| Full-load power | none | partition 27.15 mW, block 133.6 mW | `signoff`, release | figure (estimate) |
-| Clock-pin slew at TT | 60 ps | partition 37.7 ps, top 41.6 ps | `signoff`, release | met |
-| Port skew | 62.5 ps | partition 12.6 ps, top 35.6 ps (FF) | `signoff`, release | met |
-| Slew | 0.32 ns | partition 0.239 ns, top 0.305 ns (SS) | `signoff`, release | met |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 14 of 20; partition 25 of 30 and 19 of 20 | `signoff`, release | partition missed |
-| Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `signoff`, release | met |
-| Scan shift | all 20 chains | partition 4 chains (2,050 bits), top 20 chains (14,457 bits) | `scripts/scan_shift.sh`, release | met |
-| Four-state power cycle, resets, BIST | no unknown output, BIST passes | 4,684, 6,325 and 3,259 cycles, each faulty copy fails | `make gate gate-faults`, release | met |
-| DRC, LVS | stock classes only | 0 router violations, `drc` and `lvs` pass at both levels | `signoff`, release | met |
+| Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh`, release 2 | met |
+| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh`, release 2 | met |
+| Partition size | first estimate 23,500 cells, plan 34,464 | 32,250 cells at synthesis, 21 clock gates | `signoff`, release 2 | within plan |
+| Top size | first estimate 16,500 cells, plan 22,661 | 18,208 cells at synthesis, 38 clock gates | `signoff`, release 2 | within plan |
+| Partition outline | 13,100 um2 | 12,678 um2 (100.548 x 126.090 um) | `signoff`, release 2 | met |
+| Top outline | 76,500 um2 | 76,449 um2 (419.472 x 182.250 um) | `signoff`, release 2 | met |
+| Partition utilization | 54% | 53.97% routed | `scripts/measure_layout.tcl`, release 2 | met |
+| SLVT share | 25% of cells | partition 19.31%, top 9.85%, block 18.01% | `scripts/measure_layout.tcl`, release 2 | met |
+| Static IR drop | 0.5% partition, 1.9% top | partition 0.466%, top 1.67% (VDD) | `signoff`, release 2 | met (estimate) |
+| Full-load power | none | partition 27.14 mW, block 133.5 mW | `signoff`, release 2 | figure (estimate) |
+| Clock-pin slew at TT | 60 ps | partition 32.8 ps, top 62.0 ps | `signoff`, release 2 | top missed |
+| Port skew | 62.5 ps | partition 11.5 ps, top 32.9 ps (FF) | `signoff`, release 2 | met |
+| Slew | 0.32 ns | partition 0.317 ns (FF), top 0.304 ns (SS); 16 top ports without a buffer | `signoff`, release 2 | top port buffers missed |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 14 of 20; partition 25 of 30 and 19 of 20 | `signoff`, release 2 | partition missed |
+| Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `signoff`, release 2 | met |
+| Scan shift | all 20 chains | partition 4 chains (2,050 bits), top 20 chains (14,457 bits) | `scripts/scan_shift.sh`, release 2 | met |
+| Four-state power cycle, resets, BIST | no unknown output, BIST passes | 4,684, 6,325 and 3,259 cycles, each faulty copy fails | `make gate gate-faults`, release 2 | met |
+| DRC, LVS | stock classes only | 0 router violations, `drc` and `lvs` pass at both levels | `signoff`, release 2 | met |
 
 ## Building and testing
 
