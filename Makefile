@@ -405,7 +405,8 @@ gate: $(addprefix gate-,$(GATE_TESTS))
 .PHONY: gate $(addprefix gate-,$(GATE_TESTS))
 
 # Each check seen to fail: a clamp removed, the control reset's synchronizer
-# tied off, and a stuck bit in one SRAM model of a partition and one of the top
+# tied off, a stuck bit in one SRAM model of a partition and one of the top,
+# and a partition chain that leaves without its AND with scan_en
 gate-faults: part-final top-final
 	tests/faults/netlist_faults.sh clamp $(ulc_top_DIR)/6_final.v $(GATE_DIR)/faults/top_clamp.v
 	tests/faults/netlist_faults.sh ctrl_reset $(ulc_top_DIR)/6_final.v $(GATE_DIR)/faults/top_ctrl_reset.v
@@ -416,6 +417,9 @@ gate-faults: part-final top-final
 	grep -q '^GATE FAIL reset_x' $(GATE_DIR)/faults/reset_x/reset_x.log
 	! scripts/gate_sim.sh --models $(GATE_DIR)/faults/models bist $(ulc_top_DIR)/6_final.v $(ulc_part_DIR)/6_final.v $(GATE_DIR)/faults/bist
 	grep -q '^GATE FAIL bist: BIST_STATUS 0x04020002' $(GATE_DIR)/faults/bist/bist.log
+	tests/faults/netlist_faults.sh scan_gate $(ulc_part_DIR)/6_final.v $(GATE_DIR)/faults/part_scan_gate.v
+	! scripts/gate_sim.sh power_cycle $(ulc_top_DIR)/6_final.v $(GATE_DIR)/faults/part_scan_gate.v $(GATE_DIR)/faults/scan_gate
+	grep -q '^GATE FAIL power_cycle: scan_out' $(GATE_DIR)/faults/scan_gate/power_cycle.log
 .PHONY: gate-faults
 
 # Scan shift through every chain of the final netlists

@@ -698,7 +698,13 @@ The gate-level bench also fails any cycle in which ``scan_out`` is not 0
 while ``scan_en`` is 0, since the top's functional SDC holds the
 partitions' scan outputs at 0 on that ground (ULC Specification, section
 7.1). The check is part of ``make gate`` from commit 52eb1c0 on and passed
-in release run 2; it has not been seen to fail on a bad input.
+in release run 2. On a copy of run part-11's netlist whose first chain
+leaves without its AND with ``scan_en`` (``tests/faults/netlist_faults.sh
+scan_gate``), power_cycle failed as it should, at cycle 681::
+
+    GATE FAIL power_cycle: scan_out 01111 while scan_en is 0 (cycle 681, 851.250 ns)
+
+``make gate-faults`` runs that copy from the commit after the release on.
 
 Each check was seen to fail on a bad input: a bypassed result clamp bit
 (power cycle), an inactive ``ctrl_rst_n`` synchronizer and earlier a control

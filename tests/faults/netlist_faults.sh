@@ -8,6 +8,7 @@ set -euo pipefail
 usage() {
     echo "usage: $0 clamp TOP_NETLIST OUT_NETLIST [CLAMP_INSTANCE]" >&2
     echo "       $0 ctrl_reset TOP_NETLIST OUT_NETLIST" >&2
+    echo "       $0 scan_gate PART_NETLIST OUT_NETLIST" >&2
     echo "       $0 sram OUT_DIR" >&2
     exit 2
 }
@@ -89,6 +90,13 @@ case $kind in
         [ $# -eq 3 ] || usage
         mkdir -p "$(dirname "$3")"
         tie_flop_input "$2" "$3" '\u_clocking.u_ctrl_reset_sync.stage1$_DFF_P_'
+        ;;
+    scan_gate)
+        # The first chain of the partition leaves without its AND with
+        # scan_en, so its scan output follows the chain's last flop.
+        [ $# -eq 3 ] || usage
+        mkdir -p "$(dirname "$3")"
+        bypass_clamp "$2" "$3" scan_out_gate_0
         ;;
     sram)
         [ $# -eq 2 ] || usage
