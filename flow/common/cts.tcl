@@ -30,6 +30,61 @@ proc pin_centre {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Far registers in groups of 20 um about their first member, so that each
+# group gets a buffer of its own. With one buffer for all of them, a split
+# leaf of the top had its two registers 122 um apart and 54.5 ps of
+# clock-pin slew at TT (run top-14).
+proc far_groups {far} {
+    set radius [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set groups {}
+    foreach {sink x y} $far {
+        set index 0
+        set joined 0
+        foreach group $groups {
+            lassign $group first_sink first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $radius} {
+                lset groups $index [concat $group [list $sink $x $y]]
+                set joined 1
+                break
+            }
+            incr index
+        }
+        if {!$joined} {
+            lappend groups [list $sink $x $y]
+        }
+    }
+    return $groups
+}
+
+# split_far NAME DRIVER FAR: each group of FAR ({sink x y ...}) moves to a
+# new buffer like DRIVER, at the group's centre and fed from DRIVER's input
+proc split_far {name driver far} {
+    set block [ord::get_db_block]
+    set suffix ""
+    set count 0
+    foreach group [far_groups $far] {
+        set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_far$suffix]
+        set net [odb::dbNet_create $block ${name}_far${suffix}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach {sink x y} $group {
+            $sink disconnect
+            $sink connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set members [expr {[llength $group] / 3}]
+        $buffer setLocation [expr {$sum_x / $members}] [expr {$sum_y / $members}]
+        $buffer setPlacementStatus PLACED
+        incr count
+        set suffix [expr {$count + 1}]
+    }
+    return $count
+}
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -106,8 +161,8 @@ utl::info FLW 143 "[expr {[llength $macro_clocks] / 2}] SRAM clock buffers added
 # Leaves that reach far
 # A leaf of the top's tree reached 67 um from its buffer, and its last two
 # registers had 66.4 ps of clock-pin slew at TT against 60 (run top-7). The
-# registers of a leaf that lie further than 40 um from its buffer move to a
-# second buffer at their centre, fed from the leaf buffer's own input.
+# registers of a leaf that lie further than 40 um from its buffer move to
+# buffers at their centres, fed from the leaf buffer's own input.
 set reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set split 0
 foreach leaf_driver [$block getInsts] {
@@ -129,26 +184,9 @@ foreach leaf_driver [$block getInsts] {
     if {![llength $far]} {
         continue
     }
-    set name [$leaf_driver getName]_far
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach {sink x y} $far {
-        $sink disconnect
-        $sink connect $net
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set count [expr {[llength $far] / 3}]
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $buffer setPlacementStatus PLACED
-    incr split
+    incr split [split_far [$leaf_driver getName] $leaf_driver $far]
 }
-utl::info FLW 144 "$split leaves split for registers more than 40 um from their buffer."
+utl::info FLW 144 "$split buffers added for registers more than 40 um from their leaf buffer."
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -32,13 +32,14 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Repair aims at 5 ps of hold margin, since flat timing reads hold inside a
-# block a few ps worse than the block alone. It runs only on a miss, because
-# its detailed route takes 20 to 50 minutes. A partition also counts hold
-# below ECO_HOLD_FLOOR as a miss, for the same reason.
+# Repair aims at ECO_HOLD_MARGIN of hold margin, since flat timing reads hold
+# inside a block a few ps worse than the block alone, and the routing of the
+# repair moves the slacks of the paths beside it. It runs only on a miss,
+# because its detailed route takes 20 to 50 minutes. A partition also counts
+# hold below ECO_HOLD_FLOOR as a miss, for the same reason.
 
 set eco_report $reports/5_3_eco_$mode
-set hold_margin 5
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set repaired $::env(ECO_DB_OUT).repaired
 file delete -force ${eco_report}_drc.rpt $repaired
 # Setup is repaired in func only. The test modes run at 10 ns, and with

@@ -14,7 +14,7 @@ ulc_part_FLOW_SDC := flow/ulc_part/flow.sdc
 # limit, 26 SE pins ended 6% over it after routing (run part-7). The ECO also
 # repairs hold below 4 ps, the margin that flat timing takes from a block
 # inside the top.
-ulc_part_ENV += SLEW_MARGIN=20 ECO_HOLD_FLOOR=4
+ulc_part_ENV += SLEW_MARGIN=20 ECO_HOLD_FLOOR=4 ECO_HOLD_MARGIN=5
 
 # Hold passes (SDC:corners) after the tree and on the final database, and
 # the ECO's passes. Shift gets passes of its own beside the functional

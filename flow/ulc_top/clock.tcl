@@ -322,7 +322,7 @@ proc place_control_gate {} {
 # The common tree stage splits only the register tree's leaves. A leaf behind
 # a clock gate reached 68 um from its buffer, and its last register had
 # 62.1 ps of clock-pin slew at TT against 60 (run top-9). Its registers beyond
-# 40 um move to a second buffer at their centre, as on the register tree.
+# 40 um move to buffers at their centres, as on the register tree.
 proc split_gated_leaves {} {
     set block [ord::get_db_block]
     set reach [expr {40 * [$block getDbUnitsPerMicron]}]
@@ -349,23 +349,62 @@ proc split_gated_leaves {} {
         if {![llength $far]} {
             continue
         }
-        set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_far]
-        set net [odb::dbNet_create $block ${name}_far_net]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-        [$buffer findITerm Y] connect $net
+        incr split [split_far $name $driver $far]
+    }
+    utl::info FLW 169 "$split buffers added for registers more than 40 um from their gated leaf buffer."
+}
+
+# ----------------------------------------------------------------------------
+# Leaf buffers at their registers' centre
+# ----------------------------------------------------------------------------
+# The trees behind the clock gates end in buffers that stay at their branch
+# points, 10 to 17 um from the centre of the registers that they drive. A
+# leaf routes on the signal layers, and one such leaf of the sample banks
+# reached 62.0 ps of clock-pin slew at TT against 60 through a 50 um run of
+# M2 and M3 (run top-14). A buffer that drives registers, and no clock gate
+# or block, is moved to the centre of its sinks when it stands more than
+# 4 um from it, before the tree is repaired and balanced.
+proc centre_leaf_buffers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach driver [$block getInsts] {
+        if {![string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
         set sum_x 0
         set sum_y 0
-        foreach {sink x y} $far {
-            $sink disconnect
-            $sink connect $net
+        set count 0
+        set registers 0
+        foreach sink [[[$driver findITerm Y] getNet] getITerms] {
+            if {[$sink isOutputSignal]} {
+                continue
+            }
+            set master [[$sink getInst] getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                set registers 0
+                break
+            }
+            if {[[$sink getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+                incr registers
+            }
+            lassign [pin_centre $sink] x y
             incr sum_x $x
             incr sum_y $y
+            incr count
         }
-        set count [expr {[llength $far] / 3}]
-        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $buffer setPlacementStatus PLACED
-        incr split
+        if {$registers < 2} {
+            continue
+        }
+        set box [$driver getBBox]
+        set x [expr {$sum_x / $count - [$box getDX] / 2}]
+        set y [expr {$sum_y / $count - [$box getDY] / 2}]
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 4 * $dbu} {
+            continue
+        }
+        $driver setLocation $x $y
+        incr moved
     }
-    utl::info FLW 169 "$split gated leaves split for registers more than 40 um from their buffer."
+    utl::info FLW 177 "$moved leaf buffers moved to the centre of their registers."
 }

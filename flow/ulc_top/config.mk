@@ -22,6 +22,12 @@ ulc_top_FLOW_SDC := flow/ulc_top/flow.sdc
 # limit, 83 pins ended 35% over it after routing (run top-7).
 ulc_top_ENV += SLEW_MARGIN=20 ECO_HOLD_FLOOR=0
 
+# The ECO repairs hold to 10 ps. At 5 ps, the routing of the later passes
+# left one scan input at -2.2 ps (FF) and another at -1.7 ps (SS) that the
+# passes had repaired to 5 ps, and flat timing read -3.1 ps at the sample
+# port registers (run top-14).
+ulc_top_ENV += ECO_HOLD_MARGIN=10
+
 # Hold passes (SDC:corners). With both corners loaded the control clock
 # took the slow corner's latency up to its clock gate at the fast corner
 # too, and the tree stage repaired a false hold miss of 27 ps on every path

@@ -12,6 +12,7 @@ proc clock_tree_synthesis {args} {
     set gates [hold_clock_gates]
     build_clock_tree {*}$args
     join_clock_gates $gates
+    centre_leaf_buffers
     estimate_parasitics -placement
     repair_clock_nets
     balance_register_tree
