@@ -589,6 +589,18 @@ same in every cycle. A separate bench of the bank clear with mutant 28 gave
 ``clear_done`` 128 cycles after reset in both cases, with every word of both
 banks zero.
 
+A bench-side fault was also tried for mutant 4. A second BIST in the *bist*
+run, with the coupling fault of section 5 emulated on weight bank 1 of
+partition 0 through a hierarchical reference into the memory model, reads
+``BIST_STATUS`` 0x00400002 on the healthy RTL and 0x00000002 with mutant 4.
+It cannot stand in the committed bench for two reasons. The mutant and netlist
+builds flatten the hierarchy, so the memory's name differs in each build and
+no single path compiles in all of them. The sign-off command also fails any
+bench that reaches inside the design (``bench/inside`` of the design check),
+and the top's mutants check failed to build the bench with the change. The
+memory models take no fault switch, since sign-off reads them as the macros'
+behaviour, so mutant 4 stays a survivor.
+
 =========  ===================================================================
 Mutant     Change and why no run detects it
 =========  ===================================================================
