@@ -72,8 +72,10 @@ foreach inst [$block getInsts] {
     lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
 }
 
-set cells $moved
-foreach inst $moved {
+# cells_beside INST: INST and the cells within reach of it
+proc cells_beside {inst} {
+    upvar #0 bins bins reach reach bin bin
+    set cells {}
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
@@ -93,6 +95,12 @@ foreach inst $moved {
             }
         }
     }
+    return $cells
+}
+
+set cells $moved
+foreach inst $moved {
+    lappend cells {*}[cells_beside $inst]
 }
 
 set changed {}
@@ -127,30 +135,36 @@ check_placement -verbose
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net
-# that the ECO did not touch (u_tracker.innov_a[23]/SI twice in run part-7).
-# The wires of each net that it names are removed and the route is run
-# again, up to three times. The pins are read from the session's log, since
-# the error carries only its code.
+# The router can stop with DRT-1231 (a pin without an access point) on a pin
+# that the ECO did not touch (u_tracker.innov_a[23]/SI twice in run part-7,
+# u_sample_in.fill_bank[60]/SE in run top-15, whose scan_en net the ECO had
+# routed again). Removing the wires of the pin's own net did not clear it in
+# top-15, since the wires of the nets beside the pin stay in place while the
+# router looks for access. The wires of every net on the pin's cell and on
+# the cells beside it are removed and the route is run again, up to three
+# times. The pins are read from the router's messages, since the error
+# carries only its code. The session's log is not flushed when the error
+# arrives, and read from the file it named no pin, so the ECO of run top-15
+# stopped at the first DRT-1231. The names are kept as the router prints
+# them, with the escaped brackets of the database.
 
-proc pins_without_access {log} {
+proc pins_without_access {text} {
     set pins {}
-    if {[file exists $log]} {
-        set handle [open $log]
-        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
-            lappend pins [string map {\\ {}} $pin]
-        }
-        close $handle
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
     }
     return [lsort -unique $pins]
 }
 
 set cleared {}
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc ${eco_report}_drc.rpt -or_seed 42 -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc ${eco_report}_drc.rpt -or_seed 42 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
-    set pins [pins_without_access $::env(ECO_LOG)]
+    set pins [pins_without_access $text]
     set fresh {}
     foreach pin $pins {
         if {$pin ni $cleared} {
@@ -160,19 +174,29 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $fresh]} {
         error $message
     }
+    set ripped {}
     foreach pin $fresh {
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
             error "DRT-1231 names $pin, which is not in the block."
         }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        foreach other [cells_beside $inst] {
+            foreach term [$other getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set ripped [$net getName] $net
+                }
+            }
         }
         lappend cleared $pin
     }
-    utl::warn FLW 154 "Detailed route stopped with DRT-1231 on [join $fresh {, }]; their nets are routed again."
+    dict for {name net} $ripped {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 154 "Detailed route stopped with DRT-1231 on [join $fresh {, }]; the [dict size $ripped] nets of their cells and the cells beside them are routed again."
 }
 
 utl::info FLW 151 "The ECO routing ends with [router_violations ${eco_report}_drc.rpt] violations."
