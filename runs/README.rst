@@ -17,36 +17,38 @@ global-routing tiles that the placer's congestion estimate marks as
 overflowed (for runs that reached global routing, the router's overflow
 count). DRC is the detailed router's violation count.
 
-=========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
-Run        Netlist          Stage reached     WNS     TNS    Hold    Overflow   DRC    Util.  Core (um)
-=========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
-standin    stand-in, 19.4k  placement         +6.4    0      -12.1   0.38%      n/a    54%    82.0 x 104.0
-part-1     RTL, 36.8k       placement         +74.2   0      -0.4    n/a        n/a    53.5%  120.6 x 104.0
-part-2     RTL, 37.1k       placement         +89.0   0      -0.3    n/a        n/a    53%    120.6 x 104.0
-part-3     RTL, 37.1k       placement         +76.9   0      -0.3    0.22%      n/a    53.4%  101.4 x 123.9
-part-4     RTL, 35.3k       placement (CI)    +87.0   0      -0.2    0.22%      n/a    53.4%  98.3 x 123.9
-part-5     RTL, 33.9k       placement (CI)    +94.9   0      -0.3    0.10%      n/a    54%    95.5 x 123.9
-top-1      RTL, 22.7k       placement         +236.5  0      -0.3    0.51%      n/a    76%    420.6 x 174.7
-top-2      RTL, 22.7k       placement         +185.0  0      -0.3    n/a        n/a    76%    n/a
-top-3      RTL, 22.7k       placement         +197.4  0      -0.3    0.58%      n/a    76%    405.6 x 174.7
-part-6     RTL, 33.9k       GDS, sign-off     +40.7   0      +5.1    0          0      56.0%  95.5 x 123.9
-top-4      RTL, 22.6k       global route      -187.4  n/a    -12.2   1,973      n/a    n/a    405.6 x 174.7
-top-5      RTL, 22.6k       global route      -156.1  n/a    -98.0   4,546      n/a    n/a    405.6 x 174.7
-top-6      RTL, 22.6k       global route      -143.7  n/a    -3.5    0          n/a    n/a    405.6 x 174.7
-part-7     RTL, 34.5k       GDS, sign-off     +44.0   0      +2.0    0          0      53.4%  101.2 x 123.9
-top-7      RTL, 22.7k       GDS, sign-off     +18.8   0      -29.6   0          0      77%    428.5 x 174.7
-part-8     RTL, 32.3k       GDS, sign-off     +41.0   0      +6.1    0          0      54%    97.8 x 123.9
-top-8      RTL, 18.2k       global route      -210.0  n/a    +10.0   0          n/a    76%    414.9 x 174.7
-top-9      RTL, 18.2k       GDS, sign-off     +107.0  0      +0.1    0          0      73.8%  414.9 x 180.1
-top-10     RTL, 18.2k       ECO, stopped      -30.8   n/a    -8.7    0          0      n/a    414.9 x 180.1
-top-11     RTL, 18.2k       ECO, stopped      +108.9  n/a    -15.0   0          0      n/a    414.9 x 180.1
-part-9     RTL, 32.3k       GDS, sign-off     +32.2   0      +10.4   0          0      53.9%  98.4 x 123.9
-top-12     RTL, 18.2k       GDS, sign-off     -227.1  -991.5 -8.6    0          0      73.9%  417.3 x 180.1
-part-10    RTL, 32.3k       GDS, --only       +53.4   0      +8.9    0          0      54.0%  98.4 x 123.9
-top-13     RTL, 18.2k       detailed route    n/a     n/a    n/a     0          n/a    n/a    417.3 x 180.1
-part-11    RTL, 32.3k       GDS, sign-off     +45.9   0      +8.9    0          0      54.0%  98.4 x 123.9
-top-14     RTL, 18.2k       GDS, sign-off     +80.0   0      -2.2    0          0      73.8%  417.3 x 180.1
-=========  ===============  ================  ======  =====  ======  =========  =====  =====  ================
+=========  ===============  ================  ======  ======  ======  =========  =====  =====  ================
+Run        Netlist          Stage reached     WNS     TNS     Hold    Overflow   DRC    Util.  Core (um)
+=========  ===============  ================  ======  ======  ======  =========  =====  =====  ================
+standin    stand-in, 19.4k  placement         +6.4    0       -12.1   0.38%      n/a    54%    82.0 x 104.0
+part-1     RTL, 36.8k       placement         +74.2   0       -0.4    n/a        n/a    53.5%  120.6 x 104.0
+part-2     RTL, 37.1k       placement         +89.0   0       -0.3    n/a        n/a    53%    120.6 x 104.0
+part-3     RTL, 37.1k       placement         +76.9   0       -0.3    0.22%      n/a    53.4%  101.4 x 123.9
+part-4     RTL, 35.3k       placement (CI)    +87.0   0       -0.2    0.22%      n/a    53.4%  98.3 x 123.9
+part-5     RTL, 33.9k       placement (CI)    +94.9   0       -0.3    0.10%      n/a    54%    95.5 x 123.9
+top-1      RTL, 22.7k       placement         +236.5  0       -0.3    0.51%      n/a    76%    420.6 x 174.7
+top-2      RTL, 22.7k       placement         +185.0  0       -0.3    n/a        n/a    76%    n/a
+top-3      RTL, 22.7k       placement         +197.4  0       -0.3    0.58%      n/a    76%    405.6 x 174.7
+part-6     RTL, 33.9k       GDS, sign-off     +40.7   0       +5.1    0          0      56.0%  95.5 x 123.9
+top-4      RTL, 22.6k       global route      -187.4  n/a     -12.2   1,973      n/a    n/a    405.6 x 174.7
+top-5      RTL, 22.6k       global route      -156.1  n/a     -98.0   4,546      n/a    n/a    405.6 x 174.7
+top-6      RTL, 22.6k       global route      -143.7  n/a     -3.5    0          n/a    n/a    405.6 x 174.7
+part-7     RTL, 34.5k       GDS, sign-off     +44.0   0       +2.0    0          0      53.4%  101.2 x 123.9
+top-7      RTL, 22.7k       GDS, sign-off     +18.8   0       -29.6   0          0      77%    428.5 x 174.7
+part-8     RTL, 32.3k       GDS, sign-off     +41.0   0       +6.1    0          0      54%    97.8 x 123.9
+top-8      RTL, 18.2k       global route      -210.0  n/a     +10.0   0          n/a    76%    414.9 x 174.7
+top-9      RTL, 18.2k       GDS, sign-off     +107.0  0       +0.1    0          0      73.8%  414.9 x 180.1
+top-10     RTL, 18.2k       ECO, stopped      -30.8   n/a     -8.7    0          0      n/a    414.9 x 180.1
+top-11     RTL, 18.2k       ECO, stopped      +108.9  n/a     -15.0   0          0      n/a    414.9 x 180.1
+part-9     RTL, 32.3k       GDS, sign-off     +32.2   0       +10.4   0          0      53.9%  98.4 x 123.9
+top-12     RTL, 18.2k       GDS, sign-off     -227.1  -991.5  -8.6    0          0      73.9%  417.3 x 180.1
+part-10    RTL, 32.3k       GDS, --only       +53.4   0       +8.9    0          0      54.0%  98.4 x 123.9
+top-13     RTL, 18.2k       detailed route    n/a     n/a     n/a     0          n/a    n/a    417.3 x 180.1
+part-11    RTL, 32.3k       GDS, sign-off     +45.9   0       +8.9    0          0      54.0%  98.4 x 123.9
+top-14     RTL, 18.2k       GDS, sign-off     +80.0   0       -2.2    0          0      73.8%  417.3 x 180.1
+part-12    RTL, 32.3k       GDS, sign-off     +45.9   0       +8.9    0          0      54.0%  98.4 x 123.9
+top-15     RTL, 18.2k       ECO, stopped      +80.5   n/a     -31.8   0          0      n/a    417.3 x 180.1
+=========  ===============  ================  ======  ======  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
 the ECO stage and fill (``part_route.rst``). Its slacks are those of its
@@ -91,6 +93,12 @@ release run 2 (``closure_12.rst``), built from an empty build folder at
 commit fa448e8; their figures are those of the sign-off of both levels, and
 run top-14's hold figure is the worst at FF of every mode.
 
+Runs part-12 and top-15 are release run 3 (``closure_13.rst``), from a clean
+clone of eb55f04, continued at fb4aa8a after the top's ECO stopped with
+DRT-1231. Run part-12 gave the figures of part-11 exactly. Run top-15's
+figures are those of the flow's extraction of its detailed route, before
+the ECO, at SS (hold at SS, which the ECO's first pass repairs).
+
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
 changed between the runs part-1 to part-4, so their netlists differ. Run
@@ -127,6 +135,7 @@ Record                               Subject
 ``closure_10.rst``                   clamps under their pins, gated leaves, the ECO stop
 ``closure_11.rst``                   release run, port skew and slew by ECO, strap pairs
 ``closure_12.rst``                   release run 2, flow timing as sign-off reads it
+``closure_13.rst``                   release run 3, centred clock leaves, ECO margin and retry
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and

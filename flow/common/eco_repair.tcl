@@ -199,5 +199,12 @@ for {set attempt 1} {1} {incr attempt} {
     utl::warn FLW 154 "Detailed route stopped with DRT-1231 on [join $fresh {, }]; the [dict size $ripped] nets of their cells and the cells beside them are routed again."
 }
 
-utl::info FLW 151 "The ECO routing ends with [router_violations ${eco_report}_drc.rpt] violations."
+# A route that ends with violations stops the stage. After three retries in
+# run top-15 the router ended at 3,552 violations, and the next pass went on
+# from that database.
+set violations [router_violations ${eco_report}_drc.rpt]
+utl::info FLW 151 "The ECO routing ends with $violations violations."
+if {$violations > 0} {
+    utl::error FLW 155 "The ECO routing ends with $violations violations."
+}
 

@@ -49,6 +49,19 @@ the partitions' scan outputs at 0 by case analysis, which removed the
 -227.1 ps setup miss to `scan_out`. The partition's drop passes since the
 weight banks stand under whole strap pairs.
 
+Release run 3 (`runs/closure_13.rst`, a clean clone of eb55f04, continued
+at fb4aa8a) carries fixes for the three top misses, each found at its cause
+on top-14's database: the leaf buffers of the gated clock trees are moved to
+the centre of their registers (the failing leaf's buffer stood 12.8 um off
+and its net ran 50 um on M2 and M3), the ECO repairs hold to 10 ps at the
+top, and the flow buffers the `scan_out` ports. Its partition (part-12)
+repeated part-11 exactly. Its top (top-15) buffered all 124 outputs and
+read 39.1 ps of clock-pin slew at TT on its routed database, but its first
+ECO pass met DRT-1231 on four pins in turn and its last route ended with
+3,552 violations, so the run was stopped and the top was not judged again.
+The ECO's detailed route is therefore open, and the figures below stay
+those of release run 2.
+
 `signoff/pending` lists each open item with its best figure. The RTL is
 frozen at commit 154de91, apart from a style pass over `rtl/part` (a5294b1)
 that was proved equivalent module by module.
