@@ -151,7 +151,10 @@ the ECO did not rip. As a control, one net (the ``scan_en`` net of
 ``fill_bank[60]``) was ripped on the clean routed database of top-15 with no
 cell changed, and the router passed its first iteration without DRT-1231
 (177 violations at 80% of it); that session was stopped in its second
-iteration. The retry of section 4 clears the pin that the router names,
+iteration. A second control ran the same ECO pass with an explicit
+``pin_access`` ahead of the route, and the router stopped with DRT-1231 on
+``fill_bank[60]`` SE again, so stale access points in the database are not
+the cause. The retry of section 4 clears the pin that the router names,
 but the wider rip-up that it takes leaves a route that does not converge,
 so it does not make the ECO a stage that finishes. The ECO now stops when
 its route ends with violations (FLW-0155, seen to stop a stub session whose
