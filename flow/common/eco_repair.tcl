@@ -59,8 +59,14 @@ foreach inst $moved {
 detailed_placement
 
 # The wires of every net on a new or resized cell are removed, so that the
-# router lays them again to the cells' new pins. The nets of the cells beside
-# them go too, so that the router finds their pins' access again.
+# router lays them again to the cells' new pins. The signal nets of the cells
+# beside them go too, so that the router finds their pins' access again.
+# The clock nets of those cells keep their wires: the cells have not moved,
+# and their clock pins keep the access that they had. In run top-15 the
+# neighbours of 83 changed cells took 154 of the 417 clock nets with them,
+# the root and trunk nets (non-default rule, M4 to M7) among them, so that
+# the ECO laid much of the tree's wiring again and moved its latencies. With
+# the clock nets kept, the same ECO removes no clock net.
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {2 * $dbu}]
 set bin   [expr {5 * $dbu}]
@@ -103,15 +109,33 @@ foreach inst $moved {
     lappend cells {*}[cells_beside $inst]
 }
 
-set changed {}
-foreach inst $cells {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
+# routed_again CELLS: the nets of CELLS whose wires are removed, as a dict of
+# name and net: every net of a new or resized cell, the signal nets of the
+# others.
+proc routed_again {cells} {
+    upvar #0 is_moved is_moved
+    set nets {}
+    foreach inst $cells {
+        set own [dict exists $is_moved [$inst getName]]
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {!$own && [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            dict set nets [$net getName] $net
         }
     }
+    return $nets
 }
+
+set is_moved {}
+foreach inst $moved {
+    dict set is_moved [$inst getName] 1
+}
+set changed [routed_again $cells]
 foreach net $skew_nets {
     dict set changed [$net getName] $net
 }
@@ -136,17 +160,19 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # The router can stop with DRT-1231 (a pin without an access point) on a pin
-# that the ECO did not touch (u_tracker.innov_a[23]/SI twice in run part-7,
-# u_sample_in.fill_bank[60]/SE in run top-15, whose scan_en net the ECO had
-# routed again). Removing the wires of the pin's own net did not clear it in
-# top-15, since the wires of the nets beside the pin stay in place while the
-# router looks for access. The wires of every net on the pin's cell and on
-# the cells beside it are removed and the route is run again, up to three
-# times. The pins are read from the router's messages, since the error
-# carries only its code. The session's log is not flushed when the error
-# arrives, and read from the file it named no pin, so the ECO of run top-15
-# stopped at the first DRT-1231. The names are kept as the router prints
-# them, with the escaped brackets of the database.
+# of a net that the ECO kept (u_tracker.innov_a[23]/SI twice in run part-7;
+# u_sample_in.fill_bank[60]/SE in run top-15, then three more scan-flop
+# inputs). In top-15 that net reached the pin over the flop's M2 pin shape
+# by a V2 via, not at one of the pin's access points on M1, and the router
+# stopped in its first iteration, in a tile next to rerouted nets, after
+# 2,603 violations in the tiles before it. Removing the wires of the nets of
+# the pin's cell and of the cells beside it, three times over, only moved the
+# error to other scan-flop pins of the same kind. With every wire removed and
+# the global route's guides kept, the same database routed to 0 violations
+# in 36 minutes on 6 threads (runs/closure_14.rst). So on DRT-1231 the stage removes the wires of every
+# net that is not special and routes the level again from its guides, once.
+# The pins are read from the router's messages for the log, since the error
+# carries only its code.
 
 proc pins_without_access {text} {
     set pins {}
@@ -156,52 +182,28 @@ proc pins_without_access {text} {
     return [lsort -unique $pins]
 }
 
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc ${eco_report}_drc.rpt -or_seed 42 -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc ${eco_report}_drc.rpt -or_seed 42 -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
     set pins [pins_without_access $text]
-    set fresh {}
-    foreach pin $pins {
-        if {$pin ni $cleared} {
-            lappend fresh $pin
-        }
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $fresh]} {
+    if {![string match *DRT-1231* $message] || ![llength $pins]} {
         error $message
     }
-    set ripped {}
-    foreach pin $fresh {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names $pin, which is not in the block."
-        }
-        foreach other [cells_beside $inst] {
-            foreach term [$other getITerms] {
-                set net [$term getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set ripped [$net getName] $net
-                }
-            }
-        }
-        lappend cleared $pin
-    }
-    dict for {name net} $ripped {
-        if {[$net getWire] ne "NULL"} {
+    set removed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr removed
         }
     }
-    utl::warn FLW 154 "Detailed route stopped with DRT-1231 on [join $fresh {, }]; the [dict size $ripped] nets of their cells and the cells beside them are routed again."
+    utl::warn FLW 154 "Detailed route stopped with DRT-1231 on [join $pins {, }]; the wires of all $removed routed nets are removed and the level is routed again from its guides."
+    detailed_route -output_drc ${eco_report}_drc.rpt -or_seed 42 -verbose 1
 }
 
-# A route that ends with violations stops the stage. After three retries in
-# run top-15 the router ended at 3,552 violations, and the next pass went on
-# from that database.
+# A route that ends with violations stops the stage. After three retries of
+# an earlier form of the step above, run top-15's router ended at 3,552
+# violations, and the next pass went on from that database.
 set violations [router_violations ${eco_report}_drc.rpt]
 utl::info FLW 151 "The ECO routing ends with $violations violations."
 if {$violations > 0} {
