@@ -202,7 +202,7 @@ $$($(1)_DRT): $$(call out_missing,$$($(1)_DIR)/5_2_route.odb) | $$($(1)_GRT)
 	$$(call run_stage,$(1),5_2_route,flow/common/drt.tcl)
 	touch $$@
 
-$(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_repair.tcl \
+$(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_repair.tcl flow/common/eco_route.tcl \
     flow/common/port_skew.tcl \
     $(wildcard flow/$(1).*.sdc),\
     $$($(1)_DRT_HASH))

@@ -81,3 +81,12 @@ if {$worst_setup >= 0 && $worst_hold >= $::env(ECO_HOLD_FLOOR) && ![llength $ske
 }
 
 write_db $::env(ECO_DB_OUT)
+
+# A route that eco_repair.tcl hands on after DRT-1231 runs in a session of
+# its own on the database just written, which it overwrites.
+if {[info exists route_apart]} {
+    set ::env(ECO_ROUTE_REPORT) $eco_report
+    set route_log [file rootname $::env(ECO_LOG)]_route.log
+    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) -log $route_log \
+        flow/common/eco_route.tcl >@ stdout 2>@ stderr
+}

@@ -169,10 +169,13 @@ check_placement -verbose
 # the pin's cell and of the cells beside it, three times over, only moved the
 # error to other scan-flop pins of the same kind. With every wire removed and
 # the global route's guides kept, the same database routed to 0 violations
-# in 36 minutes on 6 threads (runs/closure_14.rst). So on DRT-1231 the stage removes the wires of every
-# net that is not special and routes the level again from its guides, once.
-# The pins are read from the router's messages for the log, since the error
-# carries only its code.
+# in a session of its own (runs/closure_14.rst). Run again in the session
+# that had met the error, the same route kept the 2,603 violations of the
+# failed call through all 64 iterations: the router keeps state from a
+# failed call. So on DRT-1231 the stage removes the wires of every net that
+# is not special, and eco.tcl writes the database and routes it from its
+# guides in a new session (eco_route.tcl), once. The pins are read from the
+# router's messages for the log, since the error carries only its code.
 
 proc pins_without_access {text} {
     set pins {}
@@ -197,13 +200,14 @@ if {$failed} {
             incr removed
         }
     }
-    utl::warn FLW 154 "Detailed route stopped with DRT-1231 on [join $pins {, }]; the wires of all $removed routed nets are removed and the level is routed again from its guides."
-    detailed_route -output_drc ${eco_report}_drc.rpt -or_seed 42 -verbose 1
+    utl::warn FLW 154 "Detailed route stopped with DRT-1231 on [join $pins {, }]; the wires of all $removed routed nets are removed and the level is routed again from its guides in a session of its own."
+    set route_apart 1
+    return
 }
 
 # A route that ends with violations stops the stage. After three retries of
-# an earlier form of the step above, run top-15's router ended at 3,552
-# violations, and the next pass went on from that database.
+# an earlier form of the step above, all in one session, run top-15's router
+# ended at 3,552 violations, and the next pass went on from that database.
 set violations [router_violations ${eco_report}_drc.rpt]
 utl::info FLW 151 "The ECO routing ends with $violations violations."
 if {$violations > 0} {
