@@ -48,6 +48,8 @@ part-11    RTL, 32.3k       GDS, sign-off     +45.9   0       +8.9    0         
 top-14     RTL, 18.2k       GDS, sign-off     +80.0   0       -2.2    0          0      73.8%  417.3 x 180.1
 part-12    RTL, 32.3k       GDS, sign-off     +45.9   0       +8.9    0          0      54.0%  98.4 x 123.9
 top-15     RTL, 18.2k       ECO, stopped      +80.5   n/a     -31.8   0          0      n/a    417.3 x 180.1
+part-13    RTL, 32.3k       GDS, sign-off     +45.9   0       +8.9    0          0      54.0%  98.4 x 123.9
+top-16     RTL, 18.2k       GDS, sign-off     +79.2   0       +6.9    0          0      73.9%  417.3 x 180.1
 =========  ===============  ================  ======  ======  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -99,6 +101,12 @@ DRT-1231. Run part-12 gave the figures of part-11 exactly. Run top-15's
 figures are those of the flow's extraction of its detailed route, before
 the ECO, at SS (hold at SS, which the ECO's first pass repairs).
 
+Runs part-13 and top-16 are release run 4 (``closure_14.rst``), from a clean
+clone of c8aec60 whose ECO scripts were brought to 2fac0eb before the top
+reached its ECO. Run part-13 gave the figures of part-12 exactly. Run
+top-16's figures are those of its sign-off; its hold figure is the worst of
+every mode and corner (shift at FF).
+
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
 changed between the runs part-1 to part-4, so their netlists differ. Run
@@ -136,6 +144,7 @@ Record                               Subject
 ``closure_11.rst``                   release run, port skew and slew by ECO, strap pairs
 ``closure_12.rst``                   release run 2, flow timing as sign-off reads it
 ``closure_13.rst``                   release run 3, centred clock leaves, ECO margin and retry
+``closure_14.rst``                   release run 4, the ECO route after DRT-1231, top misses closed
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
@@ -143,6 +152,6 @@ Record                               Subject
 weight banks in the north-east, tracker flops blue, extrapolator green, lane 0
 orange, lane 1 magenta, gates olive). ``top_place.png`` is the placed top of
 run top-3 (partitions and snapshot buffers grey, staging and crossbar blue,
-snapshot path green, collection orange, control red, gates olive). ``part_route.png`` is the routed partition of run part-11 and
-``top_route.png`` the routed top of run top-14, both of release run 2, with the signal wires coloured
+snapshot path green, collection orange, control red, gates olive). ``part_route.png`` is the routed partition of run part-13 and
+``top_route.png`` the routed top of run top-16, both of release run 4, with the signal wires coloured
 by layer (M2 blue, M3 green, M4 orange, M5 magenta, M6 cyan, M7 red).

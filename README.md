@@ -10,57 +10,51 @@ a hardened tracker partition (`ulc_part`) on the switched supply VDD_TRK.
 
 ![Routed ulc_top](runs/top_route.png)
 
-The routed top of release run 2 (top-14) above shows the four partitions in a row along
+The routed top of release run 4 (top-16) above shows the four partitions in a row along
 the north edge and the band below them, with the signal wires coloured by
 layer.
 
 ## Status
 
-Release 1.0 is made at commit fa448e8, and **neither level is signed off**.
-The figures below come from release run 2 (`runs/closure_12.rst`): a clean
-clone of fa448e8 built from an empty build folder by one `make signoff`
-(10,390 s, layout of both levels, both sign-off runs and the own checks),
-then `make handoff` on the clean tree (all 10 checks pass, 194 s). Timing
-rests on the SRAMs' typical-only views (derated by 10%), so every slack is
-an estimate. The first release run (52a2cb1, runs part-9 and top-12) is in
-`runs/closure_11.rst`.
+**Neither level is signed off.** The latest build is release run 4
+(`runs/closure_14.rst`): a clean clone of c8aec60 built from an empty build
+folder by one `make signoff` (15,316 s), whose top ECO ran the scripts of
+commit 2fac0eb, pulled into the clone while the partition was being built
+and before the top reached its ECO. The figures in the table come from that
+run, with `runs/signoff.csv` as recorded by it. Timing rests on the SRAMs'
+typical-only views (derated by 10%), so every slack is an estimate.
 
-- `ulc_part` (run part-11) is OPEN with 28 checks passed: every check passes
-  but mutants, which is pending (25 of 30 caught against 26).
-- `ulc_top` (run top-14) is FAIL with 26 checks passed; levels is open while
-  the partition is OPEN. Pending, with their best figures:
-  - slack: hold misses by 2.2 ps at FF and 1.7 ps at SS, one scan-input
-    endpoint each (the ECO repairs hold at FF only); no fix yet.
-  - clocks: clock-pin slew at TT is 62.0 ps against 60 ps on 5 registers of
-    one leaf (41.6 ps in run top-12); cause not found.
-  - electrical: the 16 `scan_out` ports of the partitions' chains have no
-    port buffer, since the flow held them constant by the new case analysis;
-    the flow is fixed at HEAD but not run again.
+- `ulc_part` (run part-13) is OPEN with 28 checks passed: every check passes
+  but mutants, which is pending (25 of 30 caught against 26, four searches
+  for a better test, `doc/verification.rst` section 6).
+- `ulc_top` (run top-16) was judged FAIL by the run, but only because
+  `signoff/pending` still listed slack, clocks and electrical: each of the
+  three failed on its one item "nothing fails under the pending row", and
+  every other item passed. With the rows removed (this commit), a
+  `signoff run --only slack,clocks,electrical` on the same build gave
+  PASS for all three (54 of 54, 21 of 21 and 19 of 19 items). Levels stays open while the partition is OPEN, so the top
+  is OPEN.
 - Own checks on the final netlists: scan shift, the four-state and BIST
   simulations and their faulty copies, the latencies, the layout measures
-  and the hand-off pass. Flat timing fails: hold -3.1 ps at FF in func,
-  -2.2 ps in trkoff and shift.
+  and the hand-off (10 checks) pass. Flat timing fails by 2.5 ps of hold in
+  shift at FF on `s_axi_araddr[7]`, where sign-off reads +6.9 ps: flat
+  timing counts the port's input delay from the mean clock arrival of all
+  registers, partitions' included (227.7 ps against 237.2 ps).
 
-Release run 2 fixed the two misses of the first release's top at their
-causes: the flow now reads parasitics ahead of the SDC and Liberty copies
-whose clock-gate arcs pass the clock as sign-off's do, so its shift pass
-saw and repaired the control-port hold miss, and the functional SDC holds
-the partitions' scan outputs at 0 by case analysis, which removed the
--227.1 ps setup miss to `scan_out`. The partition's drop passes since the
-weight banks stand under whole strap pairs.
+Release run 4 closes the three top misses of release run 2 at their causes:
+clock-pin slew at TT fell from 62.0 ps to 40.4 ps with the gated trees'
+leaf buffers centred on their registers, hold went from -2.2 ps to +6.9 ps
+with the ECO's 10 ps margin, and all 124 outputs have a port buffer. The
+ECO now finishes: its incremental route stopped with DRT-1231 in two of
+its four passes, and each time the level was routed again from its guides
+in a session of its own (a second route in the failed session keeps the
+failed call's violations). Why the router meets violations 4 to 19 um from
+the nearest change is not found.
 
-Release run 3 (`runs/closure_13.rst`, a clean clone of eb55f04, continued
-at fb4aa8a) carries fixes for the three top misses, each found at its cause
-on top-14's database: the leaf buffers of the gated clock trees are moved to
-the centre of their registers (the failing leaf's buffer stood 12.8 um off
-and its net ran 50 um on M2 and M3), the ECO repairs hold to 10 ps at the
-top, and the flow buffers the `scan_out` ports. Its partition (part-12)
-repeated part-11 exactly. Its top (top-15) buffered all 124 outputs and
-read 39.1 ps of clock-pin slew at TT on its routed database, but its first
-ECO pass met DRT-1231 on four pins in turn and its last route ended with
-3,552 violations, so the run was stopped and the top was not judged again.
-The ECO's detailed route is therefore open, and the figures below stay
-those of release run 2.
+Release 1.0 stays stated at commit fa448e8 with release run 2
+(`runs/closure_12.rst`), whose hand-off views and figures the documents in
+`doc/` still cite; release run 4 was not one clean checkout of one commit,
+so it does not replace it.
 
 `signoff/pending` lists each open item with its best figure. The RTL is
 frozen at commit 154de91, apart from a style pass over `rtl/part` (a5294b1)
@@ -68,28 +62,28 @@ that was proved equivalent module by module.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +45.9 ps, hold +8.9 ps; top setup +80.0 ps, hold -2.2 ps (FF), -1.7 ps (SS) | `signoff`, release 2 | top hold missed (estimate) |
-| Flat timing | 1.25 ns | setup +45.9 ps (SS), hold -3.1 ps (FF) in func, -2.2 ps in trkoff and shift | `scripts/flat_sta.sh`, release 2 | hold missed (estimate) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +45.9 ps, hold +8.9 ps; top setup +79.2 ps, hold +6.9 ps (shift, FF) | `signoff`, release 4 | met (estimate) |
+| Flat timing | 1.25 ns | setup +45.9 ps (SS); hold +4.7 ps (FF) in func, +7.8 ps in trkoff, -2.5 ps in shift | `scripts/flat_sta.sh`, release 4 | shift hold missed (estimate) |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
-| Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh`, release 2 | met |
-| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh`, release 2 | met |
-| Partition size | first estimate 23,500 cells, plan 34,464 | 32,250 cells at synthesis, 21 clock gates | `signoff`, release 2 | within plan |
-| Top size | first estimate 16,500 cells, plan 22,661 | 18,208 cells at synthesis, 38 clock gates | `signoff`, release 2 | within plan |
-| Partition outline | 13,100 um2 | 12,678 um2 (100.548 x 126.090 um) | `signoff`, release 2 | met |
-| Top outline | 76,500 um2 | 76,449 um2 (419.472 x 182.250 um) | `signoff`, release 2 | met |
-| Partition utilization | 54% | 53.97% routed | `scripts/measure_layout.tcl`, release 2 | met |
-| SLVT share | 25% of cells | partition 19.31%, top 9.85%, block 18.01% | `scripts/measure_layout.tcl`, release 2 | met |
-| Static IR drop | 0.5% partition, 1.9% top | partition 0.466%, top 1.67% (VDD) | `signoff`, release 2 | met (estimate) |
-| Full-load power | none | partition 27.14 mW, block 133.5 mW | `signoff`, release 2 | figure (estimate) |
-| Clock-pin slew at TT | 60 ps | partition 32.8 ps, top 62.0 ps | `signoff`, release 2 | top missed |
-| Port skew | 62.5 ps | partition 11.5 ps, top 32.9 ps (FF) | `signoff`, release 2 | met |
-| Slew | 0.32 ns | partition 0.317 ns (FF), top 0.304 ns (SS); 16 top ports without a buffer | `signoff`, release 2 | top port buffers missed |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 14 of 20; partition 25 of 30 and 19 of 20 | `signoff`, release 2 | partition missed |
-| Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `signoff`, release 2 | met |
-| Scan shift | all 20 chains | partition 4 chains (2,050 bits), top 20 chains (14,457 bits) | `scripts/scan_shift.sh`, release 2 | met |
-| Four-state power cycle, resets, BIST | no unknown output, BIST passes | 4,684, 6,325 and 3,259 cycles, each faulty copy fails | `make gate gate-faults`, release 2 | met |
-| DRC, LVS | stock classes only | 0 router violations, `drc` and `lvs` pass at both levels | `signoff`, release 2 | met |
+| Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh`, release 4 | met |
+| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh`, release 4 | met |
+| Partition size | first estimate 23,500 cells, plan 34,464 | 32,250 cells at synthesis, 21 clock gates | `signoff`, release 4 | within plan |
+| Top size | first estimate 16,500 cells, plan 22,661 | 18,208 cells at synthesis, 38 clock gates | `signoff`, release 4 | within plan |
+| Partition outline | 13,100 um2 | 12,678 um2 (100.548 x 126.090 um) | `signoff`, release 4 | met |
+| Top outline | 76,500 um2 | 76,449 um2 (419.472 x 182.250 um) | `signoff`, release 4 | met |
+| Partition utilization | 54% | 53.97% routed | `scripts/measure_layout.tcl`, release 4 | met |
+| SLVT share | 25% of cells | partition 19.31%, top 9.61%, block 17.94% | `scripts/measure_layout.tcl`, release 4 | met |
+| Static IR drop | 0.5% partition, 1.9% top | partition 0.466%, top 1.669% (VDD) | `signoff`, release 4 | met (estimate) |
+| Full-load power | none | partition 27.14 mW, block 133.7 mW | `signoff`, release 4 | figure (estimate) |
+| Clock-pin slew at TT | 60 ps | partition 32.8 ps, top 40.4 ps | `signoff`, release 4 | met |
+| Port skew | 62.5 ps | partition 11.5 ps, top 41.1 ps (FF) | `signoff`, release 4 | met |
+| Slew | 0.32 ns | partition 0.317 ns (FF), top 0.311 ns (SS); every top port buffered | `signoff`, release 4 | met |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 14 of 20; partition 25 of 30 and 19 of 20 | `signoff`, release 4 | partition missed |
+| Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `signoff`, release 4 | met |
+| Scan shift | all 20 chains | partition 4 chains (2,050 bits), top 20 chains (14,457 bits) | `scripts/scan_shift.sh`, release 4 | met |
+| Four-state power cycle, resets, BIST | no unknown output, BIST passes | 4,684, 6,325 and 3,259 cycles, each faulty copy fails | `make gate gate-faults`, release 4 | met |
+| DRC, LVS | stock classes only | 0 router violations, `drc` and `lvs` pass at both levels | `signoff`, release 4 | met |
 
 ## Building and testing
 
