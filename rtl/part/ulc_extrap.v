@@ -28,6 +28,7 @@ module ulc_extrap (
     input  [4:0]  update_m,
     input  [7:0]  update_track,
     input         update_bank,
+    input         update_drop,
     // weight bank requests
     output        request_valid,
     output [6:0]  request_word,
@@ -167,7 +168,7 @@ module ulc_extrap (
     end
 
     // bank request
-    assign request_valid = update_valid | held_grant;
+    assign request_valid = (update_valid & !update_drop) | held_grant;
     assign request_word  = {unit_track[3:0], unit_track[7], unit_track[5:4]};
     assign request_lane  = unit_track[6];
     assign request_bank  = update_valid ? update_bank : idle_bank;

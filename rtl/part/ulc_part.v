@@ -98,20 +98,50 @@ module ulc_part #(
     end
 
     // ========================================================================
-    // Symbol swap and bank select
+    // Symbol start, swap and bank select
     // ========================================================================
+    reg        swap_due;
+    reg        due_dmrs;
+    reg [15:0] due_mask;
     reg        lane_bank;
     reg        lane_bank_delay;
     reg  [3:0] symbol_k;
 
+    wire       start;
+    wire       start_dmrs;
     wire       swap;
-    wire       dmrs_swap;
+    wire       swap_dmrs;
+    wire [15:0] swap_mask;
     wire       lane_bank_now;
 
-    // swap strobes
-    assign swap          = feed_valid_reg & feed_sos_reg;
-    assign dmrs_swap     = swap & feed_dmrs_reg;
+    // start and swap strobes
+    // A symbol starts a fixed delay after its smp_sos beat, and its bank swap
+    // waits for its first lane beat, which gaps in the first subcarrier can
+    // hold back. The tracker classes updates and beam changes by the start.
+    assign start         = feed_sos_reg;
+    assign start_dmrs    = start & feed_dmrs_reg;
+    assign swap          = feed_valid_reg & (start | swap_due);
+    assign swap_dmrs     = start ? feed_dmrs_reg : due_dmrs;
+    assign swap_mask     = start ? inv_mask_reg : due_mask;
     assign lane_bank_now = lane_bank ^ swap;
+
+    // symbol waiting for its swap
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            swap_due <= 1'b0;
+        end else if (swap) begin
+            swap_due <= 1'b0;
+        end else if (start) begin
+            swap_due <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            due_dmrs <= feed_dmrs_reg;
+            due_mask <= inv_mask_reg;
+        end
+    end
 
     // lane bank and symbol count
     always @(posedge clk) begin
@@ -120,7 +150,7 @@ module ulc_part #(
             symbol_k  <= 4'd0;
         end else if (swap) begin
             lane_bank <= !lane_bank;
-            if (feed_dmrs_reg) begin
+            if (swap_dmrs) begin
                 symbol_k <= 4'd0;
             end else if (symbol_k != 4'd15) begin
                 symbol_k <= symbol_k + 4'd1;
@@ -235,6 +265,7 @@ module ulc_part #(
     wire [4:0]  update_m;
     wire [7:0]  update_track;
     wire        update_bank;
+    wire        update_drop;
 
     // weight bank requests
     wire        request_valid;
@@ -261,9 +292,11 @@ module ulc_part #(
         .q_h               (cfg_q_h_reg),
         .q_dh              (cfg_q_dh_reg),
         .p_dh              (cfg_p_dh_reg),
-        .swap              (swap),
-        .dmrs_swap         (dmrs_swap),
+        .start             (start),
+        .start_dmrs        (start_dmrs),
         .inv_mask          (inv_mask_reg),
+        .swap_due          (swap_due),
+        .due_dmrs          (due_dmrs),
         .symbol_k          (symbol_k),
         .idle_bank         (!lane_bank),
         .state_ce          (state_ce),
@@ -284,7 +317,8 @@ module ulc_part #(
         .update_dh         (update_dh),
         .update_m          (update_m),
         .update_track      (update_track),
-        .update_bank       (update_bank)
+        .update_bank       (update_bank),
+        .update_drop       (update_drop)
     );
 
     ulc_extrap u_extrap (
@@ -311,6 +345,7 @@ module ulc_part #(
         .update_m          (update_m),
         .update_track      (update_track),
         .update_bank       (update_bank),
+        .update_drop       (update_drop),
         .request_valid     (request_valid),
         .request_word      (request_word),
         .request_lane      (request_lane),
@@ -363,15 +398,15 @@ module ulc_part #(
     assign lane_first = (feed_beat_reg[1:0] == 2'd0);
 
     // symbol weight mask
-    // Slots whose beam changed at this swap read a zero weight for the whole
-    // symbol, because the bank was written for the old beam.
-    assign symbol_mask_now = swap ? inv_mask_reg : symbol_mask;
+    // Slots whose beam changed at the symbol's start read a zero weight for
+    // the whole symbol, because its bank was written for the old beam.
+    assign symbol_mask_now = swap ? swap_mask : symbol_mask;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             symbol_mask <= 16'd0;
         end else if (swap) begin
-            symbol_mask <= inv_mask_reg;
+            symbol_mask <= swap_mask;
         end
     end
 

@@ -18,9 +18,11 @@ module ulc_tracker #(
     input  [15:0]  q_dh,
     input  [15:0]  p_dh,
     // symbol events
-    input          swap,
-    input          dmrs_swap,
+    input          start,
+    input          start_dmrs,
     input  [15:0]  inv_mask,
+    input          swap_due,
+    input          due_dmrs,
     input  [3:0]   symbol_k,
     input          idle_bank,
     // state SRAM
@@ -44,7 +46,8 @@ module ulc_tracker #(
     output [31:0]  update_dh,
     output [4:0]   update_m,
     output [7:0]   update_track,
-    output         update_bank
+    output         update_bank,
+    output         update_drop
 );
 
     // ========================================================================
@@ -289,12 +292,12 @@ module ulc_tracker #(
             track_updated <= 256'd0;
         end else begin
             for (track = 0; track < 256; track = track + 1) begin
-                if (swap & inv_mask[track / 16]) begin
+                if (start & inv_mask[track / 16]) begin
                     track_valid[track] <= 1'b0;
                 end else if (write_back & !write_back_cancel & (write_back_track == track)) begin
                     track_valid[track] <= 1'b1;
                 end
-                if (dmrs_swap) begin
+                if (start_dmrs) begin
                     track_updated[track] <= 1'b0;
                 end else if (write_back & !write_back_dmrs_seen & (write_back_track == track)) begin
                     track_updated[track] <= 1'b1;
@@ -318,8 +321,11 @@ module ulc_tracker #(
     reg         context_init [0:4];
     reg  [4:0]  context_m [0:3];
     reg         context_bank [0:3];
+    reg         context_started [0:3];
     reg  [31:0] issue_meas;
 
+    wire [3:0]  due_k;
+    wire [3:0]  issue_k;
     wire [5:0]  context_live;
     wire [5:0]  context_hit;
     wire [5:0]  candidate_match;
@@ -335,7 +341,7 @@ module ulc_tracker #(
             end else begin : gen_live_last
                 assign context_live[ctx] = (|stage_valid[STAGE_WB:3*ctx]) | write_back_late;
             end
-            assign context_hit[ctx]     = swap & inv_mask[context_track[ctx][7:4]];
+            assign context_hit[ctx]     = start & inv_mask[context_track[ctx][7:4]];
             assign candidate_match[ctx] = context_live[ctx] & (context_track[ctx] == candidate_track);
             assign sweep_match[ctx]     = context_live[ctx] & (context_track[ctx] == sweep_track);
 
@@ -343,11 +349,11 @@ module ulc_tracker #(
                 always @(posedge clk) begin
                     if (issue) begin
                         context_track[0]     <= candidate_track;
-                        context_cancel[0]    <= swap & inv_mask[candidate_track[7:4]];
-                        context_dmrs_seen[0] <= dmrs_swap;
+                        context_cancel[0]    <= start & inv_mask[candidate_track[7:4]];
+                        context_dmrs_seen[0] <= start_dmrs;
                     end else begin
                         context_cancel[0]    <= context_cancel[0] | context_hit[0];
-                        context_dmrs_seen[0] <= context_dmrs_seen[0] | dmrs_swap;
+                        context_dmrs_seen[0] <= context_dmrs_seen[0] | start_dmrs;
                     end
                 end
             end else begin : gen_next
@@ -355,10 +361,10 @@ module ulc_tracker #(
                     if (stage_valid[3*ctx-1]) begin
                         context_track[ctx]     <= context_track[ctx-1];
                         context_cancel[ctx]    <= context_cancel[ctx-1] | context_hit[ctx-1];
-                        context_dmrs_seen[ctx] <= context_dmrs_seen[ctx-1] | dmrs_swap;
+                        context_dmrs_seen[ctx] <= context_dmrs_seen[ctx-1] | start_dmrs;
                     end else begin
                         context_cancel[ctx]    <= context_cancel[ctx] | context_hit[ctx];
-                        context_dmrs_seen[ctx] <= context_dmrs_seen[ctx] | dmrs_swap;
+                        context_dmrs_seen[ctx] <= context_dmrs_seen[ctx] | start_dmrs;
                     end
                 end
             end
@@ -369,28 +375,47 @@ module ulc_tracker #(
     assign candidate_in_flight = |candidate_match;
     assign sweep_in_flight     = |sweep_match;
 
+    // bank and k of an update
+    // An update that issues after a symbol has started but before its swap
+    // serves the symbol after it. It takes the lanes' bank, which turns idle
+    // at the swap, and the k that the swap sets.
+    assign due_k   = due_dmrs ? 4'd0 : (symbol_k == 4'd15) ? 4'd15 : symbol_k + 4'd1;
+    assign issue_k = swap_due ? due_k : symbol_k;
+
     // context fields
     always @(posedge clk) begin
         if (issue) begin
-            issue_meas      <= candidate_meas;
-            context_init[0] <= !track_valid[candidate_track];
-            context_m[0]    <= {1'b0, symbol_k} + 5'd1;
-            context_bank[0] <= idle_bank;
+            issue_meas         <= candidate_meas;
+            context_init[0]    <= !track_valid[candidate_track];
+            context_m[0]       <= {1'b0, issue_k} + 5'd1;
+            context_bank[0]    <= idle_bank ^ swap_due;
+            context_started[0] <= start;
+        end else begin
+            context_started[0] <= context_started[0] | start;
         end
         if (stage_valid[2]) begin
-            context_init[1] <= context_init[0];
-            context_m[1]    <= context_m[0];
-            context_bank[1] <= context_bank[0];
+            context_init[1]    <= context_init[0];
+            context_m[1]       <= context_m[0];
+            context_bank[1]    <= context_bank[0];
+            context_started[1] <= context_started[0] | start;
+        end else begin
+            context_started[1] <= context_started[1] | start;
         end
         if (stage_valid[5]) begin
-            context_init[2] <= context_init[1];
-            context_m[2]    <= context_m[1];
-            context_bank[2] <= context_bank[1];
+            context_init[2]    <= context_init[1];
+            context_m[2]       <= context_m[1];
+            context_bank[2]    <= context_bank[1];
+            context_started[2] <= context_started[1] | start;
+        end else begin
+            context_started[2] <= context_started[2] | start;
         end
         if (stage_valid[8]) begin
-            context_init[3] <= context_init[2];
-            context_m[3]    <= context_m[2];
-            context_bank[3] <= context_bank[2];
+            context_init[3]    <= context_init[2];
+            context_m[3]       <= context_m[2];
+            context_bank[3]    <= context_bank[2];
+            context_started[3] <= context_started[2] | start;
+        end else begin
+            context_started[3] <= context_started[3] | start;
         end
         if (stage_valid[11]) begin
             context_init[4] <= context_init[3];
@@ -760,5 +785,10 @@ module ulc_tracker #(
     assign update_m     = context_m[3];
     assign update_track = context_track[3];
     assign update_bank  = context_bank[3];
+
+    // A symbol start after the issue drops the weight write, because the
+    // weights of the started symbol must not see a snapshot accepted after
+    // its first beat. The sweep of the next symbol writes that weight.
+    assign update_drop  = context_started[3] | start;
 
 endmodule

@@ -25,6 +25,7 @@ module ulc_axi_regs (
     output reg         fail_clear,
     output reg         bist_start,
     output reg         table_write,
+    output reg [5:0]   table_entry,
     output     [3:0]   cfg_spacing,
     output reg [1:0]   cfg_shift,
     output reg [15:0]  cfg_noise,
@@ -242,6 +243,7 @@ module ulc_axi_regs (
             table_write <= write_execute && write_beam;
             if (write_execute) begin
                 s_axi_bresp <= writable ? OKAY : SLVERR;
+                table_entry <= write_entry;
                 if (write_word == WORD_PWR_CTRL && wstrb_q[0]) begin
                     power_on <= wdata_q[0];
                 end

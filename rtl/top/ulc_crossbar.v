@@ -6,10 +6,11 @@ module ulc_crossbar (
     input              core_rst_n,
     input              control_rst_n,
     input              table_write,
+    input      [5:0]   table_entry,
     input      [319:0] beam_pending,
     input              sos_beat,
+    input              sos_dmrs,
     input              lane_start,
-    input              lane_start_first,
     input              lane_valid,
     input      [2:0]   lane_beat,
     input              lane_first,
@@ -29,70 +30,189 @@ module ulc_crossbar (
     output     [63:0]  inv_mask
 );
 
-    localparam [3:0] SETTLE_CYCLES = 4'd15;
+    localparam integer WRITE_SLOTS   = 3;
+    localparam [4:0]   WRITE_SETTLE  = 5'd22;
+    localparam [4:0]   RELOAD_SETTLE = 5'd21;
 
-    reg [319:0] beam_active;
-    reg [3:0]   settle_count;
-    reg         take_armed;
-    reg [63:0]  beam_changed;
+    reg  [319:0] beam_settled;
+    reg  [319:0] beam_active;
+    reg  [63:0]  beam_changed;
+    reg          table_write_seen;
+    reg          reload_pending;
+    reg  [4:0]   reload_age;
+    reg  [7:0]   sos_delay;
+    reg  [7:0]   dmrs_delay;
 
-    reg         xbar_dmrs;
-    reg [3:0]   xbar_subband;
+    reg          xbar_start;
+    reg          xbar_dmrs;
+    reg  [3:0]   xbar_subband;
 
-    wire        table_take;
-    wire [2:0]  next_beat;
-    wire [63:0] entry_changed;
+    wire         write_capture;
+    wire [2:0]   slot_free;
+    wire [2:0]   slot_capture;
+    wire [2:0]   slot_apply;
+    wire [17:0]  slot_entry;
+    wire [14:0]  slot_beam;
+    wire         reload_apply;
+    wire         table_take;
+    wire         lane_symbol;
+    wire         lane_symbol_dmrs;
+    wire [2:0]   next_beat;
+    wire [63:0]  entry_changed;
     wire [191:0] xbar_sample;
     wire [319:0] beam_reset;
 
-    // table switch
-    // A beam-table write restarts the settle count. A symbol whose smp_sos
-    // beat reaches the port register with the count full takes the pending
-    // table, unless another write lands before its first subcarrier starts.
-    // A write landing in the start cycle itself is held back as well.
-    always @(posedge clk) begin
-        if (!control_rst_n || table_write) begin
-            settle_count <= 4'd0;
-        end else if (settle_count != SETTLE_CYCLES) begin
-            settle_count <= settle_count + 4'd1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!control_rst_n || table_write) begin
-            take_armed <= 1'b0;
-        end else if (sos_beat) begin
-            take_armed <= settle_count == SETTLE_CYCLES;
-        end
-    end
-
-    assign table_take = lane_start && lane_start_first && take_armed && !table_write;
+    // write settle slots
+    // Each beam-table write waits in a slot of its own for a fixed time from
+    // its response, so that a later write never holds it back. The settled
+    // table then holds the writes answered at least 16 cycles before a
+    // symbol's smp_sos beat by the time that symbol takes it. Writes are at
+    // least eight cycles apart, so three slots are enough.
+    assign write_capture = table_write && !table_write_seen;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
-            beam_active <= beam_reset;
-        end else if (table_take) begin
-            beam_active <= beam_pending;
+            table_write_seen <= 1'b0;
+        end else begin
+            table_write_seen <= table_write;
         end
     end
 
-    // reset table and invalidation mask
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < WRITE_SLOTS; slot = slot + 1) begin : gen_slot
+            reg       busy;
+            reg [4:0] age;
+            reg [5:0] target;
+            reg [4:0] beam;
+
+            if (slot == 0) begin : gen_first
+                assign slot_capture[slot] = write_capture && !busy;
+            end else begin : gen_next
+                assign slot_capture[slot] = write_capture && !busy && !(|slot_free[slot-1:0]);
+            end
+
+            assign slot_free[slot]          = !busy;
+            assign slot_apply[slot]         = busy && age == WRITE_SETTLE;
+            assign slot_entry[6*slot +: 6]  = target;
+            assign slot_beam[5*slot +: 5]   = beam;
+
+            always @(posedge clk) begin
+                if (!core_rst_n) begin
+                    busy <= 1'b0;
+                end else if (slot_capture[slot]) begin
+                    busy <= 1'b1;
+                end else if (slot_apply[slot]) begin
+                    busy <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (slot_capture[slot]) begin
+                    age    <= 5'd0;
+                    target <= table_entry;
+                    beam   <= beam_pending[5*table_entry +: 5];
+                end else if (busy) begin
+                    age <= age + 5'd1;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (core_rst_n && write_capture) begin
+            assert (|slot_free);
+        end
+    end
+
+    // control reset reload
+    // The control reset returns the pending table to its reset values, which
+    // settle like a write answered two cycles before control_rst_n rises.
+    assign reload_apply = reload_pending && reload_age == RELOAD_SETTLE;
+
+    always @(posedge clk) begin
+        if (!control_rst_n) begin
+            reload_pending <= 1'b1;
+            reload_age     <= 5'd0;
+        end else if (reload_pending) begin
+            reload_age <= reload_age + 5'd1;
+            if (reload_apply) begin
+                reload_pending <= 1'b0;
+            end
+        end
+    end
+
+    // settled table
     genvar entry;
 
     generate
         for (entry = 0; entry < 64; entry = entry + 1) begin : gen_entry
             localparam integer RESET_BEAM = (2 * (entry / 4) + entry % 4) % 32;
 
+            integer   index;
+            reg       slot_hit;
+            reg [4:0] slot_value;
+
             assign beam_reset[5*entry +: 5] = RESET_BEAM[4:0];
-            assign entry_changed[entry]     = beam_active[5*entry +: 5] != beam_pending[5*entry +: 5];
+            assign entry_changed[entry]     = beam_active[5*entry +: 5] != beam_settled[5*entry +: 5];
+
+            always @(*) begin
+                slot_hit   = 1'b0;
+                slot_value = 5'd0;
+                for (index = 0; index < WRITE_SLOTS; index = index + 1) begin
+                    if (slot_apply[index] && slot_entry[6*index +: 6] == entry) begin
+                        slot_hit   = 1'b1;
+                        slot_value = slot_beam[5*index +: 5];
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!core_rst_n || reload_apply) begin
+                    beam_settled[5*entry +: 5] <= RESET_BEAM[4:0];
+                end else if (slot_hit) begin
+                    beam_settled[5*entry +: 5] <= slot_value;
+                end
+            end
         end
     endgenerate
+
+    // table take
+    // A symbol takes the settled table seven cycles after its smp_sos beat.
+    // The lanes of the symbol before are done by then, and the first lane
+    // start of the new symbol comes in that cycle at the earliest. The
+    // partitions see the symbol start one cycle later, with the first lane
+    // beat of a first subcarrier that has no gaps.
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            sos_delay <= 8'd0;
+        end else begin
+            sos_delay <= {sos_delay[6:0], sos_beat};
+        end
+    end
+
+    always @(posedge clk) begin
+        dmrs_delay <= {dmrs_delay[6:0], sos_dmrs};
+    end
+
+    assign table_take       = sos_delay[6];
+    assign lane_symbol      = sos_delay[7];
+    assign lane_symbol_dmrs = dmrs_delay[7];
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            beam_active <= beam_reset;
+        end else if (table_take) begin
+            beam_active <= beam_settled;
+        end
+    end
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
             beam_changed <= 64'd0;
-        end else if (lane_start && lane_start_first) begin
-            beam_changed <= table_take ? entry_changed : 64'd0;
+        end else if (table_take) begin
+            beam_changed <= entry_changed;
         end
     end
 
@@ -119,7 +239,7 @@ module ulc_crossbar (
 
             assign next_entry = {LANE_PART[1:0], next_beat[2], LANE_USER[0], next_beat[1:0]};
             assign beam_next  = !lane_start ? beam_active[5*next_entry +: 5]
-                              : table_take  ? beam_pending[5*FIRST_ENTRY +: 5]
+                              : table_take  ? beam_settled[5*FIRST_ENTRY +: 5]
                               :               beam_active[5*FIRST_ENTRY +: 5];
 
             // The select is held one-hot, so no decode sits between the
@@ -148,14 +268,16 @@ module ulc_crossbar (
         if (!core_rst_n) begin
             xbar_valid   <= 1'b0;
             xbar_first   <= 1'b0;
+            xbar_start   <= 1'b0;
             xbar_beat    <= 3'd0;
             xbar_dmrs    <= 1'b0;
             xbar_subband <= 4'd0;
         end else begin
             xbar_valid   <= lane_valid;
             xbar_first   <= lane_first;
+            xbar_start   <= lane_symbol;
             xbar_beat    <= lane_beat;
-            xbar_dmrs    <= lane_dmrs;
+            xbar_dmrs    <= lane_symbol ? lane_symbol_dmrs : lane_dmrs;
             xbar_subband <= lane_subband;
         end
     end
@@ -183,7 +305,7 @@ module ulc_crossbar (
                     subband <= 4'd0;
                 end else begin
                     valid   <= xbar_valid;
-                    sos     <= xbar_valid && xbar_first && xbar_beat == 3'd0;
+                    sos     <= xbar_start;
                     dmrs    <= xbar_dmrs;
                     beat    <= xbar_beat;
                     subband <= xbar_subband;

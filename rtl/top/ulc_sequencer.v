@@ -9,7 +9,6 @@ module ulc_sequencer (
     input             sos_dmrs,
     input             subcarrier_done,
     output            lane_start,
-    output            lane_start_first,
     output reg        lane_valid,
     output reg [2:0]  lane_beat,
     output reg        lane_first,
@@ -52,8 +51,7 @@ module ulc_sequencer (
     end
 
     // lane beats
-    assign lane_start       = subcarrier_done;
-    assign lane_start_first = fill_first;
+    assign lane_start = subcarrier_done;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin

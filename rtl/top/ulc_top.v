@@ -57,7 +57,6 @@ module ulc_top (
     wire         subcarrier_done;
     wire [767:0] read_bank;
     wire         lane_start;
-    wire         lane_start_first;
     wire         lane_valid;
     wire [2:0]   lane_beat;
     wire         lane_first;
@@ -93,6 +92,7 @@ module ulc_top (
     wire         fail_clear;
     wire         bist_start;
     wire         table_write;
+    wire [5:0]   table_entry;
     wire [3:0]   cfg_spacing;
     wire [1:0]   cfg_shift;
     wire [15:0]  cfg_noise;
@@ -173,7 +173,6 @@ module ulc_top (
         .sos_dmrs         (sos_dmrs),
         .subcarrier_done  (subcarrier_done),
         .lane_start       (lane_start),
-        .lane_start_first (lane_start_first),
         .lane_valid       (lane_valid),
         .lane_beat        (lane_beat),
         .lane_first       (lane_first),
@@ -187,10 +186,11 @@ module ulc_top (
         .core_rst_n       (core_rst_n),
         .control_rst_n    (control_rst_n),
         .table_write      (table_write),
+        .table_entry      (table_entry),
         .beam_pending     (beam_pending),
         .sos_beat         (sos_beat),
+        .sos_dmrs         (sos_dmrs),
         .lane_start       (lane_start),
-        .lane_start_first (lane_start_first),
         .lane_valid       (lane_valid),
         .lane_beat        (lane_beat),
         .lane_first       (lane_first),
@@ -278,6 +278,7 @@ module ulc_top (
         .fail_clear       (fail_clear),
         .bist_start       (bist_start),
         .table_write      (table_write),
+        .table_entry      (table_entry),
         .cfg_spacing      (cfg_spacing),
         .cfg_shift        (cfg_shift),
         .cfg_noise        (cfg_noise),
