@@ -159,8 +159,8 @@ The findings are listed below with the fix and the run that covers each.
        should write its next weight, so the next symbol uses a stale weight.
      - Not rated
      - The sweep waits for the write-back of a track in flight, and an update
-       whose weight write would come after the swap drops that write (section
-       4.5).
+       whose weight write would come after a symbol start drops that write
+       (section 4.5).
      - Run tracker passes with the collision of DR-7 in 4 partitions. Bench
        runs straddle and gaps pass.
    * - R2-3

@@ -242,7 +242,7 @@ VDD and VDD_TRK have the same voltage, so there are no level shifters. The
 partition outputs are isolated by clamp-to-zero cells in the always-on south
 band. There is no retention. The trackers restart from
 the first snapshot after every power-up, and their users read as zero at
-``cmb_data`` while the trackers are not ON.
+``cmb_data`` while the trackers are not ON or DRAIN.
 
 5.2 Power Handshake
 -------------------
@@ -295,9 +295,9 @@ smaller macro.
 6 Floorplan and Pins
 ====================
 
-The block is a rectangle of about 2.5:1. The four partitions stand in a row
-along the north edge, ``u_part0`` in the west. The top level fills the south
-band.
+The block is 419.472 x 182.250 um, a ratio of 2.30:1. The four partitions
+stand in a row along the north edge, ``u_part0`` in the west, with 4.32 um
+between them. The top level fills the 54.0 um band to the south.
 
 The wide interfaces leave on the south edge in the order ``smp_``, ``snp_``,
 ``cmb_`` from west to east, so the beamformer, the estimator and the demapper
@@ -364,20 +364,21 @@ The estimator must respect the following rules.
   before to 32 cycles after the first beat of the symbol that takes the
   change.
 
-A snapshot accepted 32 or more cycles before the first beat of symbol
-``n + 1`` at ``smp_data`` is used in the weights of ``n + 1``, and one
-accepted after that beat is not, when the first subcarrier of ``n + 1``
-arrives in eight consecutive cycles. ``snp_ready`` is low while the trackers
-are not in power state ON, including during BIST.
+These windows count from the ``smp_sos`` beat, whatever gaps the first
+subcarrier has. A snapshot accepted 32 or more cycles before the first beat of
+symbol ``n + 1`` at ``smp_data`` is used in the weights of ``n + 1``, and one
+accepted after that beat is not. ``snp_ready`` is low while the trackers are
+not in power state ON, including during BIST.
 
 8.3 Control Port
 ----------------
 
 The control port is an AXI4-Lite slave on ``clk_ctrl`` that handles one
 transaction at a time. A write to ``BEAM_TABLE`` takes effect at the first
-symbol whose ``smp_sos`` beat arrives at least 16 core cycles after the write
-response. ``TRK_CFG``, ``NOISE``, ``PROC_NOISE`` and ``INIT_COV`` must be
-changed only while the trackers are off or between DMRS update bursts.
+symbol whose ``smp_sos`` beat arrives at least 16 core cycles after its own
+response, whatever writes follow it. ``TRK_CFG``, ``NOISE``, ``PROC_NOISE`` and
+``INIT_COV`` must be changed only while the trackers are off or between DMRS
+update bursts.
 
 9 Test
 ======

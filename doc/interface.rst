@@ -73,7 +73,9 @@ before the first ``smp_sos`` beat are discarded. A ``smp_sos`` beat restarts the
 beat count, and a subcarrier left incomplete by it is discarded. Subcarrier
 ``k`` of a symbol belongs to subband ``min(k / 205, 15)``. A symbol normally
 has 3,276 subcarriers. A shorter symbol is allowed if it has at least 160
-subcarriers, so that the weights of the next symbol are complete.
+subcarriers, so that the weights of the next symbol are complete. A
+``smp_sos`` beat that arrives 4 or more ``clk`` cycles after ``rst_n`` rises
+is accepted, and one within 2 cycles is discarded.
 
 3 Snapshot Port
 ===============
@@ -81,9 +83,9 @@ subcarriers, so that the weights of the next symbol are complete.
 A snapshot is transferred in a cycle with ``snp_valid`` and ``snp_ready``
 high. ``snp_data[41:32]`` is the track ``{user[3:0], slot[1:0], subband[3:0]}``
 and ``snp_data[31:0]`` the measurement ``{I[15:0], Q[15:0]}`` at a scale of
-2^-15. ``snp_valid`` may not depend on ``snp_ready``. The estimator rotates
-the partition ``user[3:2]`` from one snapshot to the next to reach the full
-rate.
+2^-15. ``snp_valid`` may not depend on ``snp_ready``, and it may fall without
+a transfer. The estimator rotates the partition ``user[3:2]`` from one snapshot
+to the next to reach the full rate.
 
 ``snp_ready`` is a register output. It is low while the core domain is in
 reset, while the trackers are not in power state ON, and while some partition
@@ -91,8 +93,10 @@ has no credit (section 4.8 of the specification). A snapshot of DMRS symbol
 ``D`` must be sent from 32 cycles after the first beat of symbol ``D`` until 32
 cycles before the first beat of the next DMRS symbol, one per track. A snapshot
 of a (user, slot) whose beam changes must not be sent from 32 cycles before to
-32 cycles after the first beat of the symbol that takes the change. The rule for
-which symbol first uses the new weight is in section 4.5 of the specification.
+32 cycles after the first beat of the symbol that takes the change. Both
+windows count from the ``smp_sos`` beat, whatever gaps the first subcarrier
+has. The rule for which symbol first uses the new weight is in section 4.5 of
+the specification.
 
 4 Combined Output Port
 ======================
@@ -112,9 +116,10 @@ Beat   Users       Beat   Users
 =====  ==========  =====  ==========
 
 ``cmb_sos`` is high with beat 0 of the first subcarrier of a symbol. Users of a
-partition that is not ON read as zero. The latency from the last beat of a
-subcarrier at ``smp_data`` to its beat 7 at ``cmb_data`` is fixed, and at most
-30 cycles.
+partition that is not ON or DRAIN read as zero. A result in the lanes while
+``TRK_CFG.SHIFT`` changes may take its rounding and its shift from either
+value. The latency from the last beat of a subcarrier at ``smp_data`` to its
+beat 7 at ``cmb_data`` is fixed, and at most 30 cycles.
 
 5 Control Port
 ==============
@@ -177,24 +182,29 @@ low.
 
 ``BEAM_TABLE`` entry ``4u + s`` (address ``0x100 + 16u + 4s``) holds the beam of
 user ``u``, slot ``s``. Its reset value is ``(2u + s) mod 32``. A write changes
-the pending table, which a read returns. The crossbar takes the pending table
-at the first subcarrier of the next symbol whose ``smp_sos`` beat arrives at
-least 16 core cycles after the write response, and the tracks of every changed
-entry are invalidated then (section 4.6 of the specification).
+the pending table, which a read returns. Each write takes effect at the first
+symbol whose ``smp_sos`` beat arrives at least 16 core cycles after its own
+response, whatever writes follow it. The tracks of every entry whose beam
+differs from the one in use are invalidated then, and a write of the beam in
+use changes nothing (section 4.6 of the specification). ``ctrl_rst_n`` returns
+the pending table to its reset values, and the crossbar takes it as a write
+answered at the end of the control reset.
 
 ``SNAPSHOT`` entry ``256p + t`` (address ``0x1000 + 1024p + 4t``) is the last
 measurement accepted for track ``t`` of partition ``p`` as ``{I, Q}``. A read
 waits for a cycle in which no snapshot is written into that buffer, and returns
 the measurement of the last snapshot accepted before its address handshake, or
-of a later one. An entry never written since the last ``rst_n``, BIST or power-up is
-undefined. A read while BIST is running returns zero and SLVERR.
+of a later one. An entry never written since the last ``rst_n`` or BIST is
+undefined. A ``SNAPSHOT`` read while ``BIST_STATUS.BUSY`` is set returns zero
+and SLVERR.
 
 ``BIST_STATUS.FAIL`` bit 16 + k is set when macro ``k`` fails. Macros 0 to 3 are
 the snapshot buffers of partitions 0 to 3. Macros 4 + 3p, 5 + 3p and 6 + 3p are
 the state SRAM and weight banks 0 and 1 of partition ``p``. A start while the
 trackers are not ON sets REFUSED and does nothing else. A start clears DONE,
 REFUSED and FAIL and sets BUSY. DONE is set when the partitions are ON again
-after the test.
+after the test. A power failure during the test clears BUSY without setting
+DONE, and FAIL is then undefined.
 
 5.3 Requests That Meet
 ----------------------
@@ -207,14 +217,14 @@ Case                                        Outcome
 Snapshot write and read-back of one buffer  The write goes first, the read waits
 Sweep and update on one track               The sweep waits for the state write-back
 Sweep and update on one weight word         One write at a time, update first
-Update whose write comes after the swap     Its weight write is dropped, the sweep
+Update whose write comes after a start      Its weight write is dropped, the sweep
                                             of the new symbol writes the weight
 BIST start while snapshots are in flight    DRAIN first, then BIST
 Snapshot read-back during BIST              Zero and SLVERR
 ``PWR_CTRL`` write during a transition      Held until the state is OFF or ON
 ``pwr_good`` falls in RESET to BIST         Power failure, state FAIL
-Beam-table write during a symbol            Applied at the next symbol, tracks
-                                            of the changed entry invalidated
+Beam-table writes close together            Each taken by its own response, tracks
+                                            of a changed entry invalidated
 Write and read accepted in one cycle        The write first
 ==========================================  ==========================================
 
@@ -231,7 +241,7 @@ Port                Dir  Width  Description
 clk                 in   1      partition clock
 rst_n               in   1      partition reset, synchronous, active low
 feed_valid          in   1      lane beat valid
-feed_sos            in   1      first lane beat of a symbol, swaps the banks
+feed_sos            in   1      symbol start
 feed_dmrs           in   1      the symbol is a DMRS symbol, valid with feed_sos
 feed_beat           in   3      lane beat j
 feed_subband        in   4      subband of the subcarrier
@@ -261,11 +271,15 @@ scan_out            out  4      chain outputs
 ==================  ===  =====  ====================================================
 
 The 8 beats of a subcarrier are presented on 8 consecutive cycles, beat 0 first.
+``feed_sos`` marks the start of a symbol, 11 cycles after its ``smp_sos`` beat
+at the pins, with ``feed_dmrs`` and ``inv_mask``. It comes with the symbol's
+first lane beat when the first subcarrier has no gaps, and without a lane beat
+otherwise. The banks swap at the first lane beat from then on.
 The results of a user pair appear on ``res_data0`` and ``res_data1`` in exactly
 one cycle, 6 cycles after the cycle in which the pair's last lane beat (3 or 7)
 is on the ``feed_`` ports. At other times ``res_data0`` and ``res_data1`` are
 undefined. The top takes them at the cycle that it knows from its own feed, so
-a partition that is not ON reads as zero through its clamps.
+a partition that is not ON or DRAIN reads as zero through its clamps.
 
 The settings ``cfg_`` are changed only while the trackers are off or between
 DMRS update bursts. An update in flight while a setting changes may use either

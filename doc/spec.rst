@@ -196,8 +196,8 @@ where the product is the complex product, ``x`` the beam sample, ``w`` the
 weight that the lane reads from the weight bank, ``SHIFT`` the field of
 ``TRK_CFG`` (reset value 2), ``rnd(v, n) = floor((v + 2^(n-1)) / 2^n)`` and
 ``sat16`` the saturation to a signed 16-bit value. Real and imaginary parts are
-rounded and saturated separately. Users of a partition that is not ON read as
-zero.
+rounded and saturated separately. Users of a partition that is not ON or DRAIN
+read as zero.
 
 3.4 Output Order
 ----------------
@@ -239,7 +239,9 @@ symbols, 1 to 15) the transition over one pilot period is
 ``h <- h + L dh``, ``dh <- dh``. A snapshot measures ``h`` with noise of
 variance ``R``. The process noise adds ``Q_H`` to the variance of ``h`` and
 ``Q_DH`` to that of ``dh`` at every pilot period. The covariance stored with
-the state is the one predicted for the next DMRS symbol.
+the state is the one predicted for the next DMRS symbol. The block computes
+this model exactly. Its error on a real channel depends on the settings and is
+not specified.
 
 4.2 State Word
 --------------
@@ -264,8 +266,8 @@ Two bits of each track are held in flip-flops beside the SRAM. The valid bit is
 cleared by the partition reset and by a change of the track's beam (section
 4.6), and is set by the track's update. A track whose valid bit is clear gets a
 zero weight, so a state word that was never written is never read into a weight.
-The updated bit is cleared at the start of every DMRS symbol (its first lane
-beat) and set by the track's update.
+The updated bit is cleared at the start of every DMRS symbol (section 4.5) and
+set by the track's update.
 
 4.3 Update Arithmetic
 ---------------------
@@ -325,9 +327,11 @@ A snapshot is applied with the prediction over ``L`` whatever the updated bit.
 The estimator sends one snapshot per track per DMRS symbol, from 32 cycles
 after the first beat of that DMRS symbol at ``smp_data`` until 32 cycles before
 the first beat of the next DMRS symbol. The updated bit is set at the state
-write-back. An update that issues before the swap into a DMRS symbol and writes
+write-back. An update that issues before the start of a DMRS symbol and writes
 back after it does not set the updated bit. A second snapshot for the same
-track in that time is applied as if it belonged to the next DMRS symbol.
+track in that time is applied as if it belonged to the next DMRS symbol. Since
+the start follows the first beat by a fixed delay, a snapshot sent within its
+window counts for its own DMRS symbol whatever gaps the first subcarrier has.
 
 4.4 Weights
 -----------
@@ -341,9 +345,10 @@ The weight of a track for a symbol is::
 where ``sat10`` saturates to a signed 10-bit value, ``m = min(k + 1, 31)`` for
 a track whose updated bit is set and ``m = min(k + 1 + L, 31)`` for one whose
 updated bit is clear. ``k`` is the number of symbols from the latest DMRS
-symbol to the current symbol (0 in a DMRS symbol, 15 at most, and 0 after
-reset). The weight written during symbol ``n`` serves symbol ``n + 1``. A track
-whose valid bit is clear gets the weight 0.
+symbol to the current symbol (0 in a DMRS symbol, 15 at most, and 0 after the
+partition reset, counting every symbol that starts after it). The weight
+written during symbol ``n`` serves symbol ``n + 1``. A track whose valid bit is
+clear gets the weight 0.
 
 4.5 Extrapolator, Weight Banks and Swap
 ---------------------------------------
@@ -356,9 +361,14 @@ lane 1 in bits 39:20, each as ``{wI, wQ}``. Bits 63:40 are written as zero. Beat
 tracks. A single track's write is a read-modify-write, since the SRAM has no
 write mask.
 
-The lanes read one bank. The bank select changes with the first lane beat of
-every symbol (the swap), not with ``smp_sos`` at the pins. All writes go to the
-other bank. The extrapolator writes weights from two sources.
+Every symbol has a start and a swap at the partition. The start comes 12
+cycles after the symbol's first beat at ``smp_data``. The swap is the first
+lane beat of the symbol, which falls in the cycle of the start when the first
+subcarrier arrives in eight consecutive cycles, and later when that subcarrier
+has gaps. The lanes read one bank, and the bank select changes at the swap.
+All writes go to the other bank. The tracker classes updates and beam changes
+by the start, so the rules at the pins hold for any gaps. The extrapolator
+writes weights from two sources.
 
 * The sweep starts at every swap and visits all 256 tracks in order, computing
   each weight from the stored state with the ``m`` of section 4.4 and writing
@@ -372,15 +382,19 @@ The hazards between the two are settled as follows.
   sweep stops at a track in flight and resumes when the write-back is done, so
   the sweep always reads the new state. It never reads between an update's
   weight write and its state write-back.
-* An update fixes its bank and ``m`` when it issues. If a swap happens before
-  its weight write, the weight write is dropped. The sweep of the new symbol
-  then computes that weight from the new state, because it waits for the
-  write-back.
+* An update fixes its bank and ``m`` when it issues, for the symbol after the
+  current one. One that issues between a start and its swap serves the symbol
+  after the started one, so it takes the bank that turns idle at the swap and
+  the ``k`` that the swap sets. The weight write is dropped if a start comes
+  between the issue and the write, or if the write comes before the swap that
+  frees its bank. The sweep of the next symbol then computes that weight from
+  the new state, because it waits for the write-back.
 * The read-modify-write unit performs one write at a time, with the read of a
   word and its write in consecutive cycles, so two writes to one word are never
   in flight together. Update writes go before sweep writes.
 * The lanes own the bank that they read. No write reaches it after the swap.
-* An update that issues in the swap cycle belongs to the symbol before it.
+* An update that issues in the cycle of a start belongs to the symbol before
+  it.
 * A sweep weight whose state read comes before a later issue of an update of
   the same track is discarded, and that update writes the weight.
 
@@ -388,12 +402,11 @@ The sweep finishes within 1,280 cycles of the swap when the snapshots rotate
 the partitions, so a symbol of 160 subcarriers is long enough.
 
 As a result the weight used for a track in symbol ``n + 1`` is computed from the
-state after the last update whose weight write came before the swap into
+state after the last update whose weight write came before the start of
 ``n + 1``. A snapshot accepted at ``snp_`` 32 or more cycles before the first
 beat of symbol ``n + 1`` at ``smp_data`` is included, and one accepted after
-that beat is not, when the first subcarrier of ``n + 1`` arrives in eight
-consecutive cycles. Between the two, and for a snapshot accepted in the cycle
-of that first beat, either result is correct.
+that beat is not. Between the two, and for a snapshot accepted in the cycle of
+that first beat, either result is correct.
 
 After every partition reset the extrapolator writes zero into all 128 words of
 both banks and only then raises ``part_ready``. The top releases isolation only
@@ -405,16 +418,23 @@ stored word.
 ----------------
 
 A write to the beam table changes an entry of the pending table in the control
-domain. At the first subcarrier of the next symbol whose ``smp_sos`` beat
-arrives at least 16 cycles after the write response, the crossbar takes the
-pending table. At the same moment the valid bits of the 16 tracks of each
-(user, slot) whose beam changed are cleared, so their weights are zero until a
-snapshot of the new beam initializes them. An update of such a track that is in
-flight at that moment completes without setting the valid bit, and its weight
-write is dropped. The bank that the lanes read in the symbol that takes the
-change was written for the old beam, so the partition keeps the mask of changed
-slots for that symbol and the lanes use a zero weight for those slots in every
-subband until the next swap.
+domain. Each write takes effect at the first symbol whose ``smp_sos`` beat
+arrives at least 16 cycles after its own response, whatever writes follow it.
+The crossbar keeps a settled table, which each write enters 24 cycles after
+its response, and a symbol takes the settled table 7 cycles after its sos beat
+at the sample port register. The control reset returns the pending table to
+its reset values, and the crossbar takes them as a write answered at the end
+of the control reset.
+
+At the start of the symbol that takes the table (section 4.5) the valid bits
+of the 16 tracks of each (user, slot) whose beam differs from the one in use
+are cleared, so their weights are zero until a snapshot of the new beam
+initializes them. A write of the beam in use changes nothing. An update of such
+a track that is in flight at the start completes without setting the valid
+bit, and its weight write is dropped. The bank that the lanes read in the
+symbol that takes the change was written for the old beam, so the partition
+keeps the mask of changed slots from the start and the lanes use a zero weight
+for those slots in every subband from the swap until the next swap.
 
 4.7 Weight Latency
 ------------------
@@ -592,9 +612,9 @@ partitions are ON again.
 8 Floorplan
 ===========
 
-The die is a rectangle of about 2.5:1. The four partitions stand in a row along
-the north edge, ``u_part0`` in the west, with at most 10 um between them and
-all their pins on their south edges (M5). The top fills the south band. All
+The die is 419.472 x 182.250 um, a ratio of 2.30:1. The four partitions stand
+in a row along the north edge, ``u_part0`` in the west, with 4.32 um between
+them and all their pins on their south edges (M5). The top fills the south band. All
 wide interfaces share the south edge in the pin order ``smp_``, ``snp_``,
 ``cmb_`` from west to east. Control, clock, resets, power handshake and scan
 are on the west edge.
@@ -612,9 +632,11 @@ VSS pins on M6. The top routes to M7. M8 and M9 carry power from the bumps.
 
 The partition's outline is derived from its placed cell area. With the cells
 after scan insertion (about 4,400 um2 at ``TRK_MULTS = 4``) and the SRAMs
-(2,127 um2) at 54% utilization the core is about 12,200 um2. Its height comes
-from the block's aspect of 2.5:1. With four partitions in a row and a band of
-about 50 um, ``(4 A / h + 30) / (h + 50) = 2.5`` gives ``h`` of about 124 um
+(2,127 um2) at 54% utilization the core is about 12,200 um2. Its height ``h``
+sets the block's aspect. The die's width is four partitions of
+``A / h + 2.16`` um, three channels of 4.32 um and 2.16 um at each side, and
+its height is ``h + 2.16`` um, the 54.0 um band and two margins of 1.08 um.
+``(4 (A / h + 2.16) + 17.28) / (h + 58.32) = 2.3`` gives ``h`` of about 124 um
 (459 rows of 0.27 um), so the core is about 98 x 124 um and the partition,
 with a 1.08 um margin, about 100 x 126 um. The state SRAM (mirrored, pins
 east) stands in the north-west corner and the two weight banks (pins west) are
@@ -634,8 +656,7 @@ south edge of the core under its partition with its pins facing west, buffers 0
 and 1 by their partition's snapshot pins and buffers 2 and 3 at the east end of
 their partition, out of the crossbar's path to the collection unit. The south
 pins lie at 30 to 50% (``smp_``), 53 to 62% (``snp_``) and 76 to 96% (``cmb_``)
-of the die width. The first placed top (run top-3) has a die of 407.8 x 176.9
-um, a ratio of 2.3:1, with gaps of under 2 um between the partitions.
+of the die width.
 
 8.1 Floorplan at RTL Freeze
 ---------------------------
