@@ -168,7 +168,11 @@ start-of-case register writes and a power-up, with the other register writes
 issued on the control port when the stream reaches their beat. The run checks
 every combined beat, that every snapshot is accepted, ``SYMBOLS``, a
 read-back of all written ``SNAPSHOT`` entries (workload) and every register at
-the end.
+the end. *beam* then streams ``takes`` after a power cycle.
+
+A case line marked idle (bit 98 of ``smp.hex``) is driven with ``smp_valid``
+low and random values on the other sample pins. The beat index still
+advances, so the snapshots and register writes of the case keep their cycles.
 
 *burst* streams its case while a second process reads ``SNAPSHOT`` entries,
 mostly of the track accepted last, during the burst. It requires at least 32
@@ -222,7 +226,44 @@ also mismatches in symbol 8.
 *gaps* streams ``straddle`` with a gap on 15 % of the cycles (no gap within 64
 beats before an ``smp_sos`` beat, where the check flags of the case assume a
 gapless stream) and 13 beats without ``smp_sos`` in front of the case. Inputs
-of every port carry random values while their valid is low in all runs.
+of every port carry random values while their valid is low in all runs. The
+run then pulses ``rst_n`` and streams ``spread`` after a power-up, without
+random gaps. The crossbar keeps its beam table through a power cycle, so the
+reset is needed to return it to the reset values that ``spread`` assumes.
+
+``takes`` and ``spread`` check the beam-table take and the spread first
+subcarrier against sections 2, 3 and 5.2 of the interface specification. Both
+cases are fully checked. The checks and the lines that fail on the RTL of
+commit d9fd8ed, listed with ``+mismatches=100000``, are given below. Each of
+the three checks of ``takes`` also failed on the same lines in a copy of the
+case that held only its own changes.
+
+=================================  ==================  ====================================
+Check                              Case, symbols       Lines that fail at d9fd8ed
+=================================  ==================  ====================================
+A write answered 3 cycles before   takes, 2            160, 2,565 to 3,837, user 6 (entry
+symbol 2 holds back no earlier                         25 is combined from its old beam
+write (entry 25 taken at 2,                            with its old weight)
+entry 38 at 3)
+A write answered 25 cycles after   takes, 5            300, 7,523 to 9,915, user 13
+the first beat of symbol 5,                            (entry 53)
+before its spread first
+subcarrier is complete, holds
+back no earlier write
+A snapshot 33 cycles after the     takes, 8            205, 14,724 to 16,356, user 3,
+first beat of the take symbol                          subband 0 (the track stays invalid)
+initializes the track on the new
+beam
+Snapshots of a DMRS symbol from    spread, 0, 4, 5, 6  4,920 from line 0: 820 in symbol 0
+32 cycles after its first beat                         and 820 in symbol 4 (users 4p and
+update its period and stay out of                      4p + 1, weight included early),
+its weights                                            1,640 in each of symbols 5 and 6
+                                                       (users 4p to 4p + 2, extrapolated
+                                                       by k + 1 + L)
+=================================  ==================  ====================================
+
+A run stops at its first mismatch, so *beam* fails at line 2,565 of
+``takes`` and *gaps* at line 0 of ``spread`` on that RTL.
 
 2.2 Reset Runs
 --------------
@@ -461,6 +502,13 @@ The delays allowed for the reset synchronizers and for isolation (section 1.4)
 are bounds chosen from the two-stage synchronizers of the specification.
 Only the isolation delay after a fall of ``pwr_good`` is specified (10
 cycles). The scan ports are tied off and scan is not exercised.
+
+The take symbol of a ``BEAM_TABLE`` write in a case follows from the response
+time of the case writer, which was measured in the testbench
+(``tests/cases/README.rst``, section 4). With ``+verbose`` the writer prints
+each response and its offset from the beat. If the control port's timing
+changes, the offsets in the model must be measured again and the cases
+regenerated.
 
 The check flags of the case files assume that a snapshot issues within a few
 cycles of its handshake. A snapshot that waits for an update of its own track

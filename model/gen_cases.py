@@ -19,6 +19,10 @@ CASES_DIR = os.path.join(REPO, 'tests', 'cases')
 
 FULL_SYMBOL = 3276
 
+# Idle cycles after beats 0 to 6 of a spread first subcarrier, so that its
+# last beat comes 77 cycles after its first
+SPREAD = (10,) * 7
+
 # ============================================================================
 # Random numbers
 # ============================================================================
@@ -151,11 +155,14 @@ class Case:
     # Stream layout
     # ------------------------------------------------------------------------
 
-    def symbol(self, dmrs, subcarriers):
-        self.layout.append((bool(dmrs), subcarriers))
+    def symbol(self, dmrs, subcarriers, gaps=()):
+        """Add a symbol. gaps holds the idle cycles after each of the first
+        beats of its first subcarrier."""
+        self.layout.append((bool(dmrs), subcarriers, tuple(gaps)))
 
     def start(self, index):
-        return sum(count for _, count in self.layout[:index]) * 8
+        return sum(8 * count + sum(gaps)
+                   for _, count, gaps in self.layout[:index])
 
     def write(self, index, address, data):
         self.writes.append((index, address, data))
@@ -216,7 +223,7 @@ class Case:
     def beats(self, overrides=None):
         overrides = overrides or {}
         beats = []
-        for index, (dmrs, count) in enumerate(self.layout):
+        for index, (dmrs, count, gaps) in enumerate(self.layout):
             for subcarrier in range(count):
                 beams = self.random_beams()
                 forced = overrides.get((index, subcarrier), {})
@@ -232,6 +239,8 @@ class Case:
                     # smp_dmrs counts only with smp_sos, so drive noise else
                     flag = int(dmrs) if first else self.rng.bit()
                     beats.append((int(first), flag, data))
+                    if subcarrier == 0 and beat < len(gaps):
+                        beats.extend([None] * gaps[beat])
         return beats
 
     def sorted_snapshots(self):
@@ -250,7 +259,7 @@ def saturating_overrides(case, picks):
     combined sample overflows.
     """
     skeleton = []
-    for index, (dmrs, count) in enumerate(case.layout):
+    for index, (dmrs, count, gaps) in enumerate(case.layout):
         for subcarrier in range(count):
             for beat in range(ulc.BEATS_PER_SUBCARRIER):
                 first = subcarrier == 0 and beat == 0
@@ -508,6 +517,61 @@ def build_cancel():
     return case, {}
 
 
+def build_takes():
+    case = Case('takes', 0x20F, seed=808)
+    realistic_settings(case)
+
+    for index in range(9):
+        if index < 4:
+            case.symbol(index == 0, ulc.MIN_SUBCARRIERS)
+        else:
+            case.symbol(False, 300, SPREAD)
+    start = case.start
+    case.group(start(0) + 40, rotated(subband_tracks(0) + subband_tracks(1)))
+
+    def change(answer, user, slot):
+        beam = (case.beam_at(answer, user, slot) + 9) % ulc.BEAMS
+        case.beam(answer - ulc.RESPONSE_EARLIEST, user, slot, beam)
+
+    # Entry 25 is answered well ahead of symbol 2 and entry 38 just before
+    # it, so only entry 25 is taken at symbol 2.
+    change(start(2) - 1157, 6, 1)
+    change(start(2) - 3, 9, 2)
+
+    # Entry 53 is answered well ahead of symbol 5. Entry 6 is written while
+    # the first subcarrier of symbol 5 is still arriving, and is taken at
+    # symbol 6.
+    change(start(5) - 2000, 13, 1)
+    change(start(5) + 25, 1, 2)
+
+    # Entry 12 changes at symbol 7, and its first snapshot on the new beam
+    # comes 33 cycles after the first beat, ahead of the end of the first
+    # subcarrier.
+    change(start(7) - 2150, 3, 0)
+    case.snapshot(start(7) + 33, (3, 0, 0))
+    return case, {}
+
+
+def build_spread():
+    # The beam table keeps its reset values, because a change taken at
+    # symbol 0 would forbid the snapshots of its first 32 cycles.
+    case = Case('spread', 0x204, seed=909)
+    realistic_settings(case)
+
+    for index in range(7):
+        if index in (0, 4):
+            case.symbol(True, 400, SPREAD)
+        else:
+            case.symbol(False, 400 if index > 4 else 200)
+
+    # Every DMRS set starts 32 cycles after the first beat, so the first
+    # snapshots of symbol 4 arrive before its first subcarrier is complete.
+    tracks = rotated(subband_tracks(0) + subband_tracks(1))
+    case.group(case.start(0) + 32, tracks)
+    case.group(case.start(4) + 32, tracks)
+    return case, {}
+
+
 BUILDERS = {
     'workload': build_workload,
     'burst':    build_burst,
@@ -516,6 +580,8 @@ BUILDERS = {
     'inflight': build_inflight,
     'corner':   build_corner,
     'cancel':   build_cancel,
+    'takes':    build_takes,
+    'spread':   build_spread,
 }
 
 # ============================================================================
@@ -579,7 +645,7 @@ def collision_flags(model):
             after = chain[position + 1][0]
             for record in model.symbols[1:-1]:
                 start = record.start
-                if not (valid and record.dmrs
+                if not (valid and record.dmrs and not record.spread
                         and model.windows[number][0] > start
                         and model.latest_issues[number]
                         <= start + ulc.SWAP_DELAY):
@@ -640,8 +706,9 @@ def write_case(folder, beats, snapshots, writes, expected, flags=None):
                 ((index << 48) | (address << 32) | data
                  for index, address, data in writes), 18)
     write_lines(os.path.join(folder, 'smp.hex'),
-                ((dmrs << 97) | (sos << 96) | data
-                 for sos, dmrs, data in beats), 25)
+                (1 << 98 if beat is None else
+                 (beat[1] << 97) | (beat[0] << 96) | beat[2]
+                 for beat in beats), 25)
     write_lines(os.path.join(folder, 'snp.hex'),
                 ((beat << 42) | data for beat, data in snapshots), 16)
     write_lines(os.path.join(folder, 'cmb.hex'),
@@ -667,7 +734,8 @@ def read_case(folder):
     lengths = read_lines(os.path.join(folder, 'len.hex'))
     writes = [(v >> 48, (v >> 32) & 0xFFFF, v & 0xFFFFFFFF)
               for v in read_lines(os.path.join(folder, 'cfg.hex'))]
-    beats = [((v >> 96) & 1, (v >> 97) & 1, v & (2**96 - 1))
+    beats = [None if (v >> 98) & 1 else
+             ((v >> 96) & 1, (v >> 97) & 1, v & (2**96 - 1))
              for v in read_lines(os.path.join(folder, 'smp.hex'))]
     snapshots = [(v >> 42, v & (2**42 - 1))
                  for v in read_lines(os.path.join(folder, 'snp.hex'))]
@@ -716,8 +784,9 @@ def generate(name, out_dir, verbose=True):
     stats['collisions'] = proved
     if not verbose:
         return stats
-    symbols = ', '.join('%s%d' % ('D' if dmrs else '', count)
-                        for dmrs, count in case.layout)
+    symbols = ', '.join('%s%d%s' % ('D' if dmrs else '', count,
+                                   's' if gaps else '')
+                        for dmrs, count, gaps in case.layout)
     print('%-9s symbols %-28s snapshots %5d  beats %6d  checked %6d  '
           'unchecked %4d  saturated %d/%d  above 2^14 %d  collisions %d'
           % (name, symbols, len(snapshots), len(expected), stats['checked'],

@@ -16,7 +16,7 @@ import ulc_model as ulc  # noqa: E402
 
 CASES_DIR = os.environ.get('ULC_CASES', gen_cases.CASES_DIR)
 CASE_NAMES = ('workload', 'burst', 'straddle', 'beam', 'inflight', 'corner',
-              'cancel')
+              'cancel', 'takes', 'spread')
 LINE_DIGITS = {'len.hex': 8, 'cfg.hex': 18, 'smp.hex': 25,
                'snp.hex': 16, 'cmb.hex': 17}
 
@@ -218,8 +218,12 @@ class Lanes(unittest.TestCase):
 # ============================================================================
 
 
-def stream(layout, value=(100, 0)):
-    """Beats of the given (dmrs, subcarriers) symbols, all beams equal."""
+def stream(layout, value=(100, 0), gaps=()):
+    """Beats of the given (dmrs, subcarriers) symbols, all beams equal.
+
+    gaps holds the idle cycles after each of the first beats of every
+    symbol.
+    """
     data = 0
     for lane in range(4):
         data |= ulc.join_pair(value[0], value[1], 12) << (24 * lane)
@@ -227,6 +231,8 @@ def stream(layout, value=(100, 0)):
     for dmrs, count in layout:
         for index in range(count * 8):
             beats.append((int(index == 0), int(dmrs and index == 0), data))
+            if index < len(gaps):
+                beats.extend([None] * gaps[index])
     return beats
 
 
@@ -297,9 +303,83 @@ class BlockModel(unittest.TestCase):
             ulc.simulate(stream([(True, 100), (False, 160)]), [], [])
 
     def test_beam_write_too_late_refused(self):
-        write = (1280 - 40, ulc.ADDR_BEAM_TABLE, 3)
+        for lead in range(ulc.TAKE_LEAD - 1 + ulc.RESPONSE_EARLIEST,
+                          ulc.TAKE_LEAD + ulc.RESPONSE_LATEST):
+            write = (1280 - lead, ulc.ADDR_BEAM_TABLE, 3)
+            with self.assertRaises(ValueError):
+                ulc.simulate(stream(self.layout), [], [write])
+
+    def test_beam_write_takes(self):
+        # answered in time for symbol 1, and just too late for it
+        for lead, take in ((ulc.TAKE_LEAD + ulc.RESPONSE_LATEST, 1),
+                           (ulc.TAKE_LEAD - 2 + ulc.RESPONSE_EARLIEST, 2)):
+            write = (1280 - lead, ulc.ADDR_BEAM_TABLE + 4, 9)
+            model = ulc.UlcModel(stream(self.layout), [], [write])
+            self.assertEqual([s.changed for s in model.symbols],
+                             [set() if s.index != take else {(0, 1)}
+                              for s in model.symbols])
+            self.assertEqual(model.symbols[-1].beam_table[1], 9)
+
+    def test_queued_writes_answer_later(self):
+        # the second write of one beat is answered RESPONSE_QUEUED later
+        index = (1280 - ulc.TAKE_LEAD - ulc.RESPONSE_LATEST
+                 - ulc.RESPONSE_QUEUED + 1)
+        writes = [(index, ulc.ADDR_BEAM_TABLE, 3),
+                  (index, ulc.ADDR_BEAM_TABLE + 4, 9)]
         with self.assertRaises(ValueError):
-            ulc.simulate(stream(self.layout), [], [write])
+            ulc.simulate(stream(self.layout), [], writes)
+        writes[0] = (index - ulc.RESPONSE_QUEUED, ulc.ADDR_BEAM_TABLE, 3)
+        model = ulc.UlcModel(stream(self.layout), [], writes)
+        self.assertEqual(model.symbols[1].changed, {(0, 0), (0, 1)})
+
+
+class IdleCycles(unittest.TestCase):
+    layout = [(True, 160), (False, 160), (True, 160), (False, 160)]
+    gaps = (10,) * 7
+    length = 1280 + 70
+
+    def test_idle_cycles_count_in_the_index(self):
+        beats = stream(self.layout, gaps=self.gaps)
+        model = ulc.UlcModel(beats, [], [])
+        self.assertEqual([s.start for s in model.symbols],
+                         [n * self.length for n in range(4)])
+        self.assertTrue(all(s.spread for s in model.symbols))
+        self.assertTrue(all(len(s.subcarriers) == 160
+                            for s in model.symbols))
+        self.assertEqual(len(ulc.simulate(beats, [], [])), 4 * 1280)
+        self.assertFalse(any(s.spread for s in ulc.UlcModel(
+            stream(self.layout), [], []).symbols))
+
+    def test_spread_period_follows_the_pin_rule(self):
+        beats = stream(self.layout, gaps=self.gaps)
+        dmrs = 2 * self.length
+        first = snapshot(8, 0, 0, 0, (16384, 0))
+        for offset, updated in ((ulc.SPREAD_UPDATE_LAG - 1, None),
+                                (ulc.SPREAD_UPDATE_LAG, True),
+                                (-ulc.INCLUDE_LEAD - 2, False)):
+            second = snapshot(dmrs + offset, 0, 0, 0, (8192, 4096))
+            model = ulc.UlcModel(beats, [first, second], [])
+            chain = model.chains[0]
+            options = model.track_weights(3, 0, 0, 0)
+            if updated is None:
+                self.assertEqual(len(options), 2)
+                continue
+            m = ulc.extrapolation(0, model.spacing, updated)
+            self.assertEqual(options, {ulc.weight(chain[2][0], m)})
+
+    def test_spread_beam_change_follows_the_pin_rule(self):
+        beats = stream(self.layout, gaps=self.gaps)
+        take = self.length
+        write = (take - 1000, ulc.ADDR_BEAM_TABLE, 7)
+        first = snapshot(8, 0, 0, 0, (16384, 0))
+        late = snapshot(take + ulc.SPREAD_BEAM_LAG - 1, 0, 0, 0, (800, 0))
+        with self.assertRaises(ValueError):
+            ulc.simulate(beats, [first, late], [write])
+        late = snapshot(take + ulc.SPREAD_BEAM_LAG, 0, 0, 0, (800, 0))
+        model = ulc.UlcModel(beats, [first, late], [write])
+        self.assertEqual(model.track_weights(1, 0, 0, 0), {(0, 0)})
+        self.assertEqual(model.track_weights(2, 0, 0, 0),
+                         {(ulc.rnd(800, 6), 0)})
 
 # ============================================================================
 # Generated cases
@@ -556,6 +636,78 @@ class Cancel(unittest.TestCase):
             self.assertGreaterEqual(len(chain), 4)
 
 
+class Takes(unittest.TestCase):
+    """Beam-table takes by the response of each write."""
+
+    @classmethod
+    def setUpClass(cls):
+        case, overrides = gen_cases.build_takes()
+        cls.case = case
+        cls.model = ulc.UlcModel(case.beats(overrides),
+                                 case.sorted_snapshots(), case.writes)
+
+    def test_each_write_takes_by_its_own_response(self):
+        changed = {2: {(6, 1)}, 3: {(9, 2)}, 5: {(13, 1)}, 6: {(1, 2)},
+                   7: {(3, 0)}}
+        self.assertEqual({s.index: s.changed for s in self.model.symbols
+                          if s.changed}, changed)
+        answers = {entry: index + ulc.RESPONSE_LATEST
+                   for index, address, _ in self.case.writes if index
+                   for entry in [(address - ulc.ADDR_BEAM_TABLE) >> 2]}
+        start = self.case.start
+        self.assertLess(start(2) - answers[38], ulc.TAKE_LEAD)
+        self.assertGreater(answers[6], start(5))
+        self.assertLess(answers[6], start(5) + 7 + sum(gen_cases.SPREAD))
+
+    def test_changed_slots_read_zero(self):
+        for symbol, (user, slot) in ((2, (6, 1)), (5, (13, 1)),
+                                     (7, (3, 0))):
+            before = self.model.track_weights(symbol - 1, user, slot, 0)
+            self.assertNotEqual(before, {(0, 0)})
+            self.assertEqual(self.model.track_weights(symbol, user, slot, 0),
+                             {(0, 0)})
+
+    def test_snapshot_after_the_take_initializes(self):
+        track = ulc.track_index(3, 0, 0)
+        self.assertTrue(self.model.symbols[7].spread)
+        self.assertEqual(self.model.invalidations[track], [(1, 7)])
+        chain = self.model.chains[track]
+        self.assertEqual(self.model.track_weights(8, 3, 0, 0),
+                         {ulc.weight(chain[2][0], 1)})
+        self.assertNotEqual(ulc.weight(chain[2][0], 1), (0, 0))
+
+
+class Spread(unittest.TestCase):
+    """Updates accepted before the spread first subcarrier is complete."""
+
+    @classmethod
+    def setUpClass(cls):
+        case, overrides = gen_cases.build_spread()
+        cls.case = case
+        cls.snapshots = case.sorted_snapshots()
+        cls.model = ulc.UlcModel(case.beats(overrides), cls.snapshots,
+                                 case.writes)
+
+    def test_early_updates_belong_to_the_new_period(self):
+        dmrs = self.case.start(4)
+        complete = dmrs + 7 + sum(gen_cases.SPREAD)
+        early = [n for n, (beat, _) in enumerate(self.snapshots)
+                 if beat >= dmrs and self.model.windows[n][0] < complete]
+        self.assertGreater(len(early), 40)
+        spacing = ulc.spacing_value(self.model.spacing)
+        for number in early:
+            track = ulc.snapshot_track(self.snapshots[number][1])
+            user, slot, subband = track >> 6, (track >> 4) & 3, track & 15
+            word = self.model.chains[track][-1][0]
+            for symbol in (5, 6):
+                k = self.model.symbols[symbol - 1].k
+                self.assertEqual(
+                    self.model.track_weights(symbol, user, slot, subband),
+                    {ulc.weight(word, k + 1)})
+            self.assertNotEqual(ulc.weight(word, 1),
+                                ulc.weight(word, 1 + spacing))
+
+
 class Cases(unittest.TestCase):
     def test_cases_match_model(self):
         for name in CASE_NAMES:
@@ -601,15 +753,15 @@ class Cases(unittest.TestCase):
                         int(text, 16)
             lengths = gen_cases.read_lines(os.path.join(folder, 'len.hex'))
             self.assertEqual(len(lengths), 4)
-        self.assertLess(total, 6 * 2**20)
+        self.assertLess(total, 8 * 2**20)
 
     def test_generator_is_repeatable(self):
         with tempfile.TemporaryDirectory() as first, \
                 tempfile.TemporaryDirectory() as second:
             for out in (first, second):
-                gen_cases.generate('beam', out, verbose=False)
-                gen_cases.generate('straddle', out, verbose=False)
-            for name in ('beam', 'straddle'):
+                for name in ('beam', 'straddle', 'takes'):
+                    gen_cases.generate(name, out, verbose=False)
+            for name in ('beam', 'straddle', 'takes'):
                 files = sorted(LINE_DIGITS)
                 match, mismatch, errors = filecmp.cmpfiles(
                     os.path.join(first, name), os.path.join(second, name),

@@ -42,11 +42,12 @@ REGISTER_MASKS = {
 }
 
 # ============================================================================
-# Snapshot timing bounds (cycles at the pins, one sample beat per cycle)
+# Snapshot timing bounds (cycles of the stream at the pins)
 # ============================================================================
 
 # Acceptance this far ahead of the first beat of a symbol puts the update in
-# that symbol's weights, and acceptance after that beat keeps it out.
+# that symbol's weights, and acceptance after that beat keeps it out. Gaps in
+# the first subcarrier do not move either bound.
 INCLUDE_LEAD = 32
 
 # A snapshot accepted more than this after the first beat of a symbol issues
@@ -54,16 +55,36 @@ INCLUDE_LEAD = 32
 # invalidation come before the update. Anything closer is taken as unknown.
 SWAP_LAG = 24
 
-# A beam-table write issued this many beats ahead of a symbol start is in the
-# crossbar table of that symbol.
-BEAM_WRITE_LEAD = 64
-
 # The swap is the first lane beat of a symbol. It follows the first beat at
 # smp_data by the eight beats of the first subcarrier, the sample port and
 # staging bank (2 cycles) and the crossbar, feed and partition input registers
 # (3 cycles). An update whose latest issue falls on or before this cycle
 # belongs to the symbol before the swap.
 SWAP_DELAY = 7 + 2 + 3
+
+# SWAP_LAG and SWAP_DELAY hold only for a first subcarrier of eight
+# consecutive beats. Where it has gaps, the pin rules alone decide: a
+# snapshot accepted this many cycles or more after the first beat updates the
+# new DMRS period, and one accepted SPREAD_BEAM_LAG cycles or more after it
+# initializes a changed slot on its new beam. Anything closer is unknown.
+SPREAD_UPDATE_LAG = 32
+SPREAD_BEAM_LAG = 33
+
+# ============================================================================
+# Beam-table takes (cycles of the stream at the pins)
+# ============================================================================
+
+# A write to BEAM_TABLE is taken at the first symbol whose smp_sos beat
+# arrives TAKE_LEAD cycles or more after the write response.
+TAKE_LEAD = 16
+
+# Response of a case write, from its beat index in cfg.hex to the first
+# rising edge that samples s_axi_bvalid high, as measured in the testbench.
+# The offset moves with the phase of clk_ctrl. A write queued behind another
+# of the same beat is answered RESPONSE_QUEUED cycles after it.
+RESPONSE_EARLIEST = 9
+RESPONSE_LATEST = 10
+RESPONSE_QUEUED = 12
 
 # Slowest acceptance assumed for the upper bound of a snapshot's handshake:
 # the testbench may present up to present_delay cycles late, an idle
@@ -273,9 +294,16 @@ class Symbol:
         self.start = start
         self.dmrs = dmrs
         self.subcarriers = []
+        self.spread = False
         self.k = 0
         self.beam_table = None
         self.changed = set()
+
+    def update_lag(self):
+        return SPREAD_UPDATE_LAG - 1 if self.spread else SWAP_LAG
+
+    def beam_lag(self):
+        return SPREAD_BEAM_LAG - 1 if self.spread else SWAP_LAG
 
 
 def unpack_beams(beat_words):
@@ -287,11 +315,18 @@ def unpack_beams(beat_words):
 
 
 def split_symbols(beats):
-    """Group (sos, dmrs, data) beats into symbols of complete subcarriers."""
+    """Group (sos, dmrs, data) beats into symbols of complete subcarriers.
+
+    An idle cycle is None. It is counted in the cycle index, which is the
+    index of the item in beats.
+    """
     symbols = []
     current = None
     pending = []
-    for index, (sos, dmrs, data) in enumerate(beats):
+    for index, beat in enumerate(beats):
+        if beat is None:
+            continue
+        sos, dmrs, data = beat
         if sos:
             current = Symbol(len(symbols), index, bool(dmrs))
             symbols.append(current)
@@ -300,6 +335,8 @@ def split_symbols(beats):
             continue
         pending.append(data)
         if len(pending) == BEATS_PER_SUBCARRIER:
+            if not current.subcarriers:
+                current.spread = index - current.start >= BEATS_PER_SUBCARRIER
             current.subcarriers.append(unpack_beams(pending))
             pending = []
     return symbols
@@ -403,8 +440,18 @@ class UlcModel:
         registers = dict(RESET_REGISTERS)
         pending = reset_beam_table()
         later = []
+        answered = None
 
         for index, address, data in self.writes:
+            # writes of one beat queue on the control port
+            if index != 0:
+                earliest = index + RESPONSE_EARLIEST
+                latest = index + RESPONSE_LATEST
+                if answered is not None:
+                    earliest = max(earliest, answered[0] + RESPONSE_QUEUED)
+                    latest = max(latest, answered[1] + RESPONSE_QUEUED)
+                answered = (earliest, latest)
+
             if 0 <= address - ADDR_BEAM_TABLE < 4 * USERS * SLOTS:
                 if address & 3:
                     raise ValueError('unaligned address 0x%x' % address)
@@ -412,7 +459,8 @@ class UlcModel:
                 if index == 0:
                     pending[entry] = data & 0x1F
                 else:
-                    later.append((index, entry, data & 0x1F))
+                    later.append((self._take_symbol(index, *answered), entry,
+                                  data & 0x1F))
             elif address in REGISTER_MASKS:
                 if index != 0:
                     raise NotImplementedError(
@@ -436,20 +484,30 @@ class UlcModel:
         # crossbar table of every symbol
         previous = reset_beam_table()
         for symbol in self.symbols:
-            for index, entry, beam in later:
-                if symbol.start - BEAM_WRITE_LEAD < index < symbol.start:
-                    raise ValueError('beam write at beat %d too close to the '
-                                     'symbol at beat %d'
-                                     % (index, symbol.start))
-            for index, entry, beam in later:
-                if index + BEAM_WRITE_LEAD <= symbol.start:
+            for take, entry, beam in later:
+                if take == symbol.index:
                     pending[entry] = beam
-            later = [w for w in later if w[0] + BEAM_WRITE_LEAD > symbol.start]
             symbol.beam_table = list(pending)
             symbol.changed = {(entry >> 2, entry & 3)
                               for entry in range(USERS * SLOTS)
                               if pending[entry] != previous[entry]}
             previous = list(pending)
+
+    def _take_symbol(self, index, earliest, latest):
+        """Return the symbol that takes a beam write answered in a window.
+
+        The launching edge of the response lies one cycle ahead of the edge
+        that samples it, so a sos beat TAKE_LEAD - 1 cycles after the
+        earliest response is already unknown.
+        """
+        for symbol in self.symbols:
+            if symbol.start >= latest + TAKE_LEAD:
+                return symbol.index
+            if symbol.start >= earliest + TAKE_LEAD - 1:
+                raise ValueError('beam write at beat %d, answered at cycle %d '
+                                 'to %d, too close to the symbol at beat %d'
+                                 % (index, earliest, latest, symbol.start))
+        return len(self.symbols)
 
     def _count_symbols(self):
         k = 0
@@ -485,7 +543,7 @@ class UlcModel:
                     continue
                 start = symbol.start
                 before = self._count(numbers, start - INCLUDE_LEAD, True)
-                after = self._count(numbers, start + SWAP_LAG, False)
+                after = self._count(numbers, start + symbol.beam_lag(), False)
                 if before != after:
                     raise ValueError('snapshot of track 0x%03x too close to '
                                      'its beam change at beat %d'
@@ -513,17 +571,19 @@ class UlcModel:
         return sum(1 for number in numbers
                    if self.windows[number][side] <= limit)
 
-    def _cleared(self, numbers, dmrs_start):
+    def _cleared(self, numbers, dmrs):
         """Count the track's snapshots that surely issue before the swap.
 
-        Their updates cannot set the updated bit of the DMRS period that
-        starts at dmrs_start, either because the snapshot is accepted ahead
-        of the symbol or because its latest issue comes no later than the
-        swap.
+        Their updates cannot set the updated bit of the DMRS period of
+        symbol dmrs, either because the snapshot is accepted ahead of the
+        symbol or because its latest issue comes no later than the swap.
+        The second holds only for a first subcarrier without gaps.
         """
+        start = dmrs.start
         return sum(1 for number in numbers
-                   if self.windows[number][1] <= dmrs_start - INCLUDE_LEAD
-                   or self.latest_issues[number] <= dmrs_start + SWAP_DELAY)
+                   if self.windows[number][1] <= start - INCLUDE_LEAD
+                   or (not dmrs.spread
+                       and self.latest_issues[number] <= start + SWAP_DELAY))
 
     # ------------------------------------------------------------------------
     # Weights
@@ -543,11 +603,12 @@ class UlcModel:
             options = {(0, 0)}
         else:
             sweep = self.symbols[target - 1]
-            dmrs_start = self.symbols[sweep.last_dmrs].start
+            dmrs = self.symbols[sweep.last_dmrs]
             early = self._count(numbers, symbol.start - INCLUDE_LEAD, True)
             late = self._count(numbers, symbol.start, False)
-            cleared_low = self._cleared(numbers, dmrs_start)
-            cleared_high = self._count(numbers, dmrs_start + SWAP_LAG, False)
+            cleared_low = self._cleared(numbers, dmrs)
+            cleared_high = self._count(numbers, dmrs.start + dmrs.update_lag(),
+                                       False)
             chain = self.chains[track]
             cuts = self.invalidations[track]
 
@@ -609,9 +670,10 @@ class UlcModel:
 def simulate(beats, snapshots, writes, timing=None):
     """Expected combined beats of a run from reset.
 
-    beats: (sos, dmrs, data96) per sample beat, driven without gaps.
+    beats: (sos, dmrs, data96) per cycle of the stream, None where idle.
     snapshots: (beat_index, data42) in send order.
     writes: (beat_index, address, data), index 0 before streaming.
+    Beat indices count cycles of the stream, idle ones included.
     Returns (check, sos, data64) per combined beat.
     """
     return UlcModel(beats, snapshots, writes, timing).run()

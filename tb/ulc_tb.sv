@@ -204,11 +204,12 @@ module ulc_tb;
     // case vectors
     string     case_name;
     reg [31:0] len_mem [0:3];
-    reg [99:0] smp_mem [0:MAX_BEATS-1];
+    reg [99:0] smp_mem [0:MAX_BEATS-1];      // [98] idle cycle
     reg [63:0] snp_mem [0:MAX_SNAPSHOTS-1];
     reg [67:0] cmb_mem [0:MAX_BEATS-1];      // [67:66] collision flags
     reg [71:0] cfg_mem [0:MAX_WRITES-1];
     integer    n_smp;
+    integer    n_smp_valid;
     integer    n_snp;
     integer    n_cmb;
     integer    n_cfg;
@@ -222,6 +223,7 @@ module ulc_tb;
     integer smp_mode;
     integer case_next;
     integer case_end;
+    integer case_origin;
     integer case_sc;
     integer case_out_beats;
     integer case_checked;
@@ -282,6 +284,8 @@ module ulc_tb;
     reg     cfg_active;
     integer cfg_next;
     integer cfg_end;
+    reg     bvalid_before;
+    integer bvalid_rise_cycle;
 
     // reset and pin windows
     reg     rst_low_before;
@@ -866,11 +870,13 @@ module ulc_tb;
         if (len_mem[3] == 32'hFFFFFFFF) fail({"case ", name, " has no complete len.hex"});
         if (n_smp > MAX_BEATS || n_cmb > MAX_BEATS || n_snp > MAX_SNAPSHOTS || n_cfg > MAX_WRITES)
             fail({"case ", name, " is larger than the bench arrays"});
-        if (n_cmb != n_smp) fail({"case ", name, " has incomplete subcarriers"});
         smp_mem[n_smp - 1] = {100{1'b1}};
         cmb_mem[n_cmb - 1] = {68{1'b1}};
         $readmemh({folder, "smp.hex"}, smp_mem);
         $readmemh({folder, "cmb.hex"}, cmb_mem);
+        n_smp_valid = 0;
+        for (int i = 0; i < n_smp; i++) if (!smp_mem[i][98]) n_smp_valid = n_smp_valid + 1;
+        if (n_cmb != n_smp_valid) fail({"case ", name, " has incomplete subcarriers"});
         if (n_snp > 0) begin
             snp_mem[n_snp - 1] = {64{1'b1}};
             $readmemh({folder, "snp.hex"}, snp_mem);
@@ -885,7 +891,7 @@ module ulc_tb;
 
         n_sos = 0;
         for (int i = 0; i < n_smp; i++) begin
-            if (smp_mem[i][96]) begin
+            if (smp_mem[i][96] && !smp_mem[i][98]) begin
                 if (n_sos >= MAX_SYMBOLS) fail({"case ", name, " has too many symbols"});
                 sos_list[n_sos] = i;
                 n_sos = n_sos + 1;
@@ -920,6 +926,7 @@ module ulc_tb;
     // ========================================================================
 
     integer case_cut;
+    integer case_cut_beats;
     integer case_snp_end;
     integer case_cfg_end;
 
@@ -930,6 +937,8 @@ module ulc_tb;
         if (case_name != name) load_case(name);
         plan_after_case = 1'b0;
         case_cut = (symbols > 0 && symbols < n_sos) ? sos_list[symbols] : n_smp;
+        case_cut_beats = 0;
+        for (int i = 0; i < case_cut; i++) if (!smp_mem[i][98]) case_cut_beats = case_cut_beats + 1;
         case_snp_end = 0;
         while (case_snp_end < n_snp && 32'(snp_mem[case_snp_end][63:42]) < case_cut)
             case_snp_end = case_snp_end + 1;
@@ -1007,9 +1016,9 @@ module ulc_tb;
         while (cfg_active && cfg_next < cfg_end) @(negedge clk);
         wait_drain();
         if (snp_next != snp_end) fail($sformatf("%0d of %0d case snapshots accepted", snp_next, snp_end));
-        if (case_out_beats != case_cut)
+        if (case_out_beats != case_cut_beats)
             fail($sformatf("case %s: %0d combined beats received, %0d expected", case_name, case_out_beats,
-                           case_cut));
+                           case_cut_beats));
         snp_mode = SNP_IDLE;
         cfg_active = 1'b0;
         if (!finished) $display("case %s: %0d beats, %0d checked, %0d snapshots, latency %0d", case_name, case_out_beats,
@@ -1097,12 +1106,17 @@ module ulc_tb;
             if (case_next >= case_end || gap_allowed()) begin
                 drive_garbage_samples();
             end else begin
-                smp_valid = 1'b1;
-                smp_dmrs = smp_mem[case_next][97];
-                smp_sos = smp_mem[case_next][96];
-                smp_data = smp_mem[case_next][95:0];
-                drv_rule = RULE_CASE;
-                drv_case_idx = case_next;
+                if (case_next == 0) case_origin = cycle + 1;
+                if (smp_mem[case_next][98]) begin
+                    drive_garbage_samples();
+                end else begin
+                    smp_valid = 1'b1;
+                    smp_dmrs = smp_mem[case_next][97];
+                    smp_sos = smp_mem[case_next][96];
+                    smp_data = smp_mem[case_next][95:0];
+                    drv_rule = RULE_CASE;
+                    drv_case_idx = case_next;
+                end
                 case_next = case_next + 1;
                 if (case_next == case_end) begin
                     case_last_beat_ns = $realtime;
@@ -1456,6 +1470,10 @@ module ulc_tb;
         if (snp_ready && good_low_cycles >= 12) fail("snp_ready high while pwr_good is low");
         if (pwr_req && cycle >= pwr_req_block_from) fail("pwr_req high while no power-up was requested");
 
+        // write responses at the pins
+        if (s_axi_bvalid && !bvalid_before) bvalid_rise_cycle = cycle;
+        bvalid_before = s_axi_bvalid;
+
         // supply
         if (pwr_good !== good_before) good_change_cycle = cycle;
         good_before = pwr_good;
@@ -1504,8 +1522,9 @@ module ulc_tb;
             if (cfg_active && cfg_next < cfg_end && smp_mode == SRC_CASE &&
                 32'(cfg_mem[cfg_next][71:48]) < case_next) begin
                 cp_write(cfg_mem[cfg_next][44:32], cfg_mem[cfg_next][31:0], 4'hF, ok);
-                note($sformatf("case write 0x%03x = 0x%08x at beat %0d, response at cycle %0d", cfg_mem[cfg_next][44:32],
-                               cfg_mem[cfg_next][31:0], cfg_mem[cfg_next][71:48], cp_b_cycle));
+                note($sformatf("case write 0x%03x = 0x%08x at beat %0d, bvalid at cycle %0d, %0d cycles after the beat",
+                               cfg_mem[cfg_next][44:32], cfg_mem[cfg_next][31:0], cfg_mem[cfg_next][71:48],
+                               bvalid_rise_cycle, bvalid_rise_cycle - case_origin - 32'(cfg_mem[cfg_next][71:48])));
                 if (ok) cfg_next = cfg_next + 1;
                 else cfg_active = 1'b0;
             end
@@ -1680,8 +1699,13 @@ module ulc_tb;
         check_idle_readback(0);
     endtask
 
+    // The crossbar keeps the last beam table through a power cycle, and
+    // spread sends snapshots 32 cycles after its first beat, where a beam
+    // change taken at that symbol forbids them. rst_n therefore returns the
+    // table to its reset values after straddle. The spread case carries its
+    // own idle cycles, so it runs without random gaps.
     task automatic test_gaps();
-        watchdog_cycles = 60000;
+        watchdog_cycles = 100000;
         initial_reset();
         case_prepare("straddle", 0, 1'b0);
         gap_pct = 15;
@@ -1690,6 +1714,17 @@ module ulc_tb;
         case_start();
         case_finish();
         gap_pct = 0;
+        initial_reset();
+        run_case("spread", 0, 1'b0);
+    endtask
+
+    task automatic test_beam();
+        watchdog_cycles = 80000;
+        initial_reset();
+        run_case("beam", 0, 1'b0);
+        run_case("takes", 0, 1'b0);
+        check_all_registers();
+        check_idle_readback(8);
     endtask
 
     task automatic start_short_case_with_tail(input integer tail_symbols);
@@ -2532,6 +2567,9 @@ module ulc_tb;
         cfg_active = 1'b0;
         cfg_next = 0;
         cfg_end = 0;
+        bvalid_before = 1'b0;
+        bvalid_rise_cycle = 0;
+        case_origin = 0;
         rst_low_before = 1'b0;
         ctrl_low_before = 1'b0;
         rst_fall = 0;
@@ -2602,7 +2640,7 @@ module ulc_tb;
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "workload") begin test_workload(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "burst") begin test_burst(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "straddle") begin test_case_only("straddle"); pass(); end end
-    initial begin while (!bench_ready) @(negedge clk); if (test_name == "beam") begin test_case_only("beam"); pass(); end end
+    initial begin while (!bench_ready) @(negedge clk); if (test_name == "beam") begin test_beam(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "tracker") begin test_tracker(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "gaps") begin test_gaps(); pass(); end end
     initial begin while (!bench_ready) @(negedge clk); if (test_name == "reset_core") begin test_reset_core(); pass(); end end
