@@ -250,6 +250,10 @@ the first beat of symbol 5,                            (entry 53)
 before its spread first
 subcarrier is complete, holds
 back no earlier write
+Second snapshots from the cycle    takes, 6            2,020 of lines 9,920 to 12,315,
+after the first beat of symbol 6,                      users of the twelve tracks (weights
+whose first subcarrier is                              included in symbol 6)
+spread, stay out of its weights
 A snapshot 33 cycles after the     takes, 8            205, 14,724 to 16,356, user 3,
 first beat of the take symbol                          subband 0 (the track stays invalid)
 initializes the track on the new
@@ -263,7 +267,12 @@ its weights                                            1,640 in each of symbols 
 =================================  ==================  ====================================
 
 A run stops at its first mismatch, so *beam* fails at line 2,565 of
-``takes`` and *gaps* at line 0 of ``spread`` on that RTL.
+``takes`` and *gaps* at line 0 of ``spread`` on that RTL. The second snapshots
+of symbol 6 also catch two mutants of the RTL of commit 8523efd that the other
+checks leave alive: a weight write kept although a symbol started after its
+update issued (``update_drop`` stuck at 0), and a start lost while the update
+is in its first in-flight context. These fail *beam* at lines 9,920 and 9,925
+of ``takes``.
 
 2.2 Reset Runs
 --------------

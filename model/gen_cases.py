@@ -549,6 +549,15 @@ def build_takes():
     # subcarrier.
     change(start(7) - 2150, 3, 0)
     case.snapshot(start(7) + 33, (3, 0, 0))
+
+    # Twelve tracks get a second snapshot from the cycle after the first beat
+    # of symbol 6, so that their updates issue on both sides of its start
+    # while its spread first subcarrier arrives. None of them may reach the
+    # weights of symbol 6.
+    early = ([(user, 0, 0) for user in (0, 4, 8, 12)]
+             + [(user, 3, 0) for user in (2, 7, 10, 15)]
+             + [(user, 1, 1) for user in (0, 4, 8, 12)])
+    case.group(start(6) + 1, rotated(early))
     return case, {}
 
 
