@@ -272,7 +272,9 @@ of symbol 6 also catch two mutants of the RTL of commit 8523efd that the other
 checks leave alive: a weight write kept although a symbol started after its
 update issued (``update_drop`` stuck at 0), and a start lost while the update
 is in its first in-flight context. These fail *beam* at lines 9,920 and 9,925
-of ``takes``.
+of ``takes``. As in the *tracker* cases, the second snapshots lie outside the
+estimator's rule of one snapshot per track and DMRS symbol, and section 4.3 of
+the specification defines their result.
 
 2.2 Reset Runs
 --------------
@@ -286,6 +288,21 @@ the write taken before the read and the read returning the new value, the
 snapshot never accepted, all user outputs zero, every register at its reset
 value, state OFF, and then runs the short case with a power-up while
 ``pwr_good`` of the previous session is still high (board fall delay 5 us).
+
+*reset_core* then checks that the first symbol after ``rst_n`` uses the reset
+beam table. All 64 ``BEAM_TABLE`` entries are written to beams other than their
+reset values and left for 200 cycles, the board fall delay is cut to 100 ns,
+and ``rst_n`` is asserted for 24 cycles. A DMRS symbol of 400 subcarriers
+starts with its ``smp_sos`` beat 4 cycles after the release, the first cycle in
+which it must be accepted. The trackers are powered up as soon as the control
+port answers, and one snapshot per user (subband 0, random slot) is accepted in
+that symbol, the last one 405 cycles after its first beat. The next symbol of
+6 subcarriers is compared with the bench's own expectation from the reset
+table. The check lengthens the run from 13 us to 18 us. In a copy of the RTL
+without the core reset of the crossbar's settled table, all 16 users read zero
+in every beat of the second symbol and the run failed at its first beat. A
+copy of the bench that moved the symbol start failed on that RTL for every
+start from 4 to 34 cycles after the release.
 
 *reset_ctrl* holds the snapshot port back-pressured by full-rate random
 snapshots and asserts ``ctrl_rst_n`` for 12 cycles. The stream continues.
@@ -619,32 +636,36 @@ names, with no mutant. A BIST mutant that shows only with a failing memory
 therefore stays a survivor, even where a fault entry would reveal it.
 
 The partition configuration (``signoff/ulc_part.toml``) draws its own mutants
-from the partition's modules and applies each to all four partitions. With
-the runs of this revision it catches 25 of 30 over all modules, below the bar
-of 26, and 19 of 20 in control logic (bar 14). The *tracker* run catches
-mutants 20, 26 and 109 of that draw. The *bist* run now also catches mutant
-92 (``element_end`` of the bank-1 BIST engine stuck at 1). Each element then
+from the partition's modules and applies each to all four partitions. On
+commit 0934cc2 it catches 25 of 30 over all modules, below the bar of 26, and
+19 of 20 in control logic (bar 14), where one more is proved equivalent. The
+*beam* run catches mutant 20 (a symbol start lost while an update is in its
+first in-flight context) with the second snapshots of symbol 6 of ``takes``.
+The *bist* run catches mutant 93 (``element_end`` of the bank-1 BIST engine
+stuck at 1). Each element then
 covers one word, and the first descending element reads word 127 before the
 test has written it. That word holds the weights of tracks 191 and 255
 (section 2.3), so the run reports FAIL bits 0x9240 (weight bank 1 of every
 partition).
 
-The survivors are listed below. Mutants 1, 3, 19 and 28 change no output in
-any state that the top can reach, mutant 4 shows only with a failing memory,
-and mutant 107 only where the interface specification allows either result.
-This draw cannot reach the bar of 26 by better tests. Mutant 107 belongs to
-the control draw, so only 1, 3, 4, 19 and 28 count against the bar of 26.
+The survivors are listed below. They are the survivors of the draw on the
+RTL of commit d9fd8ed, where mutants 21, 29 and 109 were numbered 19, 28 and
+107. Mutants 1, 3, 21 and 29 change no output in any state that the top can
+reach, mutant 4 shows only with a failing memory, and mutant 109 only where
+the interface specification allows either result. This draw cannot reach the
+bar of 26 by better tests. Mutant 109 belongs to the control draw, so only 1,
+3, 4, 21 and 29 count against the bar of 26.
 
-A further search for an observable difference ran each of these mutants with
-the *workload*, *tracker* and *bist* runs. Every log matched the healthy one
-line for line (26,229 symbol cycles, 4 sweep collisions, 2,741 BIST cycles).
-In a separate bench of the BIST engine with a plain memory, mutant 4
-shortened the bank engine from 1,281 to 1,154 cycles, but the state SRAM
-engine takes 2,561 and ``bist_done`` is the AND of the partition's three
-engines, so the pin rose in the same cycle. The read data of bank 1 was the
-same in every cycle. A separate bench of the bank clear with mutant 28 gave
-``clear_done`` 128 cycles after reset in both cases, with every word of both
-banks zero.
+A further search for an observable difference ran each of these mutants on the
+RTL of commit d9fd8ed with the *workload*, *tracker* and *bist* runs. Every log
+matched the healthy one line for line (26,229 symbol cycles, 4 sweep
+collisions, 2,741 BIST cycles). In a separate bench of the BIST engine with a
+plain memory, mutant 4 shortened the bank engine from 1,281 to 1,154 cycles,
+but the state SRAM engine takes 2,561 and ``bist_done`` is the AND of the
+partition's three engines, so the pin rose in the same cycle. The read data of
+bank 1 was the same in every cycle. A separate bench of the bank clear with
+mutant 29 gave ``clear_done`` 128 cycles after reset in both cases, with every
+word of both banks zero.
 
 A bench-side fault was also tried for mutant 4. A second BIST in the *bist*
 run, with the coupling fault of section 5 emulated on weight bank 1 of
@@ -678,18 +699,18 @@ Mutant     Change and why no run detects it
            zero to every word, so with a healthy memory every read of the
            last element returns zero. Only a fault that the last read pass
            alone finds shows it, such as the coupling fault of section 5.
-19         Bit 2 of the register ``gain_k1_c`` inverted at its output. The
+21         Bit 2 of the register ``gain_k1_c`` inverted at its output. The
            hold path takes the inverted output, so the bit toggles in every
            cycle after the load. The register is loaded in stage 8 and read
            only as the P11 operand in stage 10, two cycles later, when the
            value is correct again. The next load comes at least 5 cycles
            later.
-28         Bit 5 of ``clear_addr`` inverted after the reset multiplexer. The
+29         Bit 5 of ``clear_addr`` inverted after the reset multiplexer. The
            clear starts at 32 and steps by x' = (x + 1) XOR 32. This visits all
            128 words and reaches 127 on the 128th cycle, as the plain count
            does, so the same zeros are written and ``part_ready`` rises in
            the same cycle. The toggling address after the clear is not used.
-107        ``pred_p22_sq`` loaded in every cycle but stage 12 (control draw).
+109        ``pred_p22_sq`` loaded in every cycle but stage 12 (control draw).
            Its only reader is stage 14, which then sees the product of stage
            13. ``p22_upd`` holds from stage 12 until the next update's stage
            11, so the value differs only if ``SPACING`` changes between

@@ -1746,6 +1746,64 @@ module ulc_tb;
         if (cp_ar_cycle <= cp_b_cycle) fail("read taken before the write presented with it had completed");
     endtask
 
+    // The crossbar keeps a settled copy of the beam table in the core domain
+    // and reloads it only well after the control reset ends. A symbol that
+    // starts at the earliest accepted cycle after rst_n must still take the
+    // reset table, or the next symbol sees a beam change and drops the tracks
+    // initialized in the first.
+    task automatic reset_table_check();
+        integer track;
+        integer first_sos;
+        reg     ok;
+
+        // beams away from their reset values, settled
+        for (int e = 0; e < 64; e++) begin
+            cp_write(A_BEAM + 13'(4 * e), 32'((2 * (e / 4) + e % 4 + $urandom_range(1, 31)) % 32), 4'hF, ok);
+            if (!ok) fail("BEAM_TABLE write before rst_n was cut");
+        end
+        wait_cycles(200);
+
+        // The supply must have been seen low before the controller leaves
+        // OFF, so the fall delay is cut to let the power-up start inside the
+        // first symbol.
+        u_board.set_delays(200.0, 100.0);
+        pulse_reset(1'b1, 1'b0, 24, 0);
+
+        // first symbol at the fourth cycle after the release
+        plan_clear();
+        plan_add(1'b1, 1'b1, 400, 0, RULE_ZERO);
+        plan_add(1'b1, 1'b0, 6, 0, RULE_MINI);
+        wait_cycles(3);
+        plan_start();
+        request_power();
+        wait_state(S_ON, 2000);
+        expect_snp_ready(64);
+
+        // one track per user, subband 0, partitions rotated
+        for (int i = 0; i < 16; i++) begin
+            track = (4 * (i % 4) + i / 4) * 64 + $urandom_range(3) * 16;
+            list_data[i] = {10'(track), $urandom};
+        end
+        list_n = 16;
+        list_i = 0;
+        list_after = -1;
+        snp_hold = 1'b0;
+        mini_on = 1'b1;
+        snp_mode = SNP_LIST;
+        wait_drain();
+        mini_on = 1'b0;
+        snp_mode = SNP_IDLE;
+
+        first_sos = plan_first_sos_cycle + 1;
+        if (first_sos - rst_rise < 4 || first_sos - rst_rise > 8)
+            fail($sformatf("first symbol after rst_n started %0d cycles after the release", first_sos - rst_rise));
+        if (list_i != list_n) fail("snapshots of the first symbol after rst_n not accepted");
+        if (last_accept_cycle + 32 > first_sos + 8 * 400)
+            fail("snapshots of the first symbol after rst_n accepted too late for the check");
+        note($sformatf("symbol start %0d cycles after rst_n, snapshots done %0d cycles after it",
+                       first_sos - rst_rise, last_accept_cycle - first_sos));
+    endtask
+
     task automatic test_reset_core();
         integer accepted;
         watchdog_cycles = 80000;
@@ -1796,6 +1854,8 @@ module ulc_tb;
         // the supply is still up from the last session
         if (!pwr_good) fail("board supply already off; the quick power-up is not exercised");
         run_case(SHORT_CASE, SHORT_SYMBOLS, 1'b0);
+
+        reset_table_check();
     endtask
 
     task automatic test_reset_ctrl();
