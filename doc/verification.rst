@@ -295,14 +295,18 @@ reset values and left for 200 cycles, the board fall delay is cut to 100 ns,
 and ``rst_n`` is asserted for 24 cycles. A DMRS symbol of 400 subcarriers
 starts with its ``smp_sos`` beat 4 cycles after the release, the first cycle in
 which it must be accepted. The trackers are powered up as soon as the control
-port answers, and one snapshot per user (subband 0, random slot) is accepted in
-that symbol, the last one 405 cycles after its first beat. The next symbol of
-6 subcarriers is compared with the bench's own expectation from the reset
-table. The check lengthens the run from 13 us to 18 us. In a copy of the RTL
-without the core reset of the crossbar's settled table, all 16 users read zero
-in every beat of the second symbol and the run failed at its first beat. A
-copy of the bench that moved the symbol start failed on that RTL for every
-start from 4 to 34 cycles after the release.
+port answers, and one snapshot for each of the 64 (user, slot) pairs of
+subband 0 is accepted in that symbol, the last one 465 cycles after its first
+beat. The next symbol of 6 subcarriers is compared with the bench's own
+expectation from the reset table. The check lengthens the run from 13 us to
+18 us. A first form of the check sent one snapshot per user, with a random
+slot. In a copy of the RTL without the core reset of the crossbar's settled
+table, all 16 users then read zero in every beat of the second symbol and the
+run failed at its first beat, and a copy of the bench that moved the symbol
+start failed on that RTL for every start from 4 to 34 cycles after the
+release. Mutant 2 of the top's draw (section 6), the same reset removed where
+the sign-off command places it, survived that form and is caught by the
+present one.
 
 *reset_ctrl* holds the snapshot port back-pressured by full-rate random
 snapshots and asserts ``ctrl_rst_n`` for 12 cycles. The stream continues.
@@ -581,17 +585,18 @@ read in the descending pass. The partition's entries name the item
 6 Mutants
 =========
 
-``make test`` runs the mutants of the sign-off command on these runs. The run
-with *tracker* caught 29 of 30 mutants over all modules and 14 of 20 in
-control logic, against bars of 26 and 14. The *tracker* run catches mutants 0,
-25 and 28, which no earlier run caught. Mutant 28 (the sweep's in-flight match
-of context 0 stuck at 0 in partition 2) fails three symbols of ``inflight``,
-which shows that the DR-7 collision (ULC Design Review, DR-7) is
-exercised.
+``make test`` runs the mutants of the sign-off command on these runs. On
+commit 8523efd's RTL with the bench of this revision, the top's draw is
+caught 29 of 30 over all modules and 18 of 20 in control logic, against bars
+of 26 and 14. *reset_core* catches mutant 2 (the core reset of the crossbar's
+settled beam table removed) with the check of section 2.2. The sweep
+collisions of DR-7 (ULC Design Review, DR-7) are counted by *tracker*
+(``bench_sweep_collisions``, 4).
 
 The survivors are listed below. None of them can be caught at the pins of the
 present RTL with healthy memories. The sign-off command could not prove them
-equivalent, so they count as survivors.
+equivalent, so they count as survivors. Mutants 21, 97 and 98 were
+survivors 21, 95 and 96 of the draw on the RTL of commit d9fd8ed.
 
 =========  ===================================================================
 Mutant     Change and why no run detects it
@@ -599,34 +604,21 @@ Mutant     Change and why no run detects it
 21         Status clamp enable inverted on ``scan_out`` bit 5 (partition 1).
            The partition drives ``scan_out`` as zero until the chains are
            stitched, so the clamp output is zero either way.
-95         Busy kept set in the drain element of a bank BIST engine
+97         Busy kept set in the drain element of a bank BIST engine
            (partition 1). The busy output is unconnected, the memory enable
            is already off in that element, and the partition reset after the
            test clears the engine.
-96         Second-operation flag of the state-SRAM BIST engine of partition 0
+98         Second-operation flag of the state-SRAM BIST engine of partition 0
            stuck at 1. The engine then writes only and never compares. With
            healthy memories the test ends at the same cycle with the same
            status, because the snapshot buffer engines take longer.
-104        FAIL term of ``supply_off`` inverted. The flag ``supply_seen_low`` is
-           then set on entry into FAIL instead of in FAIL. FAIL is entered only
-           with ``pwr_good`` seen low and left only with it low, so the flag is
-           set in OFF either way.
-105        ``h_new_d`` loaded in every cycle but stage 14 (partition 1). At an
-           issue interval of 5 (``TRK_MULTS`` = 3) ``h_new_c`` keeps the
-           value of the same update until after its write-back, so the state
-           word written back is the same.
-106        Track register of the forward stage of partition 3 loaded in every
-           cycle. It still takes the snapshot's track in the handshake cycle,
-           and the partition uses it only together with ``fwd_valid``.
-107        BIST FAIL bits never captured. They are zero with healthy memories.
 =========  ===================================================================
 
-Mutants 96 and 107 show only with a failing memory. In a run outside the
-committed checks, with bit 10 stuck in the models of ``fakeram7_256x32`` and
-``fakeram_256x128``, the *bist* run reported FAIL bits 0x249F without a mutant, 0x248F with mutant 96
-(macro 4 missing) and passed with mutant 107. The control bar is met with no
-margin, and all six control survivors are of the kinds above, so further
-stimulus will not raise it.
+Mutant 98 shows only with a failing memory. In a run outside the committed
+checks, on the RTL of commit d9fd8ed where it was mutant 96, with bit 10 stuck
+in the models of ``fakeram7_256x32`` and ``fakeram_256x128``, the *bist* run
+reported FAIL bits 0x249F without a mutant and 0x248F with the mutant (macro 4
+missing).
 
 The ``[[fault]]`` entries of section 5 take no part in the mutant runs. The
 mutants check builds the bench once with the project's own memory models and

@@ -1779,12 +1779,12 @@ module ulc_tb;
         wait_state(S_ON, 2000);
         expect_snp_ready(64);
 
-        // one track per user, subband 0, partitions rotated
-        for (int i = 0; i < 16; i++) begin
-            track = (4 * (i % 4) + i / 4) * 64 + $urandom_range(3) * 16;
+        // every slot of every user, subband 0, partitions rotated
+        for (int i = 0; i < 64; i++) begin
+            track = (4 * (i % 4) + (i / 4) % 4) * 64 + (i / 16) * 16;
             list_data[i] = {10'(track), $urandom};
         end
-        list_n = 16;
+        list_n = 64;
         list_i = 0;
         list_after = -1;
         snp_hold = 1'b0;
