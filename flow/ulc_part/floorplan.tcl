@@ -39,6 +39,15 @@ foreach inst [$block getInsts] {
     }
 }
 set core_width [expr {ceil(($cell_area * $cell_growth + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
+
+# The core is at most 98.388 um wide, as in release runs 2 to 4, so that the
+# four partitions, their channels and the band keep the top's die at
+# 419.472 x 182.250 um, under its 76,500 um2 goal. The netlist of commit
+# 8523efd asks for 99.036 um at 54%, and gets 54.3%.
+set core_width_max 98.388
+if {$core_width > $core_width_max} {
+    set core_width $core_width_max
+}
 utl::info FLW 140 [format "Cells %.0f um2, macros %.0f um2, core %.3f x %.3f um." \
     $cell_area $macro_area $core_width $core_height]
 
