@@ -17,7 +17,9 @@ Verification: Top-Level Testbench, section 2) and are run by ``make test``.
 Four-state runs are the gate-level checks (ULC Gate-Level Checks: Power
 Cycling, Reset and BIST). They pass on the final netlists of release run 2
 (runs part-11 and top-14, commit fa448e8), whose results are recorded in
-``runs/closure_12.rst``.
+``runs/closure_12.rst``. On those of release run 6 (runs part-15 and top-18,
+commit 9b10aa3) they fail on an unknown value of the crossbar's settled beam
+table (``runs/closure_15.rst``).
 
 The findings are listed below with the fix and the run that covers each.
 

@@ -75,23 +75,20 @@ with the SPEF of the same run.
 
 A fresh session that reads the written SDC on the hand-off netlist must find
 the worst slacks of the original SDC to within 0.001 ps. The slacks of the
-hand-off made from the final databases of release run 2 (runs part-11
-and top-14, commit fa448e8) are listed below, in ps at SS. Hold is signed
+hand-off made from the final databases of release run 6 (runs part-15
+and top-18, commit 9b10aa3) are listed below, in ps at SS. Hold is signed
 off at FF, so the hold column only serves the comparison.
 
 ===============  =======  =========  ==========  =========  ==========
 Level            Mode     Setup      Setup       Hold       Hold
                           original   written     original   written
 ===============  =======  =========  ==========  =========  ==========
-``ulc_part``     func     45.87      45.87       25.90      25.90
-``ulc_part``     shift    3,633.99   3,633.99    25.90      25.90
-``ulc_top``      func     79.96      79.96       -1.71      -1.71
-``ulc_top``      trkoff   79.96      79.96       -1.71      -1.71
-``ulc_top``      shift    765.80     765.80      -1.71      -1.71
+``ulc_part``     func     27.11      27.11       13.55      13.55
+``ulc_part``     shift    3,656.68   3,656.68    13.55      13.55
+``ulc_top``      func     90.18      90.18       14.77      14.77
+``ulc_top``      trkoff   90.18      90.18       14.77      14.77
+``ulc_top``      shift    783.41     783.41      14.77      14.77
 ===============  =======  =========  ==========  =========  ==========
-
-The top's hold miss at SS (-1.71 ps, one scan input of ``read_bank[305]``)
-is a miss of sign-off too, and is listed as pending in the README.
 
 2.3 Pin Order and Bump Map
 --------------------------
@@ -133,10 +130,10 @@ Static drop (section 5.3)  5 mW for each ``fakeram_256x128`` and 2 mW for each
 ``make handoff`` checks the views as listed below. A check that cannot run
 stops it at once. A failed check ends it with an error after the folder and
 its manifest are written. The results are those of the hand-off made from the
-final databases of release run 2 (runs part-11 and top-14, commit fa448e8).
+final databases of release run 6 (runs part-15 and top-18, commit 9b10aa3).
 
 ==========  ============================================  ====================
-Check       Condition                                     release run 2
+Check       Condition                                     release run 6
 ==========  ============================================  ====================
 gds         every cell of the partition GDS is in the     pass
             top GDS with the same geometry, and the

@@ -658,20 +658,19 @@ their partition, out of the crossbar's path to the collection unit. The south
 pins lie at 30 to 50% (``smp_``), 53 to 62% (``snp_``) and 76 to 96% (``cmb_``)
 of the die width.
 
-8.1 Floorplan at RTL Freeze
----------------------------
+8.1 Built Floorplan
+-------------------
 
-The outlines and utilizations that the floorplan reaches with the frozen RTL
-are listed below. The figures come from release run 2 (runs part-11 and
-top-14, commit fa448e8). Utilization counts cells, taps and macros over the
-core, without fill and decap, and the top's counts the partitions as
-macros.
+The outlines and utilizations of the built design are listed below. The
+figures come from release run 6 (runs part-15 and top-18, commit 9b10aa3).
+Utilization counts cells, taps and macros over the core, without fill and
+decap, and the top's counts the partitions as macros.
 
 ============  ====================  ====================  ==============
 Level         Die (um)              Core (um)             Utilization
 ============  ====================  ====================  ==============
-``ulc_part``  100.548 x 126.090     98.388 x 123.930      53.97% routed
-``ulc_top``   419.472 x 182.250     417.312 x 180.090     73.8% routed
+``ulc_part``  100.548 x 126.090     98.388 x 123.930      54.40% routed
+``ulc_top``   419.472 x 182.250     417.312 x 180.090     74.5% routed
 ============  ====================  ====================  ==============
 
 The partition's core is sized at the floorplan for 54% of the scan
@@ -680,8 +679,10 @@ The clock tree and its hold buffers, most of them on the shift paths
 between neighbouring scan flops, grew the cell area by 5.4% in run part-6,
 whose core was sized without that allowance and ended at 55.95%. On the
 clock-gated netlist the cells and taps grew by about 8% (run part-8, 7%
-allowed, 54.25% routed), so the allowance is 8%, which widens the core by
-0.594 um; the routed partition stands at 53.97%. The weight banks stand
+allowed, 54.25% routed), so the allowance is 8%. The core is held at most
+98.388 um wide, so that the top keeps its die goal of 76,500 um2. The
+netlist of the present RTL asks for 99.036 um at 54% with that allowance,
+and the routed partition stands at 54.40%, over the plan's 54%. The weight banks stand
 0.572 um west of the core's east edge, where four whole pairs of M5 straps
 (VDD_TRK and VSS) cross each bank; flush with the edge, three pairs crossed
 it and the drop on VDD_TRK read 0.506% (run part-9).
@@ -754,7 +755,10 @@ cycles for the 256 updates of a partition's DMRS set.
 
 Release 1.0 is the design at commit fa448e8, built from a clean checkout
 with an empty build folder by one ``make signoff`` and one ``make handoff``
-(release run 2, ``runs/closure_12.rst``). It consists of:
+(release run 2, ``runs/closure_12.rst``). It predates the RTL of commit
+8523efd, which sections 4.5 and 4.6 describe. Release run 6 (commit 9b10aa3,
+``runs/closure_15.rst``) builds the present RTL but fails the four-state
+runs, so no later release is declared. Release 1.0 consists of:
 
 - the RTL of both levels, frozen at commit 154de91 with the style pass over
   ``rtl/part`` (a5294b1), and the bench, models and test cases;

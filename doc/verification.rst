@@ -748,32 +748,31 @@ The project's own checks cover what the sign-off command does not. Each
 runs from ``make`` and fails on a missing input, an unreadable report or a
 missed target. Their benches are described in ``tb/gate/ulc_gate_checks.rst``
 and ``tb/measure/README.rst``. The results below come from the final
-netlists and databases of release run 2 (runs part-11 and top-14, commit
-fa448e8), in the ``make signoff`` run recorded in ``runs/closure_12.rst``.
+netlists and databases of release run 6 (runs part-15 and top-18, commit
+9b10aa3), in the ``make signoff`` run recorded in ``runs/closure_15.rst``.
 
 ===========================  ==========================  ========================================
 Check                        Target                      Result
 ===========================  ==========================  ========================================
-``make gate-bist``           all 16 SRAMs pass           PASS, ``BIST_STATUS`` 0x00000002, 3,259
-                                                         cycles
-``make gate-power_cycle``    no unknown at the top, one  PASS, 4,684 cycles, 3,200 beats
-                             symbol passes               compared
-``make gate-reset_x``        no unknown output or top    PASS, 6,325 cycles
+``make gate-bist``           all 16 SRAMs pass           FAIL: ``u_crossbar.beam_settled`` unknown
+                                                         again at cycle 66
+``make gate-power_cycle``    no unknown at the top, one  FAIL: the same at cycle 57
+                             symbol passes
+``make gate-reset_x``        no unknown output or top    FAIL: the same at cycle 52
                              register, registers reset,
                              first access after every
                              reset
-``make gate-faults``         each faulty copy fails      PASS, all three fail as expected
-``make scan-shift``          every chain shifts          PASS, partition 4 chains (2,050 bits),
-                                                         top 20 chains (14,457 bits)
+``make gate-faults``         each faulty copy fails      not judged, the healthy runs fail
+``make scan-shift``          every chain shifts          PASS, partition 4 chains (2,048 bits),
+                                                         top 20 chains (15,953 bits)
 ``make measure``             weight latency 24, DMRS     21 (burst), 18 (workload), 1,294 cycles
                              update 2,000                (workload), 1,446 (burst): PASS
-``make measure``             SLVT 25%, channels 10 um,   PASS: SLVT 19.31% partition, 9.85% top,
-                             utilization 54%             18.01% block; widest channel 2.118 um
-                                                         partition, 4.332 um top; utilization
-                                                         53.97%
-``make flat-sta``            no negative slack           FAIL: setup +45.9 ps at SS; hold -3.1 ps
-                                                         at FF in func, -2.2 ps in trkoff and
-                                                         shift
+``make measure``             SLVT 25%, channels 10 um,   FAIL: utilization 54.40%; SLVT 17.17%
+                             utilization 54%             partition, 10.68% top, 16.17% block and
+                                                         every channel pass
+``make flat-sta``            no negative slack           FAIL: setup +27.1 ps at SS; hold +0.2 ps
+                                                         at FF in func, +5.6 ps in trkoff, -0.3
+                                                         ps in shift
 ===========================  ==========================  ========================================
 
 The gate-level bench also fails any cycle in which ``scan_out`` is not 0

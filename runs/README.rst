@@ -50,6 +50,10 @@ part-12    RTL, 32.3k       GDS, sign-off     +45.9   0       +8.9    0         
 top-15     RTL, 18.2k       ECO, stopped      +80.5   n/a     -31.8   0          0      n/a    417.3 x 180.1
 part-13    RTL, 32.3k       GDS, sign-off     +45.9   0       +8.9    0          0      54.0%  98.4 x 123.9
 top-16     RTL, 18.2k       GDS, sign-off     +79.2   0       +6.9    0          0      73.9%  417.3 x 180.1
+part-14    RTL, 32.7k       GDS, sign-off     +42.5   0       +11.4   0          0      53.9%  99.0 x 123.9
+top-17     RTL, 21.4k       detailed route    +32.9   n/a     -96.8   0          n/a    n/a    419.9 x 180.1
+part-15    RTL, 32.7k       GDS, sign-off     +27.1   0       +6.0    0          0      54.4%  98.4 x 123.9
+top-18     RTL, 21.4k       GDS, sign-off     +90.2   0       +5.6    0          0      74.5%  417.3 x 180.1
 =========  ===============  ================  ======  ======  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -107,6 +111,15 @@ reached its ECO. Run part-13 gave the figures of part-12 exactly. Run
 top-16's figures are those of its sign-off; its hold figure is the worst of
 every mode and corner (shift at FF).
 
+Runs part-14 and top-17 are the first on the RTL of commit 8523efd
+(``closure_15.rst``). Run part-14's core came out 99.036 um wide, which made
+the top's die 76,921 um2, over its goal, so run top-17 was stopped in its
+detailed route. Its figures are those of its global route at SS. Runs
+part-15 and top-18 are release run 6, built from a clean clone of commit
+9b10aa3, with the partition's core held at 98.388 um. Their figures are
+those of the sign-off of both levels, and run top-18's hold figure is the
+worst of every mode and corner.
+
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
 changed between the runs part-1 to part-4, so their netlists differ. Run
@@ -145,6 +158,7 @@ Record                               Subject
 ``closure_12.rst``                   release run 2, flow timing as sign-off reads it
 ``closure_13.rst``                   release run 3, centred clock leaves, ECO margin and retry
 ``closure_14.rst``                   release run 4, the ECO route after DRT-1231, top misses closed
+``closure_15.rst``                   beam-table takes and symbol starts, release run 6
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
@@ -152,6 +166,7 @@ Record                               Subject
 weight banks in the north-east, tracker flops blue, extrapolator green, lane 0
 orange, lane 1 magenta, gates olive). ``top_place.png`` is the placed top of
 run top-3 (partitions and snapshot buffers grey, staging and crossbar blue,
-snapshot path green, collection orange, control red, gates olive). ``part_route.png`` is the routed partition of run part-13 and
-``top_route.png`` the routed top of run top-16, both of release run 4, with the signal wires coloured
-by layer (M2 blue, M3 green, M4 orange, M5 magenta, M6 cyan, M7 red).
+snapshot path green, collection orange, control red, gates olive).
+``part_route.png`` is the routed partition of run part-15 and
+``top_route.png`` the routed top of run top-18, both of release run 6, with
+the signal wires coloured by layer (M2 blue, M3 green, M4 orange, M5 magenta, M6 cyan, M7 red).
