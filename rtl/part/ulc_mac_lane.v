@@ -3,6 +3,7 @@
 // ============================================================================
 module ulc_mac_lane (
     input         clk,
+    input         rst_n,
     input  [23:0] sample,
     input         first,
     input  [19:0] weight,
@@ -51,8 +52,21 @@ module ulc_mac_lane (
         first_delay  <= {first_delay[1:0], first};
         real_product <= x_real * w_real - x_imag * w_imag;
         imag_product <= x_real * w_imag + x_imag * w_real;
-        acc_real     <= acc_real_base + real_product;
-        acc_imag     <= acc_imag_base + imag_product;
+    end
+
+    // The accumulators are the lane's only registers that feed back on
+    // themselves, so the partition reset clears them. Without it a bit left
+    // unknown by the power-up can stay unknown in four-state simulation,
+    // through gates that select between the accumulator and the rounding
+    // constant, while the first beat of every subcarrier sets it in silicon.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            acc_real <= 25'sd0;
+            acc_imag <= 25'sd0;
+        end else begin
+            acc_real <= acc_real_base + real_product;
+            acc_imag <= acc_imag_base + imag_product;
+        end
     end
 
     // round, shift and saturate

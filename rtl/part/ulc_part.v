@@ -424,6 +424,7 @@ module ulc_part #(
 
     ulc_mac_lane u_lane0 (
         .clk    (clk),
+        .rst_n  (reset_n),
         .sample (feed_sample0_reg),
         .first  (lane_first),
         .weight (lane0_weight),
@@ -433,6 +434,7 @@ module ulc_part #(
 
     ulc_mac_lane u_lane1 (
         .clk    (clk),
+        .rst_n  (reset_n),
         .sample (feed_sample1_reg),
         .first  (lane_first),
         .weight (lane1_weight),

@@ -67,8 +67,10 @@ module ulc_crossbar (
     // its response, so that a later write never holds it back. The settled
     // table then holds the writes answered at least 16 cycles before a
     // symbol's smp_sos beat by the time that symbol takes it. Writes are at
-    // least eight cycles apart, so three slots are enough.
-    assign write_capture = table_write && !table_write_seen;
+    // least eight cycles apart, so three slots are enough. The control reset
+    // masks the capture, because table_write keeps its value of before rst_n
+    // until the first clk_ctrl edge after the core reset.
+    assign write_capture = control_rst_n && table_write && !table_write_seen;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
@@ -108,8 +110,16 @@ module ulc_crossbar (
                 end
             end
 
+            // The slot's registers are reset too, although a free slot
+            // ignores them: a netlist that merges the capture into the
+            // count's reset logic otherwise keeps a bit unknown after a
+            // capture in four-state simulation.
             always @(posedge clk) begin
-                if (slot_capture[slot]) begin
+                if (!core_rst_n) begin
+                    age    <= 5'd0;
+                    target <= 6'd0;
+                    beam   <= 5'd0;
+                end else if (slot_capture[slot]) begin
                     age    <= 5'd0;
                     target <= table_entry;
                     beam   <= beam_pending[5*table_entry +: 5];
