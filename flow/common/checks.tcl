@@ -34,8 +34,76 @@ proc read_sdc_strict {file} {
 # The flow reads the functional SDC with the test ports free. Case analysis
 # would leave scan_en and test_mode unbuffered (repair_design skips constant
 # nets) and the shift paths without hold repair. Sign-off holds them again.
+#
+# A level may ask for more hold margin on some input ports than the repair
+# gives every path (INPUT_HOLD_MARGIN in ps, INPUT_HOLD_PORTS as port
+# patterns). Their minimum input delays are then read that much lower, in the
+# flow only. The SDC must give each minimum delay of those ports as
+# '-min VALUE PORTS'.
 proc read_flow_sdc {file} {
-    read_sdc_strict $file
+    set margin [expr {[info exists ::env(INPUT_HOLD_MARGIN)] ? $::env(INPUT_HOLD_MARGIN) : 0}]
+    if {$margin != 0} {
+        set ::flow_hold_ports {}
+        foreach pattern $::env(INPUT_HOLD_PORTS) {
+            set found [get_ports -quiet $pattern]
+            if {![llength $found]} {
+                utl::error FLW 114 "INPUT_HOLD_PORTS: $pattern matches no port."
+            }
+            foreach port $found {
+                lappend ::flow_hold_ports [get_full_name $port]
+            }
+        }
+        set ::flow_hold_margin $margin
+        set ::flow_hold_lowered [dict create]
+        rename ::set_input_delay ::flow_set_input_delay
+        proc ::set_input_delay {args} {
+            set index [lsearch -exact $args -min]
+            if {$index < 0} {
+                return [::flow_set_input_delay {*}$args]
+            }
+            set inside {}
+            set outside {}
+            foreach port [lindex $args end] {
+                if {[get_full_name $port] in $::flow_hold_ports} {
+                    lappend inside $port
+                } else {
+                    lappend outside $port
+                }
+            }
+            if {[llength $outside] || ![llength $inside]} {
+                ::flow_set_input_delay {*}[lrange $args 0 end-1] $outside
+            }
+            if {[llength $inside]} {
+                set value [lindex $args [expr {$index + 1}]]
+                if {![string is double -strict $value]} {
+                    utl::error FLW 111 "set_input_delay $args: no value after -min."
+                }
+                lset args [expr {$index + 1}] [expr {$value - $::flow_hold_margin}]
+                ::flow_set_input_delay {*}[lrange $args 0 end-1] $inside
+                foreach port $inside {
+                    dict set ::flow_hold_lowered [get_full_name $port] 1
+                }
+            }
+        }
+    }
+    set failed [catch {read_sdc_strict $file} message options]
+    if {$margin != 0} {
+        rename ::set_input_delay {}
+        rename ::flow_set_input_delay ::set_input_delay
+        set lowered [dict size $::flow_hold_lowered]
+        if {!$failed && $lowered != [llength $::flow_hold_ports]} {
+            set failed 1
+            set message "INPUT_HOLD_MARGIN lowered the minimum input delay of $lowered of the\
+                [llength $::flow_hold_ports] ports of INPUT_HOLD_PORTS."
+            set options {-code error}
+        }
+        if {!$failed} {
+            utl::info FLW 113 "Minimum input delay $margin ps lower on $lowered ports."
+        }
+    }
+    if {$failed} {
+        return -options $options $message
+    }
     foreach port {scan_en test_mode} {
         set found [get_ports -quiet $port]
         if {[llength $found]} {

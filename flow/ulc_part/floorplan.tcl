@@ -18,11 +18,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # final database: 4,262 um2 grew to 4,493 um2 (5.4%) with the scan, tree and
 # repair cells of run part-6, whose core sized on the floorplan's cells alone
 # ended at 55.95%. With 7% allowed, the cells of run part-8 grew from
-# 4,127 um2 to 4,447 um2 (7.75%) and the core ended at 54.25%. An 8%
-# allowance widens the core by 0.594 um, and the four partitions widen the
-# top by 2.376 um, which keeps its die under its 76,500 um2 outline.
+# 4,127 um2 to 4,447 um2 (7.75%) and the core ended at 54.25%. In run part-15
+# they grew from 4,166 um2 to about 4,506 um2 (8.2%), and the core, held at
+# 98.388 um, ended at 54.40%. A 9% allowance is therefore counted.
 set utilization 0.54
-set cell_growth 1.08
+set cell_growth 1.09
 set core_height [expr {459 * 0.270}]
 set site_width  0.054
 set margin      1.080
@@ -40,11 +40,10 @@ foreach inst [$block getInsts] {
 }
 set core_width [expr {ceil(($cell_area * $cell_growth + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
 
-# The core is at most 98.388 um wide, as in release runs 2 to 4, so that the
-# four partitions, their channels and the band keep the top's die at
-# 419.472 x 182.250 um, under its 76,500 um2 goal. The netlist of commit
-# 8523efd asks for 99.036 um at 54%, and gets 54.3%.
-set core_width_max 98.388
+# The core is at most 99.684 um wide, so that the four partitions, their
+# channels of 2.592 um (flow/ulc_top/floorplan.tcl) and the band keep the
+# top's die at 419.472 x 182.250 um, under its 76,500 um2 goal.
+set core_width_max 99.684
 if {$core_width > $core_width_max} {
     set core_width $core_width_max
 }

@@ -28,6 +28,14 @@ ulc_top_ENV += SLEW_MARGIN=20 ECO_HOLD_FLOOR=0
 # port registers (run top-14).
 ulc_top_ENV += ECO_HOLD_MARGIN=10
 
+# The sample and snapshot inputs get 8 ps more: flat timing counts their
+# budgets from a register near the mean clock arrival of the top's and the
+# partitions' registers, which lies later than the top's own, and read
+# snp_valid at -0.3 ps in shift at FF where sign-off read +5.7 ps (release
+# run 6). The flow lowers their minimum input delays by that much
+# (read_flow_sdc in flow/common/checks.tcl).
+ulc_top_ENV += INPUT_HOLD_MARGIN=8 INPUT_HOLD_PORTS='smp_* snp_valid snp_data*'
+
 # Hold passes (SDC:corners). With both corners loaded the control clock
 # took the slow corner's latency up to its clock gate at the fast corner
 # too, and the tree stage repaired a false hold miss of 27 ps on every path

@@ -63,7 +63,7 @@ set margin      1.080
 set site_width  0.054
 set row_height  0.270
 set band_rows   200
-set part_gap    [expr {80 * $site_width}]
+set part_gap    [expr {48 * $site_width}]
 
 set band_height [expr {$band_rows * $row_height}]
 set core_width  [expr {4 * $part_width + 3 * $part_gap + 2 * $site_width * 20}]
@@ -89,7 +89,10 @@ set part_y0 [expr {$core_y1 - $part_height}]
 # Partitions
 # ----------------------------------------------------------------------------
 # u_part0 in the west. The gaps hold no rows: they are narrower than the two
-# halos that cut the rows around the partitions.
+# halos that cut the rows around the partitions. No top wire needs them,
+# since every partition pin is on the south edge, so they are 2.592 um wide
+# (4.32 um up to run top-18), which leaves the partitions the width that
+# their 54% utilization asks for inside the die goal.
 
 set part_x0 {}
 foreach part $partitions {
