@@ -54,6 +54,9 @@ CLOCK_PERIOD_PS      := 1250
 CLOCK_GATE_MIN_FLOPS := 8
 
 -include $(wildcard flow/*/config.mk)
+# Settings of a level's ECO sessions alone (LEVEL_ECO_ENV), which follow the
+# level's own on their command line. Only the ECO stage's hash counts them.
+-include $(wildcard flow/*/eco.mk)
 
 SYNTH_SCRIPTS := flow/synth/synth.tcl flow/common/kit.mk
 OPEN_SCRIPTS  := flow/common/setup.tcl flow/common/kit.mk
@@ -99,9 +102,9 @@ view_session = $(call layout_env,$(1)) SDC_FUNC=flow/$(1).func.sdc VIEW_CORNER=$
 
 STAGE_SCRIPTS = $(OPEN_SCRIPTS) flow/common/checks.tcl $(LEVEL_SCRIPTS)
 
-# run_stage LEVEL, STAGE, SCRIPT
+# run_stage LEVEL, STAGE, SCRIPT[, SETTINGS]
 run_stage = rm -f $($(1)_DIR)/stamps/$(2).* && \
-    $(call layout_env,$(1)) openroad -exit -no_init -no_splash -threads $($(1)_THREADS) \
+    $(call layout_env,$(1)) $(4) openroad -exit -no_init -no_splash -threads $($(1)_THREADS) \
     -log $($(1)_DIR)/logs/$(2).log $(3) > $($(1)_DIR)/logs/$(2).out 2>&1 \
     || { tail -n 5 $($(1)_DIR)/logs/$(2).out; exit 1; }
 
@@ -203,7 +206,7 @@ $$($(1)_DRT): $$(call out_missing,$$($(1)_DIR)/5_2_route.odb) | $$($(1)_GRT)
 	touch $$@
 
 $(1)_ECO_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_repair.tcl flow/common/eco_route.tcl \
-    flow/common/port_skew.tcl \
+    flow/common/port_skew.tcl $(wildcard flow/$(1)/eco.mk) \
     $(wildcard flow/$(1).*.sdc),\
     $$($(1)_DRT_HASH))
 $(1)_ECO := $$(call stamp_of,$$($(1)_DIR),5_3_eco,$$($(1)_ECO_HASH))
@@ -224,7 +227,7 @@ $$($(1)_ECO): $$(call out_missing,$$($(1)_DIR)/5_3_eco.odb) | $$($(1)_DRT)
 	  fi; \
 	  export ECO_DB_IN=$$($(1)_DIR)/5_3_eco.odb ECO_DB_OUT=$$($(1)_DIR)/5_3_eco.odb \
 	    ECO_SDC=$$$$sdc ECO_SPEF=$$$$spef ECO_LOG=$$($(1)_DIR)/logs/5_3_eco_$$$$name.log FLOW_CORNERS=$$$$corners; \
-	  $$(call run_stage,$(1),5_3_eco_$$$$name,flow/common/eco.tcl); \
+	  $$(call run_stage,$(1),5_3_eco_$$$$name,flow/common/eco.tcl,$$($(1)_ECO_ENV)); \
 	done
 	touch $$@
 
