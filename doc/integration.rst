@@ -293,7 +293,7 @@ smaller macro.
 ====================
 
 The block is 419.472 x 182.250 um, a ratio of 2.30:1. The four partitions
-stand in a row along the north edge, ``u_part0`` in the west, with 4.32 um
+stand in a row along the north edge, ``u_part0`` in the west, with 2.592 um
 between them. The top level fills the 54.0 um band to the south.
 
 The wide interfaces leave on the south edge in the order ``smp_``, ``snp_``,

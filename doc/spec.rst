@@ -424,7 +424,8 @@ The crossbar keeps a settled table, which each write enters 24 cycles after
 its response, and a symbol takes the settled table 7 cycles after its sos beat
 at the sample port register. The control reset returns the pending table to
 its reset values, and the crossbar takes them as a write answered at the end
-of the control reset.
+of the control reset. While the control-domain reset is held the crossbar
+takes no write, and the core reset clears its write slots.
 
 At the start of the symbol that takes the table (section 4.5) the valid bits
 of the 16 tracks of each (user, slot) whose beam differs from the one in use
@@ -562,7 +563,8 @@ at least 50 ns before VDD_TRK leaves its range.
 The power controller drives the reset of each partition synchronously to
 ``clk``. In states RESET and CLEAR the partition clocks run, so the synchronous
 resets act. The partition reset lasts at least 16 core cycles, long enough to
-clear the tracker pipeline and the weight-bank clear counters. While a
+clear the tracker pipeline, the lanes' accumulators and the weight-bank clear
+counters. While a
 partition is held in reset its credits are reloaded in the top.
 
 6.4 Static IR Drop
@@ -613,7 +615,7 @@ partitions are ON again.
 ===========
 
 The die is 419.472 x 182.250 um, a ratio of 2.30:1. The four partitions stand
-in a row along the north edge, ``u_part0`` in the west, with 4.32 um between
+in a row along the north edge, ``u_part0`` in the west, with 2.592 um between
 them and all their pins on their south edges (M5). The top fills the south band. All
 wide interfaces share the south edge in the pin order ``smp_``, ``snp_``,
 ``cmb_`` from west to east. Control, clock, resets, power handshake and scan
@@ -630,15 +632,16 @@ control clock gate sit in the west.
 The partitions route M1 to M6 with M5 and M6 straps, and have their VDD_TRK and
 VSS pins on M6. The top routes to M7. M8 and M9 carry power from the bumps.
 
-The partition's outline is derived from its placed cell area. With the cells
-after scan insertion (about 4,400 um2 at ``TRK_MULTS = 4``) and the SRAMs
-(2,127 um2) at 54% utilization the core is about 12,200 um2. Its height ``h``
-sets the block's aspect. The die's width is four partitions of
-``A / h + 2.16`` um, three channels of 4.32 um and 2.16 um at each side, and
-its height is ``h + 2.16`` um, the 54.0 um band and two margins of 1.08 um.
-``(4 (A / h + 2.16) + 17.28) / (h + 58.32) = 2.3`` gives ``h`` of about 124 um
-(459 rows of 0.27 um), so the core is about 98 x 124 um and the partition,
-with a 1.08 um margin, about 100 x 126 um. The state SRAM (mirrored, pins
+The partition's outline is derived from its cell area. With the cells at
+the floorplan (4,175 um2 at ``TRK_MULTS = 3``), 9% growth of that area still
+to come and the SRAMs (2,127 um2), 54% utilization gives a core ``A`` of
+about 12,370 um2. Its height ``h`` sets the block's aspect. The die's width
+is four partitions of ``A / h + 2.16`` um, three channels of 2.592 um and
+2.16 um at each side, and its height is ``h + 2.16`` um, the 54.0 um band and
+two margins of 1.08 um.
+``(4 (A / h + 2.16) + 12.096) / (h + 58.32) = 2.3`` gives ``h`` of about 124 um
+(459 rows of 0.27 um), so the core is about 100 x 124 um and the partition,
+with a 1.08 um margin, about 102 x 126 um. The state SRAM (mirrored, pins
 east) stands in the north-west corner and the two weight banks (pins west) are
 stacked in the north-east corner, flush with the core edges and with a 2 um
 keep-out.

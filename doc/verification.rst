@@ -586,8 +586,8 @@ read in the descending pass. The partition's entries name the item
 =========
 
 ``make test`` runs the mutants of the sign-off command on these runs. On
-commit 8523efd's RTL with the bench of this revision, the top's draw is
-caught 29 of 30 over all modules and 18 of 20 in control logic, against bars
+commit d0d7d74's RTL with the bench of this revision, the top's draw is
+caught 28 of 30 over all modules and 18 of 20 in control logic, against bars
 of 26 and 14. *reset_core* catches mutant 2 (the core reset of the crossbar's
 settled beam table removed) with the check of section 2.2. The sweep
 collisions of DR-7 (ULC Design Review, DR-7) are counted by *tracker*
@@ -595,26 +595,35 @@ collisions of DR-7 (ULC Design Review, DR-7) are counted by *tracker*
 
 The survivors are listed below. None of them can be caught at the pins of the
 present RTL with healthy memories. The sign-off command could not prove them
-equivalent, so they count as survivors. Mutants 21, 97 and 98 were
-survivors 21, 95 and 96 of the draw on the RTL of commit d9fd8ed.
+equivalent, so they count as survivors. Mutants 21, 96 and 97 were
+survivors 21, 97 and 98 of the draw on the RTL of commit 8523efd, and mutant 7
+is new with the reset of the lanes' accumulators.
 
 =========  ===================================================================
 Mutant     Change and why no run detects it
 =========  ===================================================================
+7          Partition reset of the accumulators of lane 0 of partition 3
+           removed. The reset only matters for a subcarrier whose first beat
+           reaches the accumulator while the partition is in reset. Its
+           result is taken while the result clamps are still closed, because
+           they open only after the 128-cycle bank clear that follows every
+           partition reset (ULC Specification, section 6.3). The reset is
+           there for the four-state runs of the gate-level checks, in which an
+           accumulator bit left unknown by a power-up stayed unknown.
 21         Status clamp enable inverted on ``scan_out`` bit 5 (partition 1).
            The partition drives ``scan_out`` as zero until the chains are
            stitched, so the clamp output is zero either way.
-97         Busy kept set in the drain element of a bank BIST engine
+96         Busy kept set in the drain element of a bank BIST engine
            (partition 1). The busy output is unconnected, the memory enable
            is already off in that element, and the partition reset after the
            test clears the engine.
-98         Second-operation flag of the state-SRAM BIST engine of partition 0
+97         Second-operation flag of the state-SRAM BIST engine of partition 0
            stuck at 1. The engine then writes only and never compares. With
            healthy memories the test ends at the same cycle with the same
            status, because the snapshot buffer engines take longer.
 =========  ===================================================================
 
-Mutant 98 shows only with a failing memory. In a run outside the committed
+Mutant 97 shows only with a failing memory. In a run outside the committed
 checks, on the RTL of commit d9fd8ed where it was mutant 96, with bit 10 stuck
 in the models of ``fakeram7_256x32`` and ``fakeram_256x128``, the *bist* run
 reported FAIL bits 0x249F without a mutant and 0x248F with the mutant (macro 4
@@ -629,7 +638,7 @@ therefore stays a survivor, even where a fault entry would reveal it.
 
 The partition configuration (``signoff/ulc_part.toml``) draws its own mutants
 from the partition's modules and applies each to all four partitions. On
-commit 0934cc2 it catches 25 of 30 over all modules, below the bar of 26, and
+commit d0d7d74 it catches 25 of 30 over all modules, below the bar of 26, and
 19 of 20 in control logic (bar 14), where one more is proved equivalent. The
 *beam* run catches mutant 20 (a symbol start lost while an update is in its
 first in-flight context) with the second snapshots of symbol 6 of ``takes``.
