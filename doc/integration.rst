@@ -76,7 +76,9 @@ with the SPEF of the same run.
 A fresh session that reads the written SDC on the hand-off netlist must find
 the worst slacks of the original SDC to within 0.001 ps. The slacks of the
 hand-off made from the final databases of release run 6 (runs part-15
-and top-18, commit 9b10aa3) are listed below, in ps at SS. Hold is signed
+and top-18, commit 9b10aa3) are listed below, in ps at SS. Release run 7
+made no hand-off, because its top did not complete its ECO
+(``runs/closure_16.rst``). Hold is signed
 off at FF, so the hold column only serves the comparison.
 
 ===============  =======  =========  ==========  =========  ==========

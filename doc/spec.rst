@@ -665,30 +665,35 @@ of the die width.
 -------------------
 
 The outlines and utilizations of the built design are listed below. The
-figures come from release run 6 (runs part-15 and top-18, commit 9b10aa3).
+partition's figures come from release run 7 (run part-16, commit e678b8c).
+The top of release run 7 did not complete its ECO (``runs/closure_16.rst``),
+so its routed utilization is that of release run 6 (run top-18, commit
+9b10aa3), whose partitions were 1.296 um narrower, in channels of 4.32 um.
 Utilization counts cells, taps and macros over the core, without fill and
 decap, and the top's counts the partitions as macros.
 
-============  ====================  ====================  ==============
+============  ====================  ====================  ==================
 Level         Die (um)              Core (um)             Utilization
-============  ====================  ====================  ==============
-``ulc_part``  100.548 x 126.090     98.388 x 123.930      54.40% routed
+============  ====================  ====================  ==================
+``ulc_part``  101.844 x 126.090     99.684 x 123.930      53.64% routed
 ``ulc_top``   419.472 x 182.250     417.312 x 180.090     74.5% routed
-============  ====================  ====================  ==============
+                                                          (top-18)
+============  ====================  ====================  ==================
 
 The partition's core is sized at the floorplan for 54% of the scan
-netlist's cells and macros with 8% growth of the cell area still to come.
+netlist's cells and macros with 9% growth of the cell area still to come.
 The clock tree and its hold buffers, most of them on the shift paths
 between neighbouring scan flops, grew the cell area by 5.4% in run part-6,
 whose core was sized without that allowance and ended at 55.95%. On the
 clock-gated netlist the cells and taps grew by about 8% (run part-8, 7%
-allowed, 54.25% routed), so the allowance is 8%. The core is held at most
-98.388 um wide, so that the top keeps its die goal of 76,500 um2. The
-netlist of the present RTL asks for 99.036 um at 54% with that allowance,
-and the routed partition stands at 54.40%, over the plan's 54%. The weight banks stand
-0.572 um west of the core's east edge, where four whole pairs of M5 straps
-(VDD_TRK and VSS) cross each bank; flush with the edge, three pairs crossed
-it and the drop on VDD_TRK read 0.506% (run part-9).
+allowed, 54.25% routed, and run part-15, 8% allowed, 54.40% routed), so the
+allowance is 9%. The core is held at most 99.684 um wide, so that the top
+keeps its die goal of 76,500 um2 with channels of 2.592 um. The netlist of
+the present RTL asks for about 99.8 um at 54% with that allowance, and the
+routed partition stands at 53.64%. The weight banks stand 1.868 um west of
+the core's east edge, where four whole pairs of M5 straps (VDD_TRK and VSS)
+cross each bank; flush with the edge, three pairs crossed it and the drop on
+VDD_TRK read 0.506% (run part-9).
 
 8.2 Partition Port Budgets
 --------------------------

@@ -784,6 +784,14 @@ Check                        Target                      Result
                                                          ps in shift
 ===========================  ==========================  ========================================
 
+Release run 7 (runs part-16, top-19 and top-20, commits 76cb525 and
+e678b8c) made no final top, since the top's ECO stopped in its global route
+(``runs/closure_16.rst``). Of these checks, measure-latency passed in that
+run as above. On part-16's final database the partition's utilization is
+53.64% and its SLVT share 18.75% (pass), and its 4 chains shift 2,048 bits
+(pass). reset_x and power_cycle pass on the synthesized top netlist of commit
+d0d7d74 with part-16's final netlist. The others were not run.
+
 The gate-level bench also fails any cycle in which ``scan_out`` is not 0
 while ``scan_en`` is 0, since the top's functional SDC holds the
 partitions' scan outputs at 0 on that ground (ULC Specification, section

@@ -54,6 +54,9 @@ part-14    RTL, 32.7k       GDS, sign-off     +42.5   0       +11.4   0         
 top-17     RTL, 21.4k       detailed route    +32.9   n/a     -96.8   0          n/a    n/a    419.9 x 180.1
 part-15    RTL, 32.7k       GDS, sign-off     +27.1   0       +6.0    0          0      54.4%  98.4 x 123.9
 top-18     RTL, 21.4k       GDS, sign-off     +90.2   0       +5.6    0          0      74.5%  417.3 x 180.1
+part-16    RTL, 32.8k       GDS, sign-off     +28.7   0       +12.3   0          0      53.6%  99.7 x 123.9
+top-19     RTL, 21.5k       ECO, stopped      +106.8  n/a     -10.9   GRT-0116   0      n/a    417.3 x 180.1
+top-20     RTL, 21.5k       ECO, stopped      +106.8  n/a     -11.0   GRT-0116   0      n/a    417.3 x 180.1
 =========  ===============  ================  ======  ======  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -120,6 +123,16 @@ part-15 and top-18 are release run 6, built from a clean clone of commit
 those of the sign-off of both levels, and run top-18's hold figure is the
 worst of every mode and corner.
 
+Runs part-16 and top-19 are release run 7 (``closure_16.rst``), from a clean
+clone of commit 76cb525: the partition 1.296 um wider in channels of
+2.592 um. Run part-16's figures are those of its sign-off. Run top-19
+stopped in the functional ECO pass at FF, whose incremental global route
+ended with congestion (GRT-0116); its figures are those of the ECO's reading
+of the routed database (setup at SS, hold at FF before repair), and its DRC
+figure is the detailed route's. Run top-20 is the ECO of the same routed
+database at commit e678b8c, with a hold margin of 6 ps, which stopped in the
+same place.
+
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
 changed between the runs part-1 to part-4, so their netlists differ. Run
@@ -159,6 +172,7 @@ Record                               Subject
 ``closure_13.rst``                   release run 3, centred clock leaves, ECO margin and retry
 ``closure_14.rst``                   release run 4, the ECO route after DRT-1231, top misses closed
 ``closure_15.rst``                   beam-table takes and symbol starts, release run 6
+``closure_16.rst``                   four-state mends, partition width, port hold, release run 7
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
@@ -167,6 +181,6 @@ weight banks in the north-east, tracker flops blue, extrapolator green, lane 0
 orange, lane 1 magenta, gates olive). ``top_place.png`` is the placed top of
 run top-3 (partitions and snapshot buffers grey, staging and crossbar blue,
 snapshot path green, collection orange, control red, gates olive).
-``part_route.png`` is the routed partition of run part-15 and
-``top_route.png`` the routed top of run top-18, both of release run 6, with
+``part_route.png`` is the routed partition of run part-16 (release run 7)
+and ``top_route.png`` the routed top of run top-18 (release run 6), with
 the signal wires coloured by layer (M2 blue, M3 green, M4 orange, M5 magenta, M6 cyan, M7 red).

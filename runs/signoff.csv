@@ -12,18 +12,18 @@ ulc_part,bench_snapshot_readbacks,90
 ulc_part,bench_snapshot_set_cycles,1278
 ulc_part,bench_sweep_collisions,4
 ulc_part,bench_symbol_cycles,26229
-ulc_part,cell_area_um2,4461.35
-ulc_part,core_area_um2,12193.2
-ulc_part,die_area_um2,12678.1
+ulc_part,cell_area_um2,4454.79
+ulc_part,core_area_um2,12353.8
+ulc_part,die_area_um2,12841.5
 ulc_part,excepted_endpoints,0
 ulc_part,exceptions,2
-ulc_part,hold_slack_ns,0.00597
+ulc_part,hold_slack_ns,0.012281
 ulc_part,period_ns,1.25
-ulc_part,power_mw,27.1393
-ulc_part,setup_slack_ns,0.02711
-ulc_part,synth_cells,32713
+ulc_part,power_mw,27.1731
+ulc_part,setup_slack_ns,0.028682
+ulc_part,synth_cells,32817
 ulc_part,timed_endpoints,12370
-ulc_part,wire_length_um,160310
+ulc_part,wire_length_um,160096
 ulc_top,bench_axi_transactions,958
 ulc_top,bench_bist_cycles,2741
 ulc_top,bench_combine_latency_cycles,22

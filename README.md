@@ -12,36 +12,46 @@ a hardened tracker partition (`ulc_part`) on the switched supply VDD_TRK.
 
 The routed top of release run 6 (top-18) above shows the four partitions in a
 row along the north edge and the band below them, with the signal wires
-coloured by layer.
+coloured by layer. The top of the present flow, with wider partitions in
+narrower channels, has been routed but has not yet completed its ECO.
 
 ## Status
 
-**Neither level is signed off.** The latest build is release run 6
-(`runs/closure_15.rst`): a clean clone of commit 9b10aa3 built from an empty
-build folder by one `make signoff` (13,200 s) and one `make handoff`. The
-figures in the table come from that run, with `runs/signoff.csv` as recorded
-by it. Later commits change only records and documents. Timing rests on the
-SRAMs' typical-only views (derated by 10%), so every slack is an estimate.
+**Neither level is signed off.** The latest build is release run 7
+(`runs/closure_16.rst`): a clean clone of commit 76cb525, built from an empty
+build folder by `make signoff`, with its top's ECO run again at commit
+e678b8c. The partition figures in the table come from that run (run part-16),
+with the partition rows of `runs/signoff.csv` as recorded by it. Its top
+stopped in the ECO, so the top's figures are still those of release run 6
+(`runs/closure_15.rst`, run top-18, commit 9b10aa3), built on the RTL before
+commit d0d7d74 and on the former partition. Later commits change only
+records and documents. Timing rests on the SRAMs' typical-only views
+(derated by 10%), so every slack is an estimate.
 
-- `ulc_part` (run part-15) is OPEN with 28 checks passed: every check passes
+- `ulc_part` (run part-16) is OPEN with 28 checks passed: every check passes
   but mutants, which is pending (25 of 30 caught against 26, four searches
-  for a better test, `doc/verification.rst` section 6).
-- `ulc_top` (run top-18) is OPEN with 29 checks passed: every check passes
-  but levels, which waits on the partition.
-- Own checks on the final netlists: the latencies, scan shift and the
-  hand-off (10 checks) pass. Three fail:
-  - the four-state runs (`make gate`): the crossbar's settled beam table
-    goes unknown again 52 to 66 cycles after the first reset, because the
-    write slots capture `table_write` before the control reset has set it.
-    In silicon that lets a symbol whose `smp_sos` beat comes about 20 to
-    35 cycles after `rst_n` rises take a stale entry. A mend masks the capture with the control
-    reset; it is not in the tree, because its trial left other unknowns
-    not yet understood (`runs/closure_15.rst` section 5);
-  - partition utilization, 54.40% against 54%: the core is held at
-    98.388 um so that the top keeps its die goal of 76,500 um2;
-  - flat timing, -0.3 ps of hold in shift at FF on `snp_valid`, where
-    sign-off reads no hold below +5.6 ps (flat timing counts port delays
-    from the mean clock arrival of all registers, partitions' included).
+  for a better test, `doc/verification.rst` section 6). Its utilization is
+  now 53.64% against 54% (54.40% in release run 6): the core is 99.684 um
+  wide and the top's channels 2.592 um, inside the same top die.
+- `ulc_top` has no final database of the present RTL and flow. Runs top-19
+  and top-20 routed it with 0 violations, but the ECO's functional pass at
+  FF stops in its incremental global route with congestion (GRT-0116), at
+  hold margins of 10 and 6 ps and, in trial sessions outside the tree, at 3
+  and 0 ps. The ECO scripts are shared with the partition, so their mend
+  lays out both levels again. The last signed-off top, top-18, was OPEN
+  with 29 checks passed (levels open).
+- The four-state runs failed on the final netlists of release run 6. The
+  mends of commit d0d7d74 (masked and reset beam-table write slots, reset
+  MAC accumulators) make power_cycle and reset_x pass on the synthesized top
+  netlist with part-16's final netlist, and bist pass on synthesized
+  netlists of both levels. They have not been run on a final top netlist.
+- Own checks of release run 7: the latencies pass; the partition's
+  utilization and scan shift pass (run by hand on part-16). The top's layout
+  measures, scan shift, flat timing, the four-state runs on final netlists,
+  their faulty copies and the hand-off were not run. Release run 6 read
+  -0.3 ps of flat hold in shift on `snp_valid`; the flow now gives the
+  sample and snapshot inputs 8 ps more hold margin (`INPUT_HOLD_MARGIN`),
+  not yet measured on a routed top.
 
 The RTL of commit 8523efd mends two faults at the ports. Each beam-table
 write now settles on its own, so a later write never holds an earlier one
@@ -51,38 +61,37 @@ no snapshot window. Cases `takes` and `spread` of the bench fail on the RTL
 before it and pass on it. For streams without such gaps the block behaves
 as before (the latencies and the bench figures are unchanged).
 
-The layout of release run 6 is a full run from the netlists. No ECO script
-or metal patch was written for the change. Release 1.0 stays stated at
-commit fa448e8 with release run 2 (`runs/closure_12.rst`), on the RTL before
-8523efd; release run 6 is not declared a release while its four-state runs
-fail.
+No ECO script or metal patch was written for the RTL changes; both levels
+are laid out again from their netlists. Release 1.0 stays stated at commit
+fa448e8 with release run 2 (`runs/closure_12.rst`), on the RTL before
+8523efd.
 
 `signoff/pending` lists each open item with its best figure.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +27.1 ps, hold +6.0 ps; top setup +90.2 ps, hold +5.6 ps (FF) | `signoff`, release 6 | met (estimate) |
-| Flat timing | 1.25 ns | setup +27.1 ps (SS); hold +0.2 ps (FF) in func, +5.6 ps in trkoff, -0.3 ps in shift | `scripts/flat_sta.sh`, release 6 | shift hold missed (estimate) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +28.7 ps, hold +12.3 ps (release 7); top setup +90.2 ps, hold +5.6 ps (FF, release 6) | `signoff` | partition met; top open (estimate) |
+| Flat timing | 1.25 ns | release 6: setup +27.1 ps (SS); hold +0.2 ps (FF) in func, +5.6 ps in trkoff, -0.3 ps in shift; release 7 not run | `scripts/flat_sta.sh` | open (estimate) |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
-| Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh`, release 6 | met |
-| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh`, release 6 | met |
-| Partition size | first estimate 23,500 cells, plan 34,464 | 32,713 cells at synthesis, 21 clock gates | `signoff`, release 6 | within plan |
-| Top size | first estimate 16,500 cells, plan 22,661 | 21,384 cells at synthesis, 41 clock gates | `signoff`, release 6 | within plan |
-| Partition outline | 13,100 um2 | 12,678 um2 (100.548 x 126.090 um) | `signoff`, release 6 | met |
-| Top outline | 76,500 um2 | 76,449 um2 (419.472 x 182.250 um) | `signoff`, release 6 | met |
-| Partition utilization | 54% | 54.40% routed | `scripts/measure_layout.tcl`, release 6 | missed |
-| SLVT share | 25% of cells | partition 17.17%, top 10.68%, block 16.17% | `scripts/measure_layout.tcl`, release 6 | met |
-| Static IR drop | 0.5% partition, 1.9% top | partition 0.466%, top 1.692% (VDD) | `signoff`, release 6 | met (estimate) |
-| Full-load power | none | partition 27.14 mW, block 134.3 mW | `signoff`, release 6 | figure (estimate) |
-| Clock-pin slew at TT | 60 ps | partition 49.6 ps, top 37.3 ps | `signoff`, release 6 | met |
-| Port skew | 62.5 ps | partition 16.4 ps, top 59.2 ps (FF) | `signoff`, release 6 | met |
-| Slew | 0.32 ns | partition 0.261 ns, top 0.311 ns (SS); every top port buffered | `signoff`, release 6 | met |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 18 of 20; partition 25 of 30 and 19 of 20 | `signoff`, release 6 | partition missed |
-| Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `signoff`, release 6 | met |
-| Scan shift | all 20 chains | partition 4 chains (2,048 bits), top 20 chains (15,953 bits) | `scripts/scan_shift.sh`, release 6 | met |
-| Four-state power cycle, resets, BIST | no unknown output, BIST passes | all three stop on the settled beam table (cycles 57, 52, 66) | `make gate`, release 6 | missed |
-| DRC, LVS | stock classes only | 0 router violations, `drc` and `lvs` pass at both levels | `signoff`, release 6 | met |
+| Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh`, release 7 | met |
+| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh`, release 7 | met |
+| Partition size | first estimate 23,500 cells, plan 34,464 | 32,817 cells at synthesis | `signoff`, release 7 | within plan |
+| Top size | first estimate 16,500 cells, plan 22,661 | 21,454 cells at synthesis (flow log, release 7) | run top-19 | within plan |
+| Partition outline | 13,100 um2 | 12,842 um2 (101.844 x 126.090 um) | `signoff`, release 7 | met |
+| Top outline | 76,500 um2 | 76,449 um2 (419.472 x 182.250 um) | floorplan of top-19 (release 7), `signoff` of top-18 (release 6) | met |
+| Partition utilization | 54% | 53.64% routed | `scripts/measure_layout.tcl` on part-16, release 7 | met |
+| SLVT share | 25% of cells | partition 18.75% (release 7); top 10.68%, block 16.17% (release 6) | `scripts/measure_layout.tcl` | met |
+| Static IR drop | 0.5% partition, 1.9% top | partition 0.466% (release 7), top 1.692% (VDD, release 6) | `signoff` | met (estimate) |
+| Full-load power | none | partition 27.17 mW (release 7), block 134.3 mW (release 6) | `signoff` | figure (estimate) |
+| Clock-pin slew at TT | 60 ps | partition 31.4 ps (release 7), top 37.3 ps (release 6) | `signoff` | met |
+| Port skew | 62.5 ps | partition 11.0 ps (release 7), top 59.2 ps (FF, release 6) | `signoff` | met |
+| Slew | 0.32 ns | partition 0.255 ns (release 7), top 0.311 ns (SS, release 6) | `signoff` | met |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20 (d0d7d74, `make test`); partition 25 of 30 and 19 of 20 (release 7) | `signoff` | partition missed |
+| Line and branch coverage | 90% | top 99.7% and 99.6% (release 6), partition 99.7% and 99.6% (release 7) | `signoff` | met |
+| Scan shift | all 20 chains | partition 4 chains (2,048 bits, release 7); top 20 chains (15,953 bits, release 6) | `scripts/scan_shift.sh` | top open |
+| Four-state power cycle, resets, BIST | no unknown output, BIST passes | release 6: all three fail; d0d7d74: power_cycle and reset_x pass on the synthesized top with part-16's netlist, bist on synthesized netlists | `make gate`, by hand | open: no final top |
+| DRC, LVS | stock classes only | partition 0 router violations, `drc` and `lvs` pass (release 7); top as release 6 | `signoff` | top open |
 
 ## Building and testing
 
