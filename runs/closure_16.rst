@@ -190,6 +190,24 @@ from the detailed wires and is given no congestion allowance. Where its
 congestion lies was not found: the report file that ``-congestion_report_file``
 names was not written by the incremental route.
 
+A trial outside the tree ran the pass at FF straight on top-19's routed
+database, with a hold margin of 6 ps and ``-allow_congestion`` added to the
+ECO's incremental global route. It placed 165 hold buffers (217 cells, 8,271
+nets), and the route ended with a warning instead::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its detailed route fell from 9,499 violations to 782 in two iterations and
+then stopped on a pin of a new write-slot register, whereupon the ECO removed
+the wires of all 18,061 routed nets and routed them again from their guides
+in a session of its own (the DRT-1231 path of ``closure_14.rst``), which
+ended with 0 violations after 27 minutes::
+
+    [WARNING FLW-0154] Detailed route stopped with DRT-1231 on u_crossbar.gen_slot\[0\].target\[2\]$_DFFE_PP_/D; the wires of all 18061 routed nets are removed and the level is routed again from its guides in a session of its own.
+    [INFO FLW-0151] The ECO routing ends with 0 violations.
+
+The trial skipped the pass at SS and was not timed or signed off.
+
 5 Own Checks
 ============
 
@@ -220,7 +238,8 @@ No check was run on a final top netlist or database.
   route with GRT-0116 on top-19's routed database, at hold margins of 10 and
   6 ps (runs top-19 and top-20) and, in sessions outside the tree, at 3 and
   0 ps (108 and 50 cells changed, 5,937 and 3,663 nets). The pass at SS
-  routed its 2,005 nets. The ECO scripts are shared with the partition, so
-  any change to them lays out both levels again.
+  routed its 2,005 nets. With the congestion allowed in that route, a trial
+  of the pass at FF routed to 0 violations (section 4.2). The ECO scripts
+  are shared with the partition, so that change lays out both levels again.
 - Every own check on the final top, and the top's sign-off.
 - Partition mutants (25 of 30) and, with them, the top's levels check.

@@ -37,8 +37,9 @@ records and documents. Timing rests on the SRAMs' typical-only views
   and top-20 routed it with 0 violations, but the ECO's functional pass at
   FF stops in its incremental global route with congestion (GRT-0116), at
   hold margins of 10 and 6 ps and, in trial sessions outside the tree, at 3
-  and 0 ps. The ECO scripts are shared with the partition, so their mend
-  lays out both levels again. The last signed-off top, top-18, was OPEN
+  and 0 ps. A trial with the congestion allowed in that route routed the
+  pass to 0 violations (`runs/closure_16.rst` section 4.2). The ECO scripts
+  are shared with the partition, so that mend lays out both levels again. The last signed-off top, top-18, was OPEN
   with 29 checks passed (levels open).
 - The four-state runs failed on the final netlists of release run 6. The
   mends of commit d0d7d74 (masked and reset beam-table write slots, reset
