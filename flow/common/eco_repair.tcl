@@ -147,7 +147,11 @@ dict for {name net} $changed {
 }
 utl::info FLW 152 "[llength $moved] cells changed, [dict size $changed] nets are routed again."
 
-global_route -end_incremental -congestion_report_file ${eco_report}_congestion.rpt
+# The incremental route may leave congestion for the detailed router, which
+# the route check after it judges. In release run 7 the top's functional pass
+# at FF stopped here with GRT-0116 at hold margins of 10, 6, 3 and 0 ps; with
+# the congestion allowed, its detailed route ended with 0 violations.
+global_route -end_incremental -allow_congestion -congestion_report_file ${eco_report}_congestion.rpt
 
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -5,7 +5,7 @@ module ulc_extrap (
     input         clk,
     input         rst_n,
     // symbol events
-    input         swap,
+    input         start,
     input  [3:0]  symbol_k,
     input  [3:0]  spacing,
     input         idle_bank,
@@ -78,13 +78,14 @@ module ulc_extrap (
     end
 
     // sweep pointer
+    // The sweep of the next symbol's weights begins at each symbol start.
     always @(posedge clk) begin
         if (!rst_n) begin
             sweep_active  <= 1'b0;
             sweep_pointer <= 8'd0;
             read_pending  <= 1'b0;
             held_valid    <= 1'b0;
-        end else if (swap) begin
+        end else if (start) begin
             sweep_active  <= 1'b1;
             sweep_pointer <= 8'd0;
             read_pending  <= 1'b0;

@@ -98,59 +98,34 @@ module ulc_part #(
     end
 
     // ========================================================================
-    // Symbol start, swap and bank select
+    // Symbol start and bank select
     // ========================================================================
-    reg        swap_due;
-    reg        due_dmrs;
-    reg [15:0] due_mask;
     reg        lane_bank;
     reg        lane_bank_delay;
     reg  [3:0] symbol_k;
 
     wire       start;
     wire       start_dmrs;
-    wire       swap;
-    wire       swap_dmrs;
-    wire [15:0] swap_mask;
     wire       lane_bank_now;
 
-    // start and swap strobes
-    // A symbol starts a fixed delay after its smp_sos beat, and its bank swap
-    // waits for its first lane beat, which gaps in the first subcarrier can
-    // hold back. The tracker classes updates and beam changes by the start.
+    // start strobe
+    // A symbol starts a fixed delay after its smp_sos beat, whatever gaps its
+    // first subcarrier has. The lanes of the symbol before are done by then,
+    // and its first lane beat comes in that cycle at the earliest, so the
+    // banks swap at the start. The tracker classes updates and beam changes
+    // by the start, and the sweep of the next symbol's weights begins there.
     assign start         = feed_sos_reg;
     assign start_dmrs    = start & feed_dmrs_reg;
-    assign swap          = feed_valid_reg & (start | swap_due);
-    assign swap_dmrs     = start ? feed_dmrs_reg : due_dmrs;
-    assign swap_mask     = start ? inv_mask_reg : due_mask;
-    assign lane_bank_now = lane_bank ^ swap;
-
-    // symbol waiting for its swap
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            swap_due <= 1'b0;
-        end else if (swap) begin
-            swap_due <= 1'b0;
-        end else if (start) begin
-            swap_due <= 1'b1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (start) begin
-            due_dmrs <= feed_dmrs_reg;
-            due_mask <= inv_mask_reg;
-        end
-    end
+    assign lane_bank_now = lane_bank ^ start;
 
     // lane bank and symbol count
     always @(posedge clk) begin
         if (!reset_n) begin
             lane_bank <= 1'b0;
             symbol_k  <= 4'd0;
-        end else if (swap) begin
+        end else if (start) begin
             lane_bank <= !lane_bank;
-            if (swap_dmrs) begin
+            if (feed_dmrs_reg) begin
                 symbol_k <= 4'd0;
             end else if (symbol_k != 4'd15) begin
                 symbol_k <= symbol_k + 4'd1;
@@ -295,8 +270,6 @@ module ulc_part #(
         .start             (start),
         .start_dmrs        (start_dmrs),
         .inv_mask          (inv_mask_reg),
-        .swap_due          (swap_due),
-        .due_dmrs          (due_dmrs),
         .symbol_k          (symbol_k),
         .idle_bank         (!lane_bank),
         .state_ce          (state_ce),
@@ -324,7 +297,7 @@ module ulc_part #(
     ulc_extrap u_extrap (
         .clk               (clk),
         .rst_n             (reset_n),
-        .swap              (swap),
+        .start             (start),
         .symbol_k          (symbol_k),
         .spacing           (cfg_spacing_reg),
         .idle_bank         (!lane_bank),
@@ -400,13 +373,13 @@ module ulc_part #(
     // symbol weight mask
     // Slots whose beam changed at the symbol's start read a zero weight for
     // the whole symbol, because its bank was written for the old beam.
-    assign symbol_mask_now = swap ? swap_mask : symbol_mask;
+    assign symbol_mask_now = start ? inv_mask_reg : symbol_mask;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             symbol_mask <= 16'd0;
-        end else if (swap) begin
-            symbol_mask <= swap_mask;
+        end else if (start) begin
+            symbol_mask <= inv_mask_reg;
         end
     end
 

@@ -21,8 +21,6 @@ module ulc_tracker #(
     input          start,
     input          start_dmrs,
     input  [15:0]  inv_mask,
-    input          swap_due,
-    input          due_dmrs,
     input  [3:0]   symbol_k,
     input          idle_bank,
     // state SRAM
@@ -324,8 +322,6 @@ module ulc_tracker #(
     reg         context_started [0:3];
     reg  [31:0] issue_meas;
 
-    wire [3:0]  due_k;
-    wire [3:0]  issue_k;
     wire [5:0]  context_live;
     wire [5:0]  context_hit;
     wire [5:0]  candidate_match;
@@ -375,20 +371,15 @@ module ulc_tracker #(
     assign candidate_in_flight = |candidate_match;
     assign sweep_in_flight     = |sweep_match;
 
-    // bank and k of an update
-    // An update that issues after a symbol has started but before its swap
-    // serves the symbol after it. It takes the lanes' bank, which turns idle
-    // at the swap, and the k that the swap sets.
-    assign due_k   = due_dmrs ? 4'd0 : (symbol_k == 4'd15) ? 4'd15 : symbol_k + 4'd1;
-    assign issue_k = swap_due ? due_k : symbol_k;
-
     // context fields
+    // An update takes the idle bank and the k of the symbol in which it
+    // issues. A symbol start before its weight write drops that write.
     always @(posedge clk) begin
         if (issue) begin
             issue_meas         <= candidate_meas;
             context_init[0]    <= !track_valid[candidate_track];
-            context_m[0]       <= {1'b0, issue_k} + 5'd1;
-            context_bank[0]    <= idle_bank ^ swap_due;
+            context_m[0]       <= {1'b0, symbol_k} + 5'd1;
+            context_bank[0]    <= idle_bank;
             context_started[0] <= start;
         end else begin
             context_started[0] <= context_started[0] | start;
