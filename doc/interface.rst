@@ -274,7 +274,9 @@ The 8 beats of a subcarrier are presented on 8 consecutive cycles, beat 0 first.
 ``feed_sos`` marks the start of a symbol, 11 cycles after its ``smp_sos`` beat
 at the pins, with ``feed_dmrs`` and ``inv_mask``. It comes with the symbol's
 first lane beat when the first subcarrier has no gaps, and without a lane beat
-otherwise. The banks swap at the first lane beat from then on.
+otherwise. The partition swaps its weight banks, counts the symbol and starts
+the sweep of the next symbol's weights at ``feed_sos``, and the lane beats of
+the symbol before always come ahead of it.
 The results of a user pair appear on ``res_data0`` and ``res_data1`` in exactly
 one cycle, 6 cycles after the cycle in which the pair's last lane beat (3 or 7)
 is on the ``feed_`` ports. At other times ``res_data0`` and ``res_data1`` are

@@ -361,16 +361,16 @@ lane 1 in bits 39:20, each as ``{wI, wQ}``. Bits 63:40 are written as zero. Beat
 tracks. A single track's write is a read-modify-write, since the SRAM has no
 write mask.
 
-Every symbol has a start and a swap at the partition. The start comes 12
-cycles after the symbol's first beat at ``smp_data``. The swap is the first
-lane beat of the symbol, which falls in the cycle of the start when the first
+Every symbol starts at the partition 12 cycles after its first beat at
+``smp_data``, whatever gaps its first subcarrier has. The banks swap at the
+start. The lanes of the symbol before are done by then, and the first lane
+beat of the new symbol comes in the cycle of the start when its first
 subcarrier arrives in eight consecutive cycles, and later when that subcarrier
-has gaps. The lanes read one bank, and the bank select changes at the swap.
-All writes go to the other bank. The tracker classes updates and beam changes
-by the start, so the rules at the pins hold for any gaps. The extrapolator
-writes weights from two sources.
+has gaps. The lanes read one bank, and all writes go to the other. The tracker
+classes updates and beam changes by the start, so the rules at the pins hold
+for any gaps. The extrapolator writes weights from two sources.
 
-* The sweep starts at every swap and visits all 256 tracks in order, computing
+* The sweep starts at every symbol start and visits all 256 tracks in order, computing
   each weight from the stored state with the ``m`` of section 4.4 and writing
   it into the bank that serves the next symbol.
 * Each update writes the weight of its track from the new state as soon as it
@@ -383,23 +383,21 @@ The hazards between the two are settled as follows.
   the sweep always reads the new state. It never reads between an update's
   weight write and its state write-back.
 * An update fixes its bank and ``m`` when it issues, for the symbol after the
-  current one. One that issues between a start and its swap serves the symbol
-  after the started one, so it takes the bank that turns idle at the swap and
-  the ``k`` that the swap sets. The weight write is dropped if a start comes
-  between the issue and the write, or if the write comes before the swap that
-  frees its bank. The sweep of the next symbol then computes that weight from
+  current one. The weight write is dropped if a start comes between the issue
+  and the write. The sweep of the next symbol then computes that weight from
   the new state, because it waits for the write-back.
 * The read-modify-write unit performs one write at a time, with the read of a
   word and its write in consecutive cycles, so two writes to one word are never
   in flight together. Update writes go before sweep writes.
-* The lanes own the bank that they read. No write reaches it after the swap.
+* The lanes own the bank that they read. No write reaches it after the start.
 * An update that issues in the cycle of a start belongs to the symbol before
   it.
 * A sweep weight whose state read comes before a later issue of an update of
   the same track is discarded, and that update writes the weight.
 
-The sweep finishes within 1,280 cycles of the swap when the snapshots rotate
-the partitions, so a symbol of 160 subcarriers is long enough.
+The sweep finishes within 1,280 cycles of the start when the snapshots rotate
+the partitions, for any gaps in the first subcarriers and at every accepted
+``TRK_MULTS``, so a symbol of 160 subcarriers is long enough.
 
 As a result the weight used for a track in symbol ``n + 1`` is computed from the
 state after the last update whose weight write came before the start of
@@ -435,7 +433,7 @@ a track that is in flight at the start completes without setting the valid
 bit, and its weight write is dropped. The bank that the lanes read in the
 symbol that takes the change was written for the old beam, so the partition
 keeps the mask of changed slots from the start and the lanes use a zero weight
-for those slots in every subband from the swap until the next swap.
+for those slots in every subband until the next start.
 
 4.7 Weight Latency
 ------------------

@@ -55,14 +55,14 @@ INCLUDE_LEAD = 32
 # invalidation come before the update. Anything closer is taken as unknown.
 SWAP_LAG = 24
 
-# The swap is the first lane beat of a symbol. It follows the first beat at
-# smp_data by the eight beats of the first subcarrier, the sample port and
-# staging bank (2 cycles) and the crossbar, feed and partition input registers
-# (3 cycles). An update whose latest issue falls on or before this cycle
-# belongs to the symbol before the swap.
-SWAP_DELAY = 7 + 2 + 3
+# The swap comes at the partition's symbol start. It follows the first beat
+# at smp_data by the sample port register (1 cycle), the crossbar's delay line
+# of the sos beat (8 cycles) and the crossbar, feed and partition input
+# registers (3 cycles). An update whose latest issue falls on or before this
+# cycle belongs to the symbol before the swap.
+SWAP_DELAY = 1 + 8 + 3
 
-# SWAP_LAG and SWAP_DELAY hold only for a first subcarrier of eight
+# SWAP_LAG and SWAP_DELAY are used only for a first subcarrier of eight
 # consecutive beats. Where it has gaps, the pin rules alone decide: a
 # snapshot accepted this many cycles or more after the first beat updates the
 # new DMRS period, and one accepted SPREAD_BEAM_LAG cycles or more after it
@@ -577,7 +577,7 @@ class UlcModel:
         Their updates cannot set the updated bit of the DMRS period of
         symbol dmrs, either because the snapshot is accepted ahead of the
         symbol or because its latest issue comes no later than the swap.
-        The second holds only for a first subcarrier without gaps.
+        The second is applied only to a first subcarrier without gaps.
         """
         start = dmrs.start
         return sum(1 for number in numbers
