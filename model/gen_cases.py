@@ -23,6 +23,9 @@ FULL_SYMBOL = 3276
 # last beat comes 77 cycles after its first
 SPREAD = (10,) * 7
 
+# A narrow spread, with the last beat 35 cycles after the first
+NARROW_SPREAD = (4,) * 7
+
 # ============================================================================
 # Random numbers
 # ============================================================================
@@ -581,6 +584,54 @@ def build_spread():
     return case, {}
 
 
+def build_sweep():
+    case = Case('sweep', 0x202, seed=1010)
+
+    case.symbol(True, ulc.MIN_SUBCARRIERS, NARROW_SPREAD)
+    case.symbol(False, ulc.MIN_SUBCARRIERS)
+    case.symbol(True, ulc.MIN_SUBCARRIERS, NARROW_SPREAD)
+    case.symbol(False, ulc.MIN_SUBCARRIERS, SPREAD)
+    case.symbol(True, ulc.MIN_SUBCARRIERS, NARROW_SPREAD)
+    case.symbol(False, FULL_SYMBOL)
+    start = case.start
+
+    def track(part, address):
+        return (4 * part + (address >> 6), (address >> 4) & 3, address & 15)
+
+    # DMRS symbols 2 and 4 update the even sweep addresses 0 to 230 of every
+    # partition, a round of four snapshots every 11 cycles from 32 cycles
+    # after the first beat. A sweep that starts late finds each of them in
+    # flight and trails them, so it is near address 230 when the next symbol
+    # starts. The rounds are paced rather than sent together, so that the
+    # slowest handshake of the model still places all but the last three
+    # ahead of the next symbol.
+    def rounds(symbol):
+        for number, address in enumerate(range(0, 231, 2)):
+            for part in range(ulc.PARTITIONS):
+                case.snapshot(start(symbol) + 32 + 11 * number + part,
+                              track(part, address))
+
+    # every track once, in address order
+    tracks = sorted(all_tracks(), key=lambda t: ulc.track_index(*t))
+    case.group(start(0) + 32, rotated(tracks))
+    rounds(2)
+
+    # Address 240 (slot 3, subband 0) is updated from the cycle after the
+    # first beat of symbol 3, so that symbol must still show its old state.
+    for part in range(ulc.PARTITIONS):
+        case.snapshot(start(3) + 1 + part, track(part, 240))
+
+    # The other addresses past 230 are updated later in symbol 3, after the
+    # bank of symbol 3 was written. That bank serves symbol 5 again, and only
+    # the sweep of symbol 4 brings their new state into it.
+    rest = [track(part, address) for address in range(231, 256)
+            if address != 240 for part in range(ulc.PARTITIONS)]
+    case.group(start(3) + 200, rest)
+
+    rounds(4)
+    return case, {}
+
+
 BUILDERS = {
     'workload': build_workload,
     'burst':    build_burst,
@@ -591,6 +642,7 @@ BUILDERS = {
     'cancel':   build_cancel,
     'takes':    build_takes,
     'spread':   build_spread,
+    'sweep':    build_sweep,
 }
 
 # ============================================================================
@@ -794,7 +846,8 @@ def generate(name, out_dir, verbose=True):
     if not verbose:
         return stats
     symbols = ', '.join('%s%d%s' % ('D' if dmrs else '', count,
-                                   's' if gaps else '')
+                                   'n' if gaps == NARROW_SPREAD
+                                   else 's' if gaps else '')
                         for dmrs, count, gaps in case.layout)
     print('%-9s symbols %-28s snapshots %5d  beats %6d  checked %6d  '
           'unchecked %4d  saturated %d/%d  above 2^14 %d  collisions %d'

@@ -16,7 +16,7 @@ import ulc_model as ulc  # noqa: E402
 
 CASES_DIR = os.environ.get('ULC_CASES', gen_cases.CASES_DIR)
 CASE_NAMES = ('workload', 'burst', 'straddle', 'beam', 'inflight', 'corner',
-              'cancel', 'takes', 'spread')
+              'cancel', 'takes', 'spread', 'sweep')
 LINE_DIGITS = {'len.hex': 8, 'cfg.hex': 18, 'smp.hex': 25,
                'snp.hex': 16, 'cmb.hex': 17}
 
@@ -708,6 +708,53 @@ class Spread(unittest.TestCase):
                                 ulc.weight(word, 1 + spacing))
 
 
+class Sweep(unittest.TestCase):
+    """Weights that only the sweep writes, behind a spread first subcarrier."""
+
+    @classmethod
+    def setUpClass(cls):
+        case, overrides = gen_cases.build_sweep()
+        cls.case = case
+        cls.snapshots = case.sorted_snapshots()
+        cls.model = ulc.UlcModel(case.beats(overrides), cls.snapshots,
+                                 case.writes)
+        cls.spacing = ulc.spacing_value(cls.model.spacing)
+
+    def history(self, part, address):
+        track = (4 * part + (address >> 6), (address >> 4) & 3, address & 15)
+        index = ulc.track_index(*track)
+        words = [word for word, _ in self.model.chains[index]]
+        return track, self.model.track_snapshots[index], words
+
+    def single(self, symbol, track):
+        options = self.model.track_weights(symbol, *track)
+        self.assertEqual(len(options), 1)
+        return next(iter(options))
+
+    def test_last_addresses_wait_for_the_sweep(self):
+        dmrs = self.case.start(4)
+        for part in range(4):
+            for address in range(231, 256):
+                track, numbers, words = self.history(part, address)
+                self.assertEqual(len(numbers), 2)
+                self.assertLess(self.snapshots[numbers[-1]][0], dmrs)
+                wanted = ulc.weight(words[2], 1 + self.spacing)
+                self.assertEqual(self.single(5, track), wanted)
+                self.assertNotEqual(self.single(3, track), wanted)
+
+    def test_snapshot_after_the_first_beat_waits(self):
+        first = self.case.start(3)
+        self.assertTrue(self.model.symbols[3].spread)
+        for part in range(4):
+            track, numbers, words = self.history(part, 240)
+            self.assertEqual(self.snapshots[numbers[1]][0], first + 1 + part)
+            self.assertGreater(self.model.windows[numbers[1]][0], first)
+            old = ulc.weight(words[1], 1 + self.spacing)
+            self.assertEqual(self.single(3, track), old)
+            self.assertEqual(self.single(4, track), ulc.weight(words[2], 2))
+            self.assertNotEqual(ulc.weight(words[2], 1), old)
+
+
 class Cases(unittest.TestCase):
     def test_cases_match_model(self):
         for name in CASE_NAMES:
@@ -753,7 +800,7 @@ class Cases(unittest.TestCase):
                         int(text, 16)
             lengths = gen_cases.read_lines(os.path.join(folder, 'len.hex'))
             self.assertEqual(len(lengths), 4)
-        self.assertLess(total, 8 * 2**20)
+        self.assertLess(total, 10 * 2**20)
 
     def test_generator_is_repeatable(self):
         with tempfile.TemporaryDirectory() as first, \

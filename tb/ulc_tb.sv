@@ -1700,10 +1700,11 @@ module ulc_tb;
     endtask
 
     // The crossbar keeps the last beam table through a power cycle, and
-    // spread sends snapshots 32 cycles after its first beat, where a beam
-    // change taken at that symbol forbids them. rst_n therefore returns the
-    // table to its reset values after straddle. The spread case carries its
-    // own idle cycles, so it runs without random gaps.
+    // spread and sweep send snapshots 32 cycles after their first beat, where
+    // a beam change taken at that symbol forbids them. rst_n therefore
+    // returns the table to its reset values after straddle. The spread and
+    // sweep cases carry their own idle cycles, so they run without random
+    // gaps.
     task automatic test_gaps();
         watchdog_cycles = 100000;
         initial_reset();
@@ -1716,6 +1717,7 @@ module ulc_tb;
         gap_pct = 0;
         initial_reset();
         run_case("spread", 0, 1'b0);
+        run_case("sweep", 0, 1'b0);
     endtask
 
     task automatic test_beam();
