@@ -378,10 +378,19 @@ top-route-image: top-final
 MEASURE_DIR := build/measure
 
 # The burst case reaches the longest weight latency, the workload gives the
-# DMRS update time.
+# DMRS update time. Every case runs at each accepted TRK_MULTS, with one build
+# of the bench for each value, and all values are measured before a miss of
+# any fails the target.
+MEASURE_CASES := workload burst
+MEASURE_MULTS := 3 4 5 6
+
 measure-latency:
-	scripts/measure_latency.sh
-	MEASURE_TEST=burst MEASURE_DIR=$(MEASURE_DIR)/latency_burst scripts/measure_latency.sh
+	status=0; \
+	for mults in $(MEASURE_MULTS); do \
+	  TRK_MULTS=$$mults MEASURE_TEST="$(MEASURE_CASES)" MEASURE_DIR=$(MEASURE_DIR)/latency \
+	    scripts/measure_latency.sh || status=1; \
+	done; \
+	exit $$status
 
 # Both levels are measured before a miss of either fails the target.
 measure-layout: part-final top-final

@@ -1,5 +1,5 @@
 // ============================================================================
-// ulc_measure_tb.sv    Weight latency and DMRS update time in RTL
+// ulc_measure_tb.sv    Weight latency, update and sweep time in RTL
 // ============================================================================
 `timescale 1ns/1ps
 
@@ -27,6 +27,15 @@ module ulc_measure_tb;
     wire [1:0]  bank_write [0:3];
     wire [6:0]  bank0_addr [0:3];
     wire [6:0]  bank1_addr [0:3];
+    wire [3:0]  part_reset_n;
+    wire [3:0]  symbol_start;
+    wire [3:0]  sweep_read;
+    wire [7:0]  sweep_pointer [0:3];
+    wire [3:0]  held_grant;
+    wire [3:0]  held_drop;
+    wire [7:0]  held_track [0:3];
+    wire [3:0]  request_bank;
+    wire [6:0]  request_word [0:3];
 
 `define ULC_MEASURE_PROBE(p) \
     assign part_snp_valid[p] = bench.dut.u_part``p.snp_valid; \
@@ -39,7 +48,16 @@ module ulc_measure_tb;
     assign bank_write[p]     = {bench.dut.u_part``p.u_weight_bank1.u_mem.ce_in & bench.dut.u_part``p.u_weight_bank1.u_mem.we_in, \
                                 bench.dut.u_part``p.u_weight_bank0.u_mem.ce_in & bench.dut.u_part``p.u_weight_bank0.u_mem.we_in}; \
     assign bank0_addr[p]     = bench.dut.u_part``p.u_weight_bank0.u_mem.addr_in; \
-    assign bank1_addr[p]     = bench.dut.u_part``p.u_weight_bank1.u_mem.addr_in;
+    assign bank1_addr[p]     = bench.dut.u_part``p.u_weight_bank1.u_mem.addr_in; \
+    assign part_reset_n[p]   = bench.dut.u_part``p.reset_n; \
+    assign symbol_start[p]   = bench.dut.u_part``p.start; \
+    assign sweep_read[p]     = bench.dut.u_part``p.u_extrap.sweep_read; \
+    assign sweep_pointer[p]  = bench.dut.u_part``p.u_extrap.sweep_pointer; \
+    assign held_grant[p]     = bench.dut.u_part``p.u_extrap.held_grant; \
+    assign held_drop[p]      = bench.dut.u_part``p.u_extrap.held_valid & bench.dut.u_part``p.u_extrap.held_stale; \
+    assign held_track[p]     = bench.dut.u_part``p.u_extrap.held_track; \
+    assign request_bank[p]   = bench.dut.u_part``p.request_bank; \
+    assign request_word[p]   = bench.dut.u_part``p.request_word;
 
     `ULC_MEASURE_PROBE(0)
     `ULC_MEASURE_PROBE(1)
@@ -54,6 +72,8 @@ module ulc_measure_tb;
 
     integer latency_limit;
     integer update_limit;
+    integer sweep_limit;
+    integer trk_mults;
     integer cycle;
     integer dmrs_count;
     integer errors;
@@ -81,6 +101,28 @@ module ulc_measure_tb;
     integer   set_last_write    [0:MAX_SETS-1][0:3];
     reg [TRACKS-1:0] set_written [0:MAX_SETS-1][0:3];
 
+    // A sweep is numbered by the start that began it. The sweep before the
+    // current one is kept in a second slot, so that a sweep that runs past
+    // the next start still gets its figure if it finishes.
+    integer sweep_index    [0:3];
+    integer read_sweep     [0:3];
+    integer slot_sweep     [0:3][0:1];
+    reg     slot_live      [0:3][0:1];
+    integer slot_start     [0:3][0:1];
+    integer slot_done      [0:3][0:1];
+    reg [TRACKS-1:0] slot_tracks [0:3][0:1];
+    reg     sweep_pending  [0:3];
+    integer sweep_pending_sweep [0:3];
+    reg     sweep_pending_bank  [0:3];
+    reg [6:0] sweep_pending_word [0:3];
+    reg [7:0] sweep_pending_track [0:3];
+    integer sweeps_finished   [0:3];
+    integer sweeps_unfinished [0:3];
+    integer sweep_part_worst  [0:3];
+    integer sweep_worst;
+    integer sweep_worst_part;
+    integer sweep_worst_index;
+
     integer worst_part;
     integer worst_part_track;
     integer worst_part_set;
@@ -97,6 +139,8 @@ module ulc_measure_tb;
     initial begin
         if (!$value$plusargs("latency_limit=%d", latency_limit)) latency_limit = 24;
         if (!$value$plusargs("update_limit=%d", update_limit)) update_limit = 2000;
+        if (!$value$plusargs("sweep_limit=%d", sweep_limit)) sweep_limit = 1280;
+        if (!$value$plusargs("trk_mults=%d", trk_mults)) trk_mults = -1;
         cycle = 0;
         dmrs_count = 0;
         errors = 0;
@@ -107,6 +151,21 @@ module ulc_measure_tb;
         worst_port = -1;
         best_port = -1;
         worst_port_track = -1;
+        sweep_worst = -1;
+        sweep_worst_part = -1;
+        sweep_worst_index = -1;
+        for (int p = 0; p < 4; p++) begin
+            sweep_index[p] = 0;
+            read_sweep[p] = -1;
+            sweep_pending[p] = 1'b0;
+            sweeps_finished[p] = 0;
+            sweeps_unfinished[p] = 0;
+            sweep_part_worst[p] = -1;
+            for (int s = 0; s < 2; s++) begin
+                slot_sweep[p][s] = -1;
+                slot_live[p][s] = 1'b0;
+            end
+        end
         for (int p = 0; p < 4; p++) begin
             port_count[p] = 0;
             part_count[p] = 0;
@@ -169,6 +228,95 @@ module ulc_measure_tb;
         end
     endtask
 
+    // A track is done at its weight write, or when the sweep drops it as
+    // stale, because the update that made it stale writes its weight.
+    task automatic sweep_track_done(input integer p, input integer sweep, input integer track);
+        integer s;
+        integer cycles;
+        if (sweep < 0) return;
+        s = sweep % 2;
+        if (!slot_live[p][s] || slot_sweep[p][s] != sweep) return;
+        if (slot_tracks[p][s][track]) begin
+            error($sformatf("partition %0d: sweep %0d visited track 0x%02x twice", p, sweep, track));
+            return;
+        end
+        slot_tracks[p][s][track] = 1'b1;
+        slot_done[p][s] = slot_done[p][s] + 1;
+        if (slot_done[p][s] < TRACKS) return;
+
+        slot_live[p][s] = 1'b0;
+        cycles = cycle - slot_start[p][s];
+        sweeps_finished[p] = sweeps_finished[p] + 1;
+        if (cycles > sweep_part_worst[p]) sweep_part_worst[p] = cycles;
+        if (cycles > sweep_worst) begin
+            sweep_worst = cycles;
+            sweep_worst_part = p;
+            sweep_worst_index = sweep;
+        end
+        if (sweep != sweep_index[p])
+            $display("measure: partition %0d: sweep %0d finished %0d cycles after its start, after the next start",
+                p, sweep, cycles);
+    endtask
+
+    task automatic sweep_sample(input integer p);
+        integer s;
+        reg [6:0] address;
+
+        // Partition reset
+        if (!part_reset_n[p]) begin
+            slot_live[p][0] = 1'b0;
+            slot_live[p][1] = 1'b0;
+            sweep_pending[p] = 1'b0;
+            read_sweep[p] = -1;
+            return;
+        end
+
+        // Weight write of the track granted one cycle earlier
+        if (sweep_pending[p]) begin
+            address = sweep_pending_bank[p] ? bank1_addr[p] : bank0_addr[p];
+            if (bank_write[p][sweep_pending_bank[p]] && address == sweep_pending_word[p] && !clearing[p]) begin
+                sweep_track_done(p, sweep_pending_sweep[p], sweep_pending_track[p]);
+            end else begin
+                error($sformatf("sweep weight write of track 0x%03x dropped", 256 * p + sweep_pending_track[p]));
+            end
+            sweep_pending[p] = 1'b0;
+        end
+
+        // Symbol start
+        if (symbol_start[p]) begin
+            s = sweep_index[p] % 2;
+            if (slot_live[p][s]) begin
+                sweeps_unfinished[p] = sweeps_unfinished[p] + 1;
+                error($sformatf("partition %0d: sweep %0d unfinished at the next start, %0d of %0d tracks written",
+                    p, sweep_index[p], slot_done[p][s], TRACKS));
+            end
+            sweep_index[p] = sweep_index[p] + 1;
+            s = sweep_index[p] % 2;
+            slot_sweep[p][s] = sweep_index[p];
+            slot_live[p][s] = 1'b1;
+            slot_start[p][s] = cycle;
+            slot_done[p][s] = 0;
+            slot_tracks[p][s] = '0;
+        end
+
+        // Held track granted or dropped as stale
+        if (held_grant[p]) begin
+            sweep_pending[p] = 1'b1;
+            sweep_pending_sweep[p] = read_sweep[p];
+            sweep_pending_bank[p] = request_bank[p];
+            sweep_pending_word[p] = request_word[p];
+            sweep_pending_track[p] = held_track[p];
+        end else if (held_drop[p]) begin
+            sweep_track_done(p, read_sweep[p], held_track[p]);
+        end
+
+        // State read of the sweep
+        // Only one track is read or held at a time, and a sweep reads from
+        // track 0 up, so a read of track 0 begins the sweep of the latest
+        // start.
+        if (sweep_read[p] && sweep_pointer[p] == 8'd0) read_sweep[p] = sweep_index[p];
+    endtask
+
     task automatic sample();
         integer set;
         integer k;
@@ -185,6 +333,7 @@ module ulc_measure_tb;
         end
 
         for (p = 0; p < 4; p++) begin
+            sweep_sample(p);
 
             // Weight write of the update requested one cycle earlier
             if (pending[p]) begin
@@ -263,6 +412,10 @@ module ulc_measure_tb;
         integer update_part;
         integer cycles;
         integer tracks;
+        integer unfinished;
+        integer built_mults [0:3];
+        string  running;
+        reg     sweep_passed;
         reg     passed;
 
         snapshots = 0;
@@ -300,13 +453,35 @@ module ulc_measure_tb;
         end
         if (sets == 0) error("no DMRS set was seen");
 
+        // Sweeps
+        // The sweep of the last start may still run when the case ends. It
+        // is left out, but every partition must have finished one sweep.
+        for (int p = 0; p < 4; p++) begin
+            running = slot_live[p][sweep_index[p] % 2] ? ", the last still running at the end" : "";
+            $display("measure: partition %0d: %0d starts, %0d sweeps finished, worst %0d cycles, %0d unfinished at the next start%s",
+                p, sweep_index[p], sweeps_finished[p], sweep_part_worst[p], sweeps_unfinished[p], running);
+            if (sweeps_finished[p] == 0) error($sformatf("partition %0d finished no sweep", p));
+        end
+        unfinished = sweeps_unfinished[0] + sweeps_unfinished[1] + sweeps_unfinished[2] + sweeps_unfinished[3];
+
+        // Parameter of the build
+        built_mults[0] = bench.dut.u_part0.TRK_MULTS;
+        built_mults[1] = bench.dut.u_part1.TRK_MULTS;
+        built_mults[2] = bench.dut.u_part2.TRK_MULTS;
+        built_mults[3] = bench.dut.u_part3.TRK_MULTS;
+        for (int p = 0; p < 4; p++) begin
+            if (trk_mults >= 0 && built_mults[p] != trk_mults)
+                error($sformatf("partition %0d was built with TRK_MULTS %0d, not %0d", p, built_mults[p], trk_mults));
+        end
+
         $display("measure: TRK_MULTS %0d, %0d snapshots, %0d update weight writes, %0d sets",
-            bench.dut.u_part0.TRK_MULTS, snapshots, written, sets);
+            built_mults[0], snapshots, written, sets);
         $display("measure: snp_ handshake to weight SRAM, best %0d, worst %0d cycles (track 0x%03x)",
             best_port, worst_port, worst_port_track);
 
+        sweep_passed = sweep_worst >= 0 && sweep_worst <= sweep_limit && unfinished == 0;
         passed = (errors == 0) && worst_part >= 0 && worst_part <= latency_limit && worst_port <= latency_limit
-            && update_worst >= 0 && update_worst <= update_limit;
+            && update_worst >= 0 && update_worst <= update_limit && sweep_passed;
         $display("MEASURE weight_latency_cycles      %5d  limit %5d  %s  partition port to weight SRAM, track 0x%03x, set %0d",
             worst_part, latency_limit, (worst_part >= 0 && worst_part <= latency_limit) ? "PASS" : "FAIL",
             worst_part_track, worst_part_set);
@@ -315,6 +490,8 @@ module ulc_measure_tb;
         $display("MEASURE dmrs_update_cycles         %5d  limit %5d  %s  first snapshot to last weight write, set %0d, partition %0d",
             update_worst, update_limit, (update_worst >= 0 && update_worst <= update_limit) ? "PASS" : "FAIL",
             update_set, update_part);
+        $display("MEASURE sweep_cycles               %5d  limit %5d  %s  start to last sweep weight write, partition %0d, sweep %0d, %0d unfinished",
+            sweep_worst, sweep_limit, sweep_passed ? "PASS" : "FAIL", sweep_worst_part, sweep_worst_index, unfinished);
         if (errors != 0) $display("MEASURE FAIL %0d errors, first: %s", errors, first_error);
         else if (!passed) $display("MEASURE FAIL target missed");
         else $display("MEASURE PASS");
