@@ -378,17 +378,19 @@ top-route-image: top-final
 MEASURE_DIR := build/measure
 
 # The burst case reaches the longest weight latency, the workload gives the
-# DMRS update time. Every case runs at each accepted TRK_MULTS, with one build
-# of the bench for each value, and all values are measured before a miss of
-# any fails the target.
-MEASURE_CASES := workload burst
-MEASURE_MULTS := 3 4 5 6
+# DMRS update time. The gaps run, which ends with the sweep case, is judged on
+# the sweep time alone. Every case runs at each accepted TRK_MULTS, with one
+# build of the bench for each value, and all values are measured before a miss
+# of any fails the target.
+MEASURE_CASES       := workload burst
+MEASURE_SWEEP_CASES := gaps
+MEASURE_MULTS       := 3 4 5 6
 
 measure-latency:
 	status=0; \
 	for mults in $(MEASURE_MULTS); do \
-	  TRK_MULTS=$$mults MEASURE_TEST="$(MEASURE_CASES)" MEASURE_DIR=$(MEASURE_DIR)/latency \
-	    scripts/measure_latency.sh || status=1; \
+	  TRK_MULTS=$$mults MEASURE_TEST="$(MEASURE_CASES)" MEASURE_SWEEP_TEST="$(MEASURE_SWEEP_CASES)" \
+	    MEASURE_DIR=$(MEASURE_DIR)/latency scripts/measure_latency.sh || status=1; \
 	done; \
 	exit $$status
 

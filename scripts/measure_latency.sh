@@ -41,8 +41,11 @@ done
 # Settings
 # ----------------------------------------------------------------------------
 
-tests=${MEASURE_TEST:-workload}
-[ -n "${tests// /}" ] || fail "MEASURE_TEST names no case"
+# The tests of MEASURE_SWEEP_TEST are judged on the sweep alone, because the
+# latency and update checks need one full set of snapshots per DMRS symbol.
+tests=${MEASURE_TEST-workload}
+sweep_tests=${MEASURE_SWEEP_TEST:-}
+[ -n "${tests// /}${sweep_tests// /}" ] || fail "MEASURE_TEST and MEASURE_SWEEP_TEST name no test"
 latency_limit=${LATENCY_LIMIT:-24}
 update_limit=${UPDATE_LIMIT:-2000}
 sweep_limit=${SWEEP_LIMIT:-1280}
@@ -93,16 +96,15 @@ declare -A limits=(
     [dmrs_update_cycles]=$update_limit
     [sweep_cycles]=$sweep_limit
 )
-figures="weight_latency_cycles weight_latency_pin_cycles dmrs_update_cycles sweep_cycles"
 
-# judge TEST LOG
+# judge TEST LOG FIGURES VERDICT
 # Each figure is compared again here, so that a bench that prints a wrong
 # verdict or no figure still fails.
 judge() {
-    local test_name=$1 log=$2 status=0 name line value
+    local test_name=$1 log=$2 figures=$3 verdict=$4 status=0 name line value
     grep -q "^BENCH PASS" "$log" || { echo "measure_latency: the sign-off bench did not pass $test_name"; status=1; }
     ! grep -q "BENCH FAIL" "$log" || { echo "measure_latency: the sign-off bench failed $test_name"; status=1; }
-    grep -q "^measure: TRK_MULTS $trk_mults," "$log" \
+    grep -qx "measure: partitions built with TRK_MULTS $trk_mults $trk_mults $trk_mults $trk_mults" "$log" \
         || { echo "measure_latency: $test_name was not built with TRK_MULTS $trk_mults"; status=1; }
     for name in $figures; do
         line=$(grep -E "^MEASURE $name " "$log" || true)
@@ -116,12 +118,21 @@ judge() {
             status=1
         fi
     done
-    grep -q "^MEASURE PASS$" "$log" || status=1
+    grep -qx "$verdict" "$log" || status=1
     return $status
 }
 
 failed=""
-for test_name in $tests; do
+for test_name in $tests $sweep_tests; do
+    if [[ " $sweep_tests " == *" $test_name "* ]]; then
+        figures="sweep_cycles"
+        verdict="MEASURE SWEEP PASS"
+        shown="^(case|BENCH|MEASURE (sweep_cycles|SWEEP)|measure: (partition|TRK_MULTS|error at .*sweep))"
+    else
+        figures="weight_latency_cycles weight_latency_pin_cycles dmrs_update_cycles sweep_cycles"
+        verdict="MEASURE PASS"
+        shown="^(case|FIGURE|BENCH|measure:|MEASURE)"
+    fi
     log=$out/$test_name.log
     status=0
     timeout 600 "$out/obj/ulc_measure_tb" +test="$test_name" +trk_mults="$trk_mults" \
@@ -129,11 +140,11 @@ for test_name in $tests; do
         +period_ns=1.25 > "$log" 2>&1 || status=$?
 
     echo "== $test_name, TRK_MULTS $trk_mults"
-    grep -E "^(case|FIGURE|BENCH|measure:|MEASURE)" "$log" || true
+    grep -E "$shown" "$log" || true
     if [ "$status" -ne 0 ]; then
         echo "measure_latency: the $test_name run ended with status $status (see $log)"
         failed="$failed $test_name"
-    elif ! judge "$test_name" "$log"; then
+    elif ! judge "$test_name" "$log" "$figures" "$verdict"; then
         failed="$failed $test_name"
     fi
 done
@@ -145,4 +156,4 @@ done
 if [ -n "$failed" ]; then
     fail "TRK_MULTS $trk_mults:$failed (limits $latency_limit, $update_limit and $sweep_limit cycles)"
 fi
-echo "measure_latency: PASS at TRK_MULTS $trk_mults:$(printf ' %s' $tests)"
+echo "measure_latency: PASS at TRK_MULTS $trk_mults:$(printf ' %s' $tests $sweep_tests)"

@@ -77,6 +77,7 @@ module ulc_measure_tb;
     integer cycle;
     integer dmrs_count;
     integer errors;
+    integer sweep_errors;
     string  first_error;
 
     // Snapshot k of partition p is the k-th at the port, at the partition
@@ -122,6 +123,7 @@ module ulc_measure_tb;
     integer sweep_worst;
     integer sweep_worst_part;
     integer sweep_worst_index;
+    integer sweep_worst_start;
 
     integer worst_part;
     integer worst_part_track;
@@ -136,6 +138,11 @@ module ulc_measure_tb;
         $display("measure: error at cycle %0d: %s", cycle, what);
     endtask
 
+    task automatic sweep_error(input string what);
+        sweep_errors = sweep_errors + 1;
+        error(what);
+    endtask
+
     initial begin
         if (!$value$plusargs("latency_limit=%d", latency_limit)) latency_limit = 24;
         if (!$value$plusargs("update_limit=%d", update_limit)) update_limit = 2000;
@@ -144,6 +151,7 @@ module ulc_measure_tb;
         cycle = 0;
         dmrs_count = 0;
         errors = 0;
+        sweep_errors = 0;
         first_error = "";
         worst_part = -1;
         worst_part_track = -1;
@@ -154,6 +162,7 @@ module ulc_measure_tb;
         sweep_worst = -1;
         sweep_worst_part = -1;
         sweep_worst_index = -1;
+        sweep_worst_start = -1;
         for (int p = 0; p < 4; p++) begin
             sweep_index[p] = 0;
             read_sweep[p] = -1;
@@ -237,7 +246,7 @@ module ulc_measure_tb;
         s = sweep % 2;
         if (!slot_live[p][s] || slot_sweep[p][s] != sweep) return;
         if (slot_tracks[p][s][track]) begin
-            error($sformatf("partition %0d: sweep %0d visited track 0x%02x twice", p, sweep, track));
+            sweep_error($sformatf("partition %0d: sweep %0d visited track 0x%02x twice", p, sweep, track));
             return;
         end
         slot_tracks[p][s][track] = 1'b1;
@@ -252,6 +261,7 @@ module ulc_measure_tb;
             sweep_worst = cycles;
             sweep_worst_part = p;
             sweep_worst_index = sweep;
+            sweep_worst_start = slot_start[p][s];
         end
         if (sweep != sweep_index[p])
             $display("measure: partition %0d: sweep %0d finished %0d cycles after its start, after the next start",
@@ -277,7 +287,7 @@ module ulc_measure_tb;
             if (bank_write[p][sweep_pending_bank[p]] && address == sweep_pending_word[p] && !clearing[p]) begin
                 sweep_track_done(p, sweep_pending_sweep[p], sweep_pending_track[p]);
             end else begin
-                error($sformatf("sweep weight write of track 0x%03x dropped", 256 * p + sweep_pending_track[p]));
+                sweep_error($sformatf("sweep weight write of track 0x%03x dropped", 256 * p + sweep_pending_track[p]));
             end
             sweep_pending[p] = 1'b0;
         end
@@ -287,7 +297,7 @@ module ulc_measure_tb;
             s = sweep_index[p] % 2;
             if (slot_live[p][s]) begin
                 sweeps_unfinished[p] = sweeps_unfinished[p] + 1;
-                error($sformatf("partition %0d: sweep %0d unfinished at the next start, %0d of %0d tracks written",
+                sweep_error($sformatf("partition %0d: sweep %0d unfinished at the next start, %0d of %0d tracks written",
                     p, sweep_index[p], slot_done[p][s], TRACKS));
             end
             sweep_index[p] = sweep_index[p] + 1;
@@ -460,7 +470,7 @@ module ulc_measure_tb;
             running = slot_live[p][sweep_index[p] % 2] ? ", the last still running at the end" : "";
             $display("measure: partition %0d: %0d starts, %0d sweeps finished, worst %0d cycles, %0d unfinished at the next start%s",
                 p, sweep_index[p], sweeps_finished[p], sweep_part_worst[p], sweeps_unfinished[p], running);
-            if (sweeps_finished[p] == 0) error($sformatf("partition %0d finished no sweep", p));
+            if (sweeps_finished[p] == 0) sweep_error($sformatf("partition %0d finished no sweep", p));
         end
         unfinished = sweeps_unfinished[0] + sweeps_unfinished[1] + sweeps_unfinished[2] + sweeps_unfinished[3];
 
@@ -476,6 +486,8 @@ module ulc_measure_tb;
 
         $display("measure: TRK_MULTS %0d, %0d snapshots, %0d update weight writes, %0d sets",
             built_mults[0], snapshots, written, sets);
+        $display("measure: partitions built with TRK_MULTS %0d %0d %0d %0d", built_mults[0], built_mults[1],
+            built_mults[2], built_mults[3]);
         $display("measure: snp_ handshake to weight SRAM, best %0d, worst %0d cycles (track 0x%03x)",
             best_port, worst_port, worst_port_track);
 
@@ -490,8 +502,14 @@ module ulc_measure_tb;
         $display("MEASURE dmrs_update_cycles         %5d  limit %5d  %s  first snapshot to last weight write, set %0d, partition %0d",
             update_worst, update_limit, (update_worst >= 0 && update_worst <= update_limit) ? "PASS" : "FAIL",
             update_set, update_part);
-        $display("MEASURE sweep_cycles               %5d  limit %5d  %s  start to last sweep weight write, partition %0d, sweep %0d, %0d unfinished",
-            sweep_worst, sweep_limit, sweep_passed ? "PASS" : "FAIL", sweep_worst_part, sweep_worst_index, unfinished);
+        $display("MEASURE sweep_cycles               %5d  limit %5d  %s  start to last sweep weight write, partition %0d, sweep %0d at cycle %0d, %0d unfinished",
+            sweep_worst, sweep_limit, sweep_passed ? "PASS" : "FAIL", sweep_worst_part, sweep_worst_index, sweep_worst_start,
+            unfinished);
+        // The sweep has a verdict of its own for cases whose snapshots are not
+        // one full set per DMRS symbol, which the other checks assume.
+        if (sweep_errors != 0) $display("MEASURE SWEEP FAIL %0d errors", sweep_errors);
+        else if (!sweep_passed) $display("MEASURE SWEEP FAIL target missed");
+        else $display("MEASURE SWEEP PASS");
         if (errors != 0) $display("MEASURE FAIL %0d errors, first: %s", errors, first_error);
         else if (!passed) $display("MEASURE FAIL target missed");
         else $display("MEASURE PASS");
