@@ -227,8 +227,8 @@ also mismatches in symbol 8.
 beats before an ``smp_sos`` beat, where the check flags of the case assume a
 gapless stream) and 13 beats without ``smp_sos`` in front of the case. Inputs
 of every port carry random values while their valid is low in all runs. The
-run then pulses ``rst_n`` and streams ``spread`` after a power-up, without
-random gaps. The crossbar keeps its beam table through a power cycle, so the
+run then pulses ``rst_n`` and streams ``spread`` and ``sweep`` after a
+power-up, without random gaps. The crossbar keeps its beam table through a power cycle, so the
 reset is needed to return it to the reset values that ``spread`` assumes.
 
 ``takes`` and ``spread`` check the beam-table take and the spread first
@@ -264,6 +264,25 @@ update its period and stay out of                      4p + 1, weight included e
 its weights                                            1,640 in each of symbols 5 and 6
                                                        (users 4p to 4p + 2, extrapolated
                                                        by k + 1 + L)
+=================================  ==================  ====================================
+
+``sweep`` checks that the sweep of each symbol, which starts at the symbol
+start, is done before the next start when the first subcarriers are spread
+(ULC Specification, section 4.5). It is fully checked but for 3,100 beats
+near the starts of symbols 1 and 5. On the RTL of commit 14333fe, where the
+sweep started at the first lane beat, 11,284 checked beats fail, as listed
+below with ``+mismatches=1000000``. The run stops at line 3,844.
+
+=================================  ==================  ====================================
+Check                              Case, symbols       Beats that fail at 14333fe
+=================================  ==================  ====================================
+A snapshot accepted 1 to 4         sweep, 3            640, users 4p + 3, subband 0 (the
+cycles after the first beat of                         new state reaches symbol 3)
+spread symbol 3 stays out of its
+weights
+The sweep of symbol 4 writes       sweep, 5            10,644, users 4p + 3, subbands 0,
+every track before symbol 5                            1, 3, 5 and 7 to 15 (weights of
+starts                                                 symbol 3 kept)
 =================================  ==================  ====================================
 
 A run stops at its first mismatch, so *beam* fails at line 2,565 of
