@@ -286,12 +286,13 @@ starts                                                 symbol 3 kept)
 =================================  ==================  ====================================
 
 A run stops at its first mismatch, so *beam* fails at line 2,565 of
-``takes`` and *gaps* at line 0 of ``spread`` on that RTL. The second snapshots
-of symbol 6 also catch two mutants of the RTL of commit 8523efd that the other
-checks leave alive: a weight write kept although a symbol started after its
-update issued (``update_drop`` stuck at 0), and a start lost while the update
-is in its first in-flight context. These fail *beam* at lines 9,920 and 9,925
-of ``takes``. As in the *tracker* cases, the second snapshots lie outside the
+``takes`` and *gaps* at line 0 of ``spread`` on that RTL. On the RTL of commit 8523efd the second
+snapshots of symbol 6 also caught two mutants that the other checks left
+alive: a weight write kept although a symbol started after its update issued
+(``update_drop`` stuck at 0), and a start lost while the update is in its
+first in-flight context. These failed *beam* at lines 9,920 and 9,925 of
+``takes``. Since the banks swap at the start, the weight writer's own drop of
+requests to the lanes' bank hides the second (section 6, mutant 19). As in the *tracker* cases, the second snapshots lie outside the
 estimator's rule of one snapshot per track and DMRS symbol, and section 4.3 of
 the specification defines their result.
 
@@ -657,34 +658,36 @@ therefore stays a survivor, even where a fault entry would reveal it.
 
 The partition configuration (``signoff/ulc_part.toml``) draws its own mutants
 from the partition's modules and applies each to all four partitions. On
-commit d0d7d74 it catches 25 of 30 over all modules, below the bar of 26, and
-19 of 20 in control logic (bar 14), where one more is proved equivalent. The
-*beam* run catches mutant 20 (a symbol start lost while an update is in its
-first in-flight context) with the second snapshots of symbol 6 of ``takes``.
-The *bist* run catches mutant 93 (``element_end`` of the bank-1 BIST engine
+the RTL of commit a330d8f, where the banks swap at the symbol start, it
+catches 24 of 30 over all modules, below the bar of 26, and 19 of 20 in
+control logic (bar 14), where two more are proved equivalent. The *bist* run
+catches mutant 93 (``element_end`` of the bank-1 BIST engine
 stuck at 1). Each element then
 covers one word, and the first descending element reads word 127 before the
 test has written it. That word holds the weights of tracks 191 and 255
 (section 2.3), so the run reports FAIL bits 0x9240 (weight bank 1 of every
 partition).
 
-The survivors are listed below. They are the survivors of the draw on the
-RTL of commit d9fd8ed, where mutants 21, 29 and 109 were numbered 19, 28 and
-107. Mutants 1, 3, 21 and 29 change no output in any state that the top can
-reach, mutant 4 shows only with a failing memory, and mutant 109 only where
-the interface specification allows either result. This draw cannot reach the
-bar of 26 by better tests. Mutant 109 belongs to the control draw, so only 1,
-3, 4, 21 and 29 count against the bar of 26.
+The survivors are listed below. Mutants 1, 3, 4, 20, 28 and 108 are the
+survivors of the draws on the RTL of commits d9fd8ed and d0d7d74, where 20,
+28 and 108 were numbered 21, 29 and 109 (19, 28 and 107 at d9fd8ed). Mutant
+19 is new in this draw. Mutants 1, 3, 19, 20 and 28 change no output in any
+state that the top can reach, mutant 4 shows only with a failing memory, and
+mutant 108 only where the interface specification allows either result.
+This draw cannot reach the bar of 26 by better tests. Mutant 108 belongs to
+the control draw, so only 1, 3, 4, 19, 20 and 28 count against the bar of
+26.
 
-A further search for an observable difference ran each of these mutants on the
-RTL of commit d9fd8ed with the *workload*, *tracker* and *bist* runs. Every log
+A further search for an observable difference ran each of the survivors
+other than 19 on the RTL of commit d9fd8ed with the *workload*, *tracker* and
+*bist* runs. Every log
 matched the healthy one line for line (26,229 symbol cycles, 4 sweep
 collisions, 2,741 BIST cycles). In a separate bench of the BIST engine with a
 plain memory, mutant 4 shortened the bank engine from 1,281 to 1,154 cycles,
 but the state SRAM engine takes 2,561 and ``bist_done`` is the AND of the
 partition's three engines, so the pin rose in the same cycle. The read data of
 bank 1 was the same in every cycle. A separate bench of the bank clear with
-mutant 29 gave ``clear_done`` 128 cycles after reset in both cases, with every
+mutant 28 (then 29) gave ``clear_done`` 128 cycles after reset in both cases, with every
 word of both banks zero.
 
 A bench-side fault was also tried for mutant 4. A second BIST in the *bist*
@@ -719,18 +722,33 @@ Mutant     Change and why no run detects it
            zero to every word, so with a healthy memory every read of the
            last element returns zero. Only a fault that the last read pass
            alone finds shows it, such as the coupling fault of section 5.
-21         Bit 2 of the register ``gain_k1_c`` inverted at its output. The
+19         A symbol start forgotten one cycle after it by an update in its
+           first in-flight context (``context_started[0]`` dropped from its
+           hold term). Only an update that issues in the cycle of a start or
+           the cycle before it then keeps its weight write. That write names
+           the bank that was idle at the issue, which is the lanes' bank from
+           the start on, and the weight writer drops every request to the
+           lanes' bank, so no bank write changes. The write would pass only
+           with two starts in consecutive cycles, a symbol without a complete
+           subcarrier, which the interface specification forbids. In the
+           *tracker*, *beam* and *reset_min* runs 595 updates met the
+           condition, and every bank write matched the healthy design's.
+           A property check of the tracker and the lanes' bank register
+           (two copies, abc pdr) proved at ``TRK_MULTS`` 3 to 6 that, without
+           starts in consecutive cycles, every differing drop names the
+           lanes' bank. It was run outside the committed checks.
+20         Bit 2 of the register ``gain_k1_c`` inverted at its output. The
            hold path takes the inverted output, so the bit toggles in every
            cycle after the load. The register is loaded in stage 8 and read
            only as the P11 operand in stage 10, two cycles later, when the
            value is correct again. The next load comes at least 5 cycles
            later.
-29         Bit 5 of ``clear_addr`` inverted after the reset multiplexer. The
+28         Bit 5 of ``clear_addr`` inverted after the reset multiplexer. The
            clear starts at 32 and steps by x' = (x + 1) XOR 32. This visits all
            128 words and reaches 127 on the 128th cycle, as the plain count
            does, so the same zeros are written and ``part_ready`` rises in
            the same cycle. The toggling address after the clear is not used.
-109        ``pred_p22_sq`` loaded in every cycle but stage 12 (control draw).
+108        ``pred_p22_sq`` loaded in every cycle but stage 12 (control draw).
            Its only reader is stage 14, which then sees the product of stage
            13. ``p22_upd`` holds from stage 12 until the next update's stage
            11, so the value differs only if ``SPACING`` changes between
