@@ -397,7 +397,9 @@ The hazards between the two are settled as follows.
 
 The sweep finishes within 1,280 cycles of the start when the snapshots rotate
 the partitions, for any gaps in the first subcarriers and at every accepted
-``TRK_MULTS``, so a symbol of 160 subcarriers is long enough.
+``TRK_MULTS``, so a symbol of 160 subcarriers is long enough. The
+measurement bench (``make measure-latency``, release run 8) finds at most
+1,246 cycles at ``TRK_MULTS = 3``, in the workload, and 1,166 at 4 to 6.
 
 As a result the weight used for a track in symbol ``n + 1`` is computed from the
 state after the last update whose weight write came before the start of
