@@ -18,12 +18,10 @@ Four-state runs are the gate-level checks (ULC Gate-Level Checks: Power
 Cycling, Reset and BIST). They pass on the final netlists of release run 2
 (runs part-11 and top-14, commit fa448e8), whose results are recorded in
 ``runs/closure_12.rst``. On those of release run 6 (runs part-15 and top-18,
-commit 9b10aa3) they fail on an unknown value of the crossbar's settled beam
-table (``runs/closure_15.rst``). Commit d0d7d74 mends that and an unknown
-accumulator bit of a MAC lane; on its synthesized top netlist with the
-partition's final netlist of release run 7 (run part-16), power_cycle and
-reset_x pass (``runs/closure_16.rst``). No final top netlist of that RTL
-exists yet.
+commit 9b10aa3) they failed on an unknown value of the crossbar's settled beam
+table (``runs/closure_15.rst``). With the mends of commit d0d7d74 they pass
+on the final netlists of release run 8 (runs part-17 and top-21), recorded in
+``runs/closure_17.rst``.
 
 The findings are listed below with the fix and the run that covers each.
 

@@ -75,21 +75,20 @@ with the SPEF of the same run.
 
 A fresh session that reads the written SDC on the hand-off netlist must find
 the worst slacks of the original SDC to within 0.001 ps. The slacks of the
-hand-off made from the final databases of release run 6 (runs part-15
-and top-18, commit 9b10aa3) are listed below, in ps at SS. Release run 7
-made no hand-off, because its top did not complete its ECO
-(``runs/closure_16.rst``). Hold is signed
-off at FF, so the hold column only serves the comparison.
+hand-off made from the final databases of release run 8 (runs part-17 and
+top-21, ``runs/closure_17.rst``) are listed below, in ps at SS. Hold is
+signed off at FF, so the hold column only serves the comparison. At FF the
+top misses hold by 4.4 ps at one endpoint (``runs/closure_17.rst``).
 
 ===============  =======  =========  ==========  =========  ==========
 Level            Mode     Setup      Setup       Hold       Hold
                           original   written     original   written
 ===============  =======  =========  ==========  =========  ==========
-``ulc_part``     func     27.11      27.11       13.55      13.55
-``ulc_part``     shift    3,656.68   3,656.68    13.55      13.55
-``ulc_top``      func     90.18      90.18       14.77      14.77
-``ulc_top``      trkoff   90.18      90.18       14.77      14.77
-``ulc_top``      shift    783.41     783.41      14.77      14.77
+``ulc_part``     func     27.12      27.12       27.43      27.43
+``ulc_part``     shift    3,635.38   3,635.38    27.43      27.43
+``ulc_top``      func     86.83      86.83       6.01       6.01
+``ulc_top``      trkoff   86.83      86.83       6.01       6.01
+``ulc_top``      shift    755.08     755.08      6.01       6.01
 ===============  =======  =========  ==========  =========  ==========
 
 2.3 Pin Order and Bump Map
@@ -132,10 +131,10 @@ Static drop (section 5.3)  5 mW for each ``fakeram_256x128`` and 2 mW for each
 ``make handoff`` checks the views as listed below. A check that cannot run
 stops it at once. A failed check ends it with an error after the folder and
 its manifest are written. The results are those of the hand-off made from the
-final databases of release run 6 (runs part-15 and top-18, commit 9b10aa3).
+final databases of release run 8 (runs part-17 and top-21).
 
 ==========  ============================================  ====================
-Check       Condition                                     release run 6
+Check       Condition                                     release run 8
 ==========  ============================================  ====================
 gds         every cell of the partition GDS is in the     pass
             top GDS with the same geometry, and the
@@ -164,7 +163,7 @@ status clamps stand on VDD with their enables active low. The feed points of
 ``flow/ulc_top/bumps.toml`` are those of the final straps (32 VDD, 96 VDD_TRK
 and 128 VSS).
 
-In the top GDS, the 198 cells that the top shares with the partition hold
+In the top GDS, the 197 cells that the top shares with the partition hold
 each shape twice, once from each stream, with the same geometry.
 
 3 Clocks

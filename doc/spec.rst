@@ -664,20 +664,16 @@ of the die width.
 8.1 Built Floorplan
 -------------------
 
-The outlines and utilizations of the built design are listed below. The
-partition's figures come from release run 7 (run part-16, commit e678b8c).
-The top of release run 7 did not complete its ECO (``runs/closure_16.rst``),
-so its routed utilization is that of release run 6 (run top-18, commit
-9b10aa3), whose partitions were 1.296 um narrower, in channels of 4.32 um.
-Utilization counts cells, taps and macros over the core, without fill and
-decap, and the top's counts the partitions as macros.
+The outlines and utilizations of the built design are listed below, from
+release run 8 (runs part-17 and top-21). Utilization counts cells, taps and
+macros over the core, without fill and decap, and the top's counts the
+partitions as macros.
 
 ============  ====================  ====================  ==================
 Level         Die (um)              Core (um)             Utilization
 ============  ====================  ====================  ==================
-``ulc_part``  101.844 x 126.090     99.684 x 123.930      53.64% routed
-``ulc_top``   419.472 x 182.250     417.312 x 180.090     74.5% routed
-                                                          (top-18)
+``ulc_part``  101.844 x 126.090     99.684 x 123.930      53.92% routed
+``ulc_top``   419.472 x 182.250     417.312 x 180.090     75.4% routed
 ============  ====================  ====================  ==================
 
 The partition's core is sized at the floorplan for 54% of the scan

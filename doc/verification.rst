@@ -605,19 +605,24 @@ read in the descending pass. The partition's entries name the item
 6 Mutants
 =========
 
-``make test`` runs the mutants of the sign-off command on these runs. On
-commit d0d7d74's RTL with the bench of this revision, the top's draw is
-caught 28 of 30 over all modules and 18 of 20 in control logic, against bars
-of 26 and 14. *reset_core* catches mutant 2 (the core reset of the crossbar's
-settled beam table removed) with the check of section 2.2. The sweep
-collisions of DR-7 (ULC Design Review, DR-7) are counted by *tracker*
-(``bench_sweep_collisions``, 4).
+``make test`` runs the mutants of the sign-off command on these runs. The
+top's draw changes with the partition's RTL. On the RTL of commit a330d8f,
+in release run 8, it is caught 27 of 30 over all modules and 15 of 20 in
+control logic, against bars of 26 and 14. *reset_core* catches mutant 2 (the
+core reset of the crossbar's settled beam table removed) with the check of
+section 2.2. The sweep collisions of DR-7 (ULC Design Review, DR-7) are
+counted by *tracker* (``bench_sweep_collisions``, 4).
 
 The survivors are listed below. None of them can be caught at the pins of the
-present RTL with healthy memories. The sign-off command could not prove them
-equivalent, so they count as survivors. Mutants 21, 96 and 97 were
-survivors 21, 97 and 98 of the draw on the RTL of commit 8523efd, and mutant 7
-is new with the reset of the lanes' accumulators.
+present RTL with healthy memories and a stream that the interface
+specification allows. The sign-off command could not prove them equivalent,
+so they count as survivors. Mutants 7, 21, 95 and 96 were survivors 7, 21,
+96 and 97 of the draw on the RTL of commit d0d7d74. Mutants 13, 90, 108 and
+109 are new in this draw. For each of them the bench was run outside the
+committed checks on a copy of the RTL with the mutant, in every partition
+for 13 and 90, with a hash of every top output in every cycle. Every hash
+matched the healthy run's in all twelve runs, and a counting copy showed
+that the runs reach each mutant's condition.
 
 =========  ===================================================================
 Mutant     Change and why no run detects it
@@ -633,17 +638,37 @@ Mutant     Change and why no run detects it
 21         Status clamp enable inverted on ``scan_out`` bit 5 (partition 1).
            The partition drives ``scan_out`` as zero until the chains are
            stitched, so the clamp output is zero either way.
-96         Busy kept set in the drain element of a bank BIST engine
+13         Idle-bank enable of the weight writer stuck at 1 (partition 3).
+           The added cycles are reads of the idle bank, and the
+           read-modify-write uses only the read of the cycle before its write,
+           which is enabled anyway. The lanes read the other bank.
+90         ``update_drop`` stuck at 0 (partition 0). The weight writer already
+           drops every request to the lanes' bank, and with one start between
+           an update's issue and its request the update's bank is the lanes'
+           bank. The two drops differ only with two starts within 13 cycles,
+           a symbol shorter than the 160 subcarriers that the interface
+           specification requires. The *reset_min* run's random symbols of 1
+           to 24 subcarriers reached it in 6 updates, whose outputs that run
+           does not check, and the pins still matched.
+95         Busy kept set in the drain element of a bank BIST engine
            (partition 1). The busy output is unconnected, the memory enable
            is already off in that element, and the partition reset after the
            test clears the engine.
-97         Second-operation flag of the state-SRAM BIST engine of partition 0
+96         Second-operation flag of the state-SRAM BIST engine of partition 0
            stuck at 1. The engine then writes only and never compares. With
            healthy memories the test ends at the same cycle with the same
            status, because the snapshot buffer engines take longer.
+108        ``supply_off`` taken in every state but FAIL. The flag that it sets
+           is read only in OFF, and FAIL is left for OFF only with
+           ``pwr_good`` low, where the healthy design sets it too, so both
+           reach OFF with the flag set.
+109        Enable of ``h_new_d`` inverted (partition 1). Its only reader is the
+           state write-back at stage 16 or 17, which then sees the value
+           loaded one cycle later from ``h_new_c``. Updates issue at least 5
+           cycles apart, so ``h_new_c`` holds the same update's value there.
 =========  ===================================================================
 
-Mutant 97 shows only with a failing memory. In a run outside the committed
+Mutant 96 shows only with a failing memory. In a run outside the committed
 checks, on the RTL of commit d9fd8ed where it was mutant 96, with bit 10 stuck
 in the models of ``fakeram7_256x32`` and ``fakeram_256x128``, the *bist* run
 reported FAIL bits 0x249F without a mutant and 0x248F with the mutant (macro 4
@@ -794,40 +819,34 @@ The project's own checks cover what the sign-off command does not. Each
 runs from ``make`` and fails on a missing input, an unreadable report or a
 missed target. Their benches are described in ``tb/gate/ulc_gate_checks.rst``
 and ``tb/measure/README.rst``. The results below come from the final
-netlists and databases of release run 6 (runs part-15 and top-18, commit
-9b10aa3), in the ``make signoff`` run recorded in ``runs/closure_15.rst``.
+netlists and databases of release run 8 (runs part-17 and top-21, a clean
+clone of commit ad0f732 with the commits up to c084afe pulled in), in the
+``make own-checks`` run recorded in ``runs/closure_17.rst``.
 
 ===========================  ==========================  ========================================
 Check                        Target                      Result
 ===========================  ==========================  ========================================
-``make gate-bist``           all 16 SRAMs pass           FAIL: ``u_crossbar.beam_settled`` unknown
-                                                         again at cycle 66
-``make gate-power_cycle``    no unknown at the top, one  FAIL: the same at cycle 57
+``make gate-bist``           all 16 SRAMs pass           PASS, 3,259 cycles
+``make gate-power_cycle``    no unknown at the top, one  PASS, 4,684 cycles
                              symbol passes
-``make gate-reset_x``        no unknown output or top    FAIL: the same at cycle 52
+``make gate-reset_x``        no unknown output or top    PASS, 6,325 cycles
                              register, registers reset,
                              first access after every
                              reset
-``make gate-faults``         each faulty copy fails      not judged, the healthy runs fail
-``make scan-shift``          every chain shifts          PASS, partition 4 chains (2,048 bits),
-                                                         top 20 chains (15,953 bits)
-``make measure``             weight latency 24, DMRS     21 (burst), 18 (workload), 1,294 cycles
-                             update 2,000                (workload), 1,446 (burst): PASS
-``make measure``             SLVT 25%, channels 10 um,   FAIL: utilization 54.40%; SLVT 17.17%
-                             utilization 54%             partition, 10.68% top, 16.17% block and
-                                                         every channel pass
-``make flat-sta``            no negative slack           FAIL: setup +27.1 ps at SS; hold +0.2 ps
-                                                         at FF in func, +5.6 ps in trkoff, -0.3
-                                                         ps in shift
+``make gate-faults``         each faulty copy fails      PASS, all four copies fail
+``make scan-shift``          every chain shifts          PASS, partition 4 chains (2,050 bits),
+                                                         top 20 chains (16,025 bits)
+``make measure``             weight latency 24, DMRS     PASS at ``TRK_MULTS`` 3 to 6: 21 (burst)
+                             update 2,000, sweep 1,280   and 18 (workload) at 3, 1,294 and 1,446
+                                                         cycles of update, sweep at most 1,246
+``make measure``             SLVT 25%, channels 10 um,   PASS: utilization 53.92%; SLVT 17.83%
+                             utilization 54%             partition, 12.95% top, 17.07% block;
+                                                         every channel
+``make flat-sta``            no negative slack           FAIL: setup +27.1 ps at SS; hold -4.4 ps
+                                                         at FF in func, trkoff and shift, at
+                                                         ``u_snapshot_path.gen_part[1]``
+                                                         buffer address bit 6
 ===========================  ==========================  ========================================
-
-Release run 7 (runs part-16, top-19 and top-20, commits 76cb525 and
-e678b8c) made no final top, since the top's ECO stopped in its global route
-(``runs/closure_16.rst``). Of these checks, measure-latency passed in that
-run as above. On part-16's final database the partition's utilization is
-53.64% and its SLVT share 18.75% (pass), and its 4 chains shift 2,048 bits
-(pass). reset_x and power_cycle pass on the synthesized top netlist of commit
-d0d7d74 with part-16's final netlist. The others were not run.
 
 The gate-level bench also fails any cycle in which ``scan_out`` is not 0
 while ``scan_en`` is 0, since the top's functional SDC holds the

@@ -57,6 +57,8 @@ top-18     RTL, 21.4k       GDS, sign-off     +90.2   0       +5.6    0         
 part-16    RTL, 32.8k       GDS, sign-off     +28.7   0       +12.3   0          0      53.6%  99.7 x 123.9
 top-19     RTL, 21.5k       ECO, stopped      +106.8  n/a     -10.9   GRT-0116   0      n/a    417.3 x 180.1
 top-20     RTL, 21.5k       ECO, stopped      +106.8  n/a     -11.0   GRT-0116   0      n/a    417.3 x 180.1
+part-17    RTL, 32.9k       GDS, sign-off     +27.1   0       +11.6   0          0      53.9%  99.7 x 123.9
+top-21     RTL, 21.4k       GDS, sign-off     +86.8   0       -4.4    0          0      75.4%  417.3 x 180.1
 =========  ===============  ================  ======  ======  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -133,6 +135,12 @@ figure is the detailed route's. Run top-20 is the ECO of the same routed
 database at commit e678b8c, with a hold margin of 6 ps, which stopped in the
 same place.
 
+Runs part-17 and top-21 are release run 8 (``closure_17.rst``), from a clean
+clone of commit ad0f732, with the banks swapped at the symbol start and the
+ECO's incremental global route allowed congestion. The figures of both are
+those of their sign-off. Run top-21's hold figure is the worst of every mode
+and corner, one endpoint at FF that the ECO's hold repair left.
+
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
 changed between the runs part-1 to part-4, so their netlists differ. Run
@@ -173,6 +181,7 @@ Record                               Subject
 ``closure_14.rst``                   release run 4, the ECO route after DRT-1231, top misses closed
 ``closure_15.rst``                   beam-table takes and symbol starts, release run 6
 ``closure_16.rst``                   four-state mends, partition width, port hold, release run 7
+``closure_17.rst``                   sweep at the symbol start, ECO congestion, release run 8
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
@@ -181,6 +190,6 @@ weight banks in the north-east, tracker flops blue, extrapolator green, lane 0
 orange, lane 1 magenta, gates olive). ``top_place.png`` is the placed top of
 run top-3 (partitions and snapshot buffers grey, staging and crossbar blue,
 snapshot path green, collection orange, control red, gates olive).
-``part_route.png`` is the routed partition of run part-16 (release run 7)
-and ``top_route.png`` the routed top of run top-18 (release run 6), with
+``part_route.png`` is the routed partition of run part-17 and
+``top_route.png`` the routed top of run top-21 (release run 8), with
 the signal wires coloured by layer (M2 blue, M3 green, M4 orange, M5 magenta, M6 cyan, M7 red).

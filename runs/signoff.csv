@@ -12,18 +12,18 @@ ulc_part,bench_snapshot_readbacks,90
 ulc_part,bench_snapshot_set_cycles,1278
 ulc_part,bench_sweep_collisions,4
 ulc_part,bench_symbol_cycles,26229
-ulc_part,cell_area_um2,4454.79
+ulc_part,cell_area_um2,4490.45
 ulc_part,core_area_um2,12353.8
 ulc_part,die_area_um2,12841.5
 ulc_part,excepted_endpoints,0
 ulc_part,exceptions,2
-ulc_part,hold_slack_ns,0.012281
+ulc_part,hold_slack_ns,0.011636
 ulc_part,period_ns,1.25
-ulc_part,power_mw,27.1731
-ulc_part,setup_slack_ns,0.028682
-ulc_part,synth_cells,32817
-ulc_part,timed_endpoints,12370
-ulc_part,wire_length_um,160096
+ulc_part,power_mw,27.2471
+ulc_part,setup_slack_ns,0.027121
+ulc_part,synth_cells,32904
+ulc_part,timed_endpoints,12298
+ulc_part,wire_length_um,161148
 ulc_top,bench_axi_transactions,958
 ulc_top,bench_bist_cycles,2741
 ulc_top,bench_combine_latency_cycles,22
@@ -37,17 +37,17 @@ ulc_top,bench_snapshot_readbacks,90
 ulc_top,bench_snapshot_set_cycles,1278
 ulc_top,bench_sweep_collisions,4
 ulc_top,bench_symbol_cycles,26229
-ulc_top,cell_area_um2,3763.26
+ulc_top,cell_area_um2,3786.08
 ulc_top,core_area_um2,75153.7
 ulc_top,die_area_um2,76448.8
 ulc_top,excepted_endpoints,42
 ulc_top,exceptions,14
-ulc_top,hold_slack_ns,0.005585
+ulc_top,hold_slack_ns,-0.004402
 ulc_top,max_delays_ns,1.25
 ulc_top,multicycles,3
 ulc_top,period_ns,1.25
-ulc_top,power_mw,134.282
-ulc_top,setup_slack_ns,0.090178
-ulc_top,synth_cells,21384
-ulc_top,timed_endpoints,28213
-ulc_top,wire_length_um,336869
+ulc_top,power_mw,134.845
+ulc_top,setup_slack_ns,0.086831
+ulc_top,synth_cells,21446
+ulc_top,timed_endpoints,28204
+ulc_top,wire_length_um,340466

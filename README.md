@@ -10,60 +10,52 @@ a hardened tracker partition (`ulc_part`) on the switched supply VDD_TRK.
 
 ![Routed ulc_top](runs/top_route.png)
 
-The routed top of release run 6 (top-18) above shows the four partitions in a
+The routed top of release run 8 (top-21) above shows the four partitions in a
 row along the north edge and the band below them, with the signal wires
-coloured by layer. The top of the present flow, with wider partitions in
-narrower channels, has been routed but has not yet completed its ECO.
+coloured by layer.
 
 ## Status
 
-**Neither level is signed off.** The latest build is release run 7
-(`runs/closure_16.rst`): a clean clone of commit 76cb525, built from an empty
-build folder by `make signoff`, with its top's ECO run again at commit
-e678b8c. The partition figures in the table come from that run (run part-16),
-with the partition rows of `runs/signoff.csv` as recorded by it. Its top
-stopped in the ECO, so the top's figures are still those of release run 6
-(`runs/closure_15.rst`, run top-18, commit 9b10aa3), built on the RTL before
-commit d0d7d74 and on the former partition. Later commits change only
-records and documents. Timing rests on the SRAMs' typical-only views
+**Neither level is signed off.** The latest build is release run 8
+(`runs/closure_17.rst`): a clean clone of commit ad0f732, laid out from an
+empty build folder, into which the commits up to c084afe (tests, documents,
+the measurement bench and the pending list only) were pulled before the
+sign-off of each level and `make own-checks` ran in it. Every figure below
+comes from that run (runs part-17 and top-21) unless another run is named,
+and `runs/signoff.csv` holds its recorded figures. Later commits change only
+records, documents and the pending list. Timing rests on the SRAMs' typical-only views
 (derated by 10%), so every slack is an estimate.
 
-- `ulc_part` (run part-16) is OPEN with 28 checks passed: every check passes
-  but mutants, which is pending (25 of 30 caught against 26, four searches
+- `ulc_part` (run part-17) is OPEN with 28 checks passed: every check passes
+  but mutants, which is pending (24 of 30 caught against 26, five searches
   for a better test, `doc/verification.rst` section 6). Its utilization is
-  now 53.64% against 54% (54.40% in release run 6): the core is 99.684 um
-  wide and the top's channels 2.592 um, inside the same top die.
-- `ulc_top` has no final database of the present RTL and flow. Runs top-19
-  and top-20 routed it with 0 violations, but the ECO's functional pass at
-  FF stops in its incremental global route with congestion (GRT-0116), at
-  hold margins of 10 and 6 ps and, in trial sessions outside the tree, at 3
-  and 0 ps. A trial with the congestion allowed in that route routed the
-  pass to 0 violations (`runs/closure_16.rst` section 4.2). The ECO scripts
-  are shared with the partition, so that mend lays out both levels again. The last signed-off top, top-18, was OPEN
-  with 29 checks passed (levels open).
-- The four-state runs failed on the final netlists of release run 6. The
-  mends of commit d0d7d74 (masked and reset beam-table write slots, reset
-  MAC accumulators) make power_cycle and reset_x pass on the synthesized top
-  netlist with part-16's final netlist, and bist pass on synthesized
-  netlists of both levels. They have not been run on a final top netlist.
-- Own checks of release run 7: the latencies pass; the partition's
-  utilization and scan shift pass (run by hand on part-16). The top's layout
-  measures, scan shift, flat timing, the four-state runs on final netlists,
-  their faulty copies and the hand-off were not run. Release run 6 read
-  -0.3 ps of flat hold in shift on `snp_valid`; the flow now gives the
-  sample and snapshot inputs 8 ps more hold margin (`INPUT_HOLD_MARGIN`),
-  not yet measured on a routed top.
+  53.92% against 54%.
+- `ulc_top` (run top-21) is FAIL with 28 checks passed. One endpoint misses
+  hold at FF by 4.4 ps in every mode, the address of snapshot buffer 1 from
+  the control-port register `snapshot_address[6]`, which the ECO's hold
+  repair left. The levels check is open with the partition's
+  mutants. The ECO's functional pass at FF, which stopped in release run 7,
+  routed to 0 violations.
+- Own checks: the four-state power_cycle, reset_x and bist runs pass on the
+  final netlists, their faulty copies fail as they must, both levels' scan
+  chains shift, the layout measures and the latencies pass. Flat timing
+  fails on the same hold endpoint (-4.4 ps at FF in func, trkoff and shift).
+  The hand-off (`make handoff`) passes its checks.
 
-The RTL of commit 8523efd mends two faults at the ports. Each beam-table
-write now settles on its own, so a later write never holds an earlier one
-back, and the partitions class updates and beam changes by the symbol
-start, 12 cycles after the first beat, so gaps in the first subcarrier move
-no snapshot window. Cases `takes` and `spread` of the bench fail on the RTL
-before it and pass on it. For streams without such gaps the block behaves
-as before (the latencies and the bench figures are unchanged).
+The RTL of commit a330d8f swaps the partition's weight banks, counts the
+symbol and restarts the sweep at the symbol start, 12 cycles after its first
+beat, rather than at its first lane beat. A spread first subcarrier then no
+longer delays the sweep behind the estimator's snapshot burst. Every sweep of
+the measurement runs at `TRK_MULTS` 3 to 6 ended before the next start, in
+at most 1,246 cycles. Case `sweep` of the bench fails on the RTL before it and
+passes on it. The RTL of commit 8523efd, before it, made each beam-table
+write settle on its own and classes updates and beam changes by the symbol
+start (cases `takes` and `spread`). For streams without gaps in the first
+subcarrier the block behaves as before, and the latencies and bench figures
+are unchanged.
 
-No ECO script or metal patch was written for the RTL changes; both levels
-are laid out again from their netlists. Release 1.0 stays stated at commit
+No ECO script or metal patch was written for these RTL changes; both levels
+were laid out again from their netlists. Release 1.0 stays stated at commit
 fa448e8 with release run 2 (`runs/closure_12.rst`), on the RTL before
 8523efd.
 
@@ -71,28 +63,28 @@ fa448e8 with release run 2 (`runs/closure_12.rst`), on the RTL before
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +28.7 ps, hold +12.3 ps (release 7); top setup +90.2 ps, hold +5.6 ps (FF, release 6) | `signoff` | partition met; top open (estimate) |
-| Flat timing | 1.25 ns | release 6: setup +27.1 ps (SS); hold +0.2 ps (FF) in func, +5.6 ps in trkoff, -0.3 ps in shift; release 7 not run | `scripts/flat_sta.sh` | open (estimate) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +27.1 ps, hold +11.6 ps; top setup +86.8 ps, hold -4.4 ps (FF, one endpoint) | `signoff` | partition met; top missed (estimate) |
+| Flat timing | 1.25 ns | setup +27.1 ps (SS); hold -4.4 ps (FF) in func, trkoff and shift, one endpoint | `scripts/flat_sta.sh` | missed (estimate) |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
-| Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) | `scripts/measure_latency.sh`, release 7 | met |
-| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh`, release 7 | met |
-| Partition size | first estimate 23,500 cells, plan 34,464 | 32,817 cells at synthesis | `signoff`, release 7 | within plan |
-| Top size | first estimate 16,500 cells, plan 22,661 | 21,454 cells at synthesis (flow log, release 7) | run top-19 | within plan |
-| Partition outline | 13,100 um2 | 12,842 um2 (101.844 x 126.090 um) | `signoff`, release 7 | met |
-| Top outline | 76,500 um2 | 76,449 um2 (419.472 x 182.250 um) | floorplan of top-19 (release 7), `signoff` of top-18 (release 6) | met |
-| Partition utilization | 54% | 53.64% routed | `scripts/measure_layout.tcl` on part-16, release 7 | met |
-| SLVT share | 25% of cells | partition 18.75% (release 7); top 10.68%, block 16.17% (release 6) | `scripts/measure_layout.tcl` | met |
-| Static IR drop | 0.5% partition, 1.9% top | partition 0.466% (release 7), top 1.692% (VDD, release 6) | `signoff` | met (estimate) |
-| Full-load power | none | partition 27.17 mW (release 7), block 134.3 mW (release 6) | `signoff` | figure (estimate) |
-| Clock-pin slew at TT | 60 ps | partition 31.4 ps (release 7), top 37.3 ps (release 6) | `signoff` | met |
-| Port skew | 62.5 ps | partition 11.0 ps (release 7), top 59.2 ps (FF, release 6) | `signoff` | met |
-| Slew | 0.32 ns | partition 0.255 ns (release 7), top 0.311 ns (SS, release 6) | `signoff` | met |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20 (d0d7d74, `make test`); partition 25 of 30 and 19 of 20 (release 7) | `signoff` | partition missed |
-| Line and branch coverage | 90% | top 99.7% and 99.6% (release 6), partition 99.7% and 99.6% (release 7) | `signoff` | met |
-| Scan shift | all 20 chains | partition 4 chains (2,048 bits, release 7); top 20 chains (15,953 bits, release 6) | `scripts/scan_shift.sh` | top open |
-| Four-state power cycle, resets, BIST | no unknown output, BIST passes | release 6: all three fail; d0d7d74: power_cycle and reset_x pass on the synthesized top with part-16's netlist, bist on synthesized netlists | `make gate`, by hand | open: no final top |
-| DRC, LVS | stock classes only | partition 0 router violations, `drc` and `lvs` pass (release 7); top as release 6 | `signoff` | top open |
+| Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) at `TRK_MULTS` 3 | `scripts/measure_latency.sh` | met |
+| DMRS update of 256 tracks | 2,000 cycles | 1,294 cycles (workload), 1,446 (burst) | `scripts/measure_latency.sh` | met |
+| Partition size | first estimate 23,500 cells, plan 34,464 | 32,904 cells at synthesis | `signoff` | within plan |
+| Top size | first estimate 16,500 cells, plan 22,661 | 21,446 cells at synthesis | `signoff` | within plan |
+| Partition outline | 13,100 um2 | 12,842 um2 (101.844 x 126.090 um) | `signoff` | met |
+| Top outline | 76,500 um2 | 76,449 um2 (419.472 x 182.250 um) | `signoff` | met |
+| Partition utilization | 54% | 53.92% routed | `scripts/measure_layout.tcl` | met |
+| SLVT share | 25% of cells | partition 17.83%, top 12.95%, block 17.07% | `scripts/measure_layout.tcl` | met |
+| Static IR drop | 0.5% partition, 1.9% top | partition 0.466%, top 1.700% (VDD) | `signoff` | met (estimate) |
+| Full-load power | none | partition 27.25 mW, block 134.8 mW | `signoff` | figure (estimate) |
+| Clock-pin slew at TT | 60 ps | partition 46.5 ps, top 39.2 ps | `signoff` | met |
+| Port skew | 62.5 ps | partition 16.2 ps, top 36.7 ps (FF) | `signoff` | met |
+| Slew | 0.32 ns | partition 0.254 ns, top 0.312 ns (SS) | `signoff` | met |
+| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 15 of 20; partition 24 of 30 and 19 of 20 | `signoff` | partition missed |
+| Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `signoff` | met |
+| Scan shift | all 20 chains | partition 4 chains (2,050 bits), top 20 chains (16,025 bits) | `scripts/scan_shift.sh` | met |
+| Four-state power cycle, resets, BIST | no unknown output, BIST passes | power_cycle (4,684 cycles), reset_x (6,325) and bist (3,259) pass on the final netlists | `make gate` | met |
+| DRC, LVS | stock classes only | 0 router violations, `drc` and `lvs` pass at both levels | `signoff` | met |
 
 ## Building and testing
 
@@ -108,7 +100,7 @@ both levels.
 
 `make signoff` builds both levels from the netlist to GDS, runs `signoff` on
 the partition and then on the top, and runs the project's own checks:
-weight latency and update time, SLVT share, utilization and channels
+weight latency, update and sweep time at `TRK_MULTS` 3 to 6, SLVT share, utilization and channels
 (`make measure`), the four-state power-cycle, reset and netlist BIST
 simulations (`make gate`) and the same simulations on faulty netlist copies,
 which must fail (`make gate-faults`), the scan shift simulation
