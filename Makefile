@@ -57,6 +57,9 @@ CLOCK_GATE_MIN_FLOPS := 8
 # Settings of a level's ECO sessions alone (LEVEL_ECO_ENV), which follow the
 # level's own on their command line. Only the ECO stage's hash counts them.
 -include $(wildcard flow/*/eco.mk)
+# Settings of a level's hold rounds (LEVEL_HOLD_ROUNDS, LEVEL_HOLD_ENV), which
+# only the hold stage's hash counts.
+-include $(wildcard flow/*/hold.mk)
 
 SYNTH_SCRIPTS := flow/synth/synth.tcl flow/common/kit.mk
 OPEN_SCRIPTS  := flow/common/setup.tcl flow/common/kit.mk
@@ -229,25 +232,89 @@ $$($(1)_ECO): $$(call out_missing,$$($(1)_DIR)/5_3_eco.odb) | $$($(1)_DRT)
 	    ECO_SDC=$$$$sdc ECO_SPEF=$$$$spef ECO_LOG=$$($(1)_DIR)/logs/5_3_eco_$$$$name.log FLOW_CORNERS=$$$$corners; \
 	  $$(call run_stage,$(1),5_3_eco_$$$$name,flow/common/eco.tcl,$$($(1)_ECO_ENV)); \
 	done
+	cp $$($(1)_DIR)/5_3_eco.odb $$($(1)_DIR)/5_3_eco_passes.odb
 	touch $$@
+
+# Hold rounds (LEVEL_HOLD_ROUNDS, set in flow/LEVEL/hold.mk)
+# The ECO's passes each repair their own mode, and the routing of a later
+# pass moves the slacks of the modes before it; repair_timing can also leave
+# an endpoint that it found. A level that sets LEVEL_HOLD_ROUNDS repeats
+# the ECO's passes on the database of its ECO (kept as 5_3_eco_passes.odb),
+# each in flow/common/eco_hold.tcl, until a whole round repairs nothing. Each
+# pass reads parasitics extracted from the database that it starts from. A
+# stage whose last round still repairs stops the flow. Its result goes to
+# 5_4_hold.odb and, as the database that final.tcl starts from, to
+# 5_3_eco.odb. A level without hold rounds goes from its ECO to final.tcl.
+ifneq ($$($(1)_HOLD_ROUNDS),)
+$(1)_HOLD_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/extract.tcl flow/common/eco.tcl \
+    flow/common/eco_repair.tcl flow/common/eco_route.tcl flow/common/eco_hold.tcl $(wildcard flow/$(1)/eco.mk) \
+    $(wildcard flow/$(1)/hold.mk) $(wildcard flow/$(1).*.sdc),\
+    $$($(1)_ECO_HASH))
+$(1)_HOLD := $$(call stamp_of,$$($(1)_DIR),5_4_hold,$$($(1)_HOLD_HASH))
+$$($(1)_HOLD): $$(call out_missing,$$($(1)_DIR)/5_4_hold.odb) | $$($(1)_ECO)
+	rm -f $$($(1)_DIR)/stamps/5_4_hold.*
+	@# An ECO stage that ran before the ECO recipe kept its passes' database
+	@# has left it only as 5_3_eco.odb, which then no hold round has written.
+	if [ ! -f $$($(1)_DIR)/5_3_eco_passes.odb ]; then \
+	  if [ -f $$($(1)_DIR)/5_4_hold.odb ]; then \
+	    echo "$(1): 5_3_eco_passes.odb is missing and 5_3_eco.odb holds a hold round's result"; exit 1; \
+	  fi; \
+	  cp $$($(1)_DIR)/5_3_eco.odb $$($(1)_DIR)/5_3_eco_passes.odb; \
+	fi
+	rm -f $$($(1)_DIR)/5_4_hold.odb
+	cp $$($(1)_DIR)/5_3_eco_passes.odb $$($(1)_DIR)/5_4_hold_work.odb
+	rm -f $$($(1)_DIR)/5_4_hold_work.odb.repaired
+	spef=$$($(1)_DIR)/5_4_hold.spef; db=$$($(1)_DIR)/5_4_hold_work.odb; \
+	export EXTRACT_DB=$$$$db EXTRACT_SPEF=$$$$spef; \
+	$$(call run_stage,$(1),5_4_extract,flow/common/extract.tcl); \
+	for round in $$$$(seq 1 $$($(1)_HOLD_ROUNDS)); do \
+	  repaired=0; \
+	  for pass in $$($(1)_ECO_PASSES); do \
+	    sdc=$$$${pass%%:*}; corners=$$$${pass#*:}; \
+	    name=r$$$${round}_$$$$(basename $$$$sdc .sdc | cut -d. -f2)_$$$${corners//,/_}; \
+	    export ECO_DB_IN=$$$$db ECO_DB_OUT=$$$$db ECO_SDC=$$$$sdc ECO_SPEF=$$$$spef \
+	      ECO_LOG=$$($(1)_DIR)/logs/5_4_hold_$$$$name.log FLOW_CORNERS=$$$$corners; \
+	    $$(call run_stage,$(1),5_4_hold_$$$$name,flow/common/eco_hold.tcl,$$($(1)_ECO_ENV) $$($(1)_HOLD_ENV)); \
+	    if [ -f $$$$db.repaired ]; then \
+	      repaired=1; \
+	      export EXTRACT_DB=$$$$db; \
+	      $$(call run_stage,$(1),5_4_extract_$$$$name,flow/common/extract.tcl); \
+	    fi; \
+	  done; \
+	  echo "$(1): hold round $$$$round, repaired: $$$$repaired"; \
+	  [ $$$$repaired = 0 ] && break; \
+	done; \
+	if [ $$$$repaired != 0 ]; then \
+	  echo "$(1): the last of $$($(1)_HOLD_ROUNDS) hold rounds still repaired a miss"; exit 1; \
+	fi
+	mv $$($(1)_DIR)/5_4_hold_work.odb $$($(1)_DIR)/5_4_hold.odb
+	cp $$($(1)_DIR)/5_4_hold.odb $$($(1)_DIR)/5_3_eco.odb
+	touch $$@
+$($(1)_SHORT)-hold: $$($(1)_HOLD)
+.PHONY: $($(1)_SHORT)-hold
+endif
+$(1)_FINAL_FROM := $$(if $$($(1)_HOLD_ROUNDS),HOLD,ECO)
 
 $(1)_FINAL_HASH := $$(call content_hash,$$(call STAGE_SCRIPTS,$(1)) flow/common/final.tcl flow/common/scan_stitch.tcl \
     flow/common/mode_hold.tcl $(wildcard flow/$(1).*.sdc),\
-    $$($(1)_ECO_HASH))
+    $$($(1)_$$($(1)_FINAL_FROM)_HASH))
 $(1)_FINAL := $$(call stamp_of,$$($(1)_DIR),6_final,$$($(1)_FINAL_HASH))
 $(1)_FINAL_DB := $$($(1)_DIR)/6_final.odb
 $(1)_FINAL_SPEF := $$($(1)_DIR)/6_final.spef
-$$($(1)_FINAL): $$(call out_missing,$$(addprefix $$($(1)_DIR)/6_final.,odb def v spef)) | $$($(1)_ECO)
+$$($(1)_FINAL): $$(call out_missing,$$(addprefix $$($(1)_DIR)/6_final.,odb def v spef)) | $$($(1)_$$($(1)_FINAL_FROM))
 	$$(call run_stage,$(1),6_final,flow/common/final.tcl)
 	$$(call hold_passes,$(1),6_final,$$($(1)_HOLD_PASSES),0,$$($(1)_DIR)/6_final.spef)
 	touch $$@
 
 # GDS, streamed by KLayout from the final DEF with the cells' and the blocks'
-# layouts. The SRAMs have no layout in the kit.
+# layouts. The SRAMs have no layout in the kit. No GDS is streamed from a
+# final database that misses hold in one of the final stage's hold passes
+# (scripts/check_final_hold.py).
 $(1)_GDS_HASH := $$(call content_hash,flow/common/kit.mk,$$($(1)_FINAL_HASH) $$($(1)_BLOCK_HASHES))
 $(1)_GDS := $$(call stamp_of,$$($(1)_DIR),6_gds,$$($(1)_GDS_HASH))
 $$($(1)_GDS): $$(call out_missing,$$($(1)_DIR)/6_final.gds) | $$($(1)_FINAL) $$(foreach block,$$($(1)_BLACKBOXES),$$($$(block)_GDS))
 	rm -f $$($(1)_DIR)/stamps/6_gds.*
+	python3 scripts/check_final_hold.py $$($(1)_DIR) $$($(1)_HOLD_PASSES)
 	$$(call stream_gds,$(1))
 	touch $$@
 

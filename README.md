@@ -116,7 +116,12 @@ same count. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 Each stage keeps its database in `build/` and is redone only when the
 content of its inputs changes: `make part-place`, `part-cts`, `part-grt`,
 `part-route`, `part-eco`, `part-final`, `part-gds`, `part-views`, and the same
-for `top-`. `TRK_MULTS` (default 3) sets the tracker's multipliers.
+for `top-`, whose ECO is followed by hold rounds (`top-hold`): the ECO's
+passes again, each with delay cells on any endpoint that `repair_timing`
+leaves below its margin, until a whole round repairs nothing. No GDS is
+streamed from a final database that misses hold in a hold pass
+(`scripts/check_final_hold.py`). `TRK_MULTS` (default 3) sets the tracker's
+multipliers.
 
 The flow needs the installed tools: Yosys with `read_slang`, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the `signoff`
