@@ -8,7 +8,7 @@ ulc_top_HOLD_ROUNDS := 3
 # A pass repairs when its worst hold slack is below 1 ps (ECO_HOLD_FLOOR):
 # sign-off asks for 0 ps, and the flow's timing of the routed top read the
 # same -4.4 ps as sign-off's at the endpoint that release run 8 missed (run
-# top-21). Repair aims at the ECO's 6 ps (eco.mk). An endpoint that
-# repair_timing leaves gets up to four delay cells, the buffer that
-# repair_timing itself inserts for hold.
-ulc_top_HOLD_ENV := ECO_HOLD_FLOOR=1 HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=4
+# top-21). Repair aims at the ECO's 6 ps (eco.mk). The delay cell is the
+# buffer that repair_timing inserts for hold. Each is counted at 5 ps: two
+# of them raised that endpoint by 15.2 ps at FF, timed before routing.
+ulc_top_HOLD_ENV := ECO_HOLD_FLOOR=1 HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_STEP=5 HOLD_DELAY_LIMIT=4
