@@ -147,9 +147,10 @@ for session in "${sessions[@]}"; do
         problems+=("session ended with code $code${reason:+: $reason}")
     fi
 
-    worst=x total=x unannotated=x unconstrained=x misses=x seconds=x
+    worst=x total=x negative=x unannotated=x unconstrained=x misses=x seconds=x
     if [ -f "$result" ] && [ "$(value "$result" complete 2> /dev/null)" = 1 ]; then
         worst=$(value "$result" worst_slack_ps || echo x)
+        negative=$(value "$result" negative_slack || echo x)
         total=$(value "$result" tns_ps || echo x)
         unannotated=$(value "$result" unannotated || echo x)
         unconstrained=$(value "$result" unconstrained || echo x)
@@ -163,7 +164,9 @@ for session in "${sessions[@]}"; do
         problems+=("no constrained path")
     elif ! [[ $worst =~ $number && $total =~ $number ]]; then
         problems+=("slack unreadable")
-    elif awk -v slack="$worst" 'BEGIN { exit !(slack < 0) }'; then
+    elif [ "$negative" != 0 ] && [ "$negative" != 1 ]; then
+        problems+=("sign of slack unreadable")
+    elif [ "$negative" = 1 ] || awk -v slack="$worst" 'BEGIN { exit !(slack < 0) }'; then
         problems+=("negative slack")
     fi
     if [ "$unannotated" = none_read ] && (( development )); then

@@ -227,7 +227,7 @@ set handle [open $reports/paths.txt w]
 puts $handle [format "%-4s %10s  %-60s %s" rank "slack ps" startpoint endpoint]
 set rank 0
 foreach end $ends {
-    puts $handle [format "%-4d %10.1f  %-60s %s" [incr rank] [get_property $end slack] \
+    puts $handle [format "%-4d %10.3f  %-60s %s" [incr rank] [get_property $end slack] \
                       [get_full_name [get_property $end startpoint]] \
                       [get_full_name [get_property $end endpoint]]]
 }
@@ -266,8 +266,11 @@ write_list $reports/unannotated.txt   $unannotated
 write_list $reports/unconstrained.txt $unconstrained
 write_list $reports/sdc_misses.txt    $::misses
 
-# A slack beyond 1e20 ps means that no path is constrained.
-set worst_text [expr {abs($worst) < 1e20 ? [format %.1f $worst] : "none"}]
+# A slack beyond 1e20 ps means that no path is constrained. The slacks are
+# written to 0.001 ps, and the sign is judged on the value itself: a miss of
+# a few hundredths of a ps was written as -0.0 and passed (shift at FF, on
+# the final netlists after the top's first hold rounds).
+set worst_text [expr {abs($worst) < 1e20 ? [format %.3f $worst] : "none"}]
 set seconds    [expr {([clock milliseconds] - $started) / 1000.0}]
 
 set handle [open $reports/result.txt w]
@@ -275,7 +278,8 @@ puts $handle [format "%-22s %s" mode                $mode]
 puts $handle [format "%-22s %s" corner              $corner]
 puts $handle [format "%-22s %s" check               $check]
 puts $handle [format "%-22s %s" worst_slack_ps      $worst_text]
-puts $handle [format "%-22s %s" tns_ps              [format %.1f $total]]
+puts $handle [format "%-22s %s" tns_ps              [format %.3f $total]]
+puts $handle [format "%-22s %s" negative_slack      [expr {$worst < 0}]]
 puts $handle [format "%-22s %s" unannotated         [expr {$top_spef eq "" ? "none_read" : [llength $unannotated]}]]
 puts $handle [format "%-22s %s" floating_drivers    [llength $floating]]
 puts $handle [format "%-22s %s" unconstrained       [llength $unconstrained]]

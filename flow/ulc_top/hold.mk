@@ -12,3 +12,13 @@ ulc_top_HOLD_ROUNDS := 3
 # buffer that repair_timing inserts for hold. Each is counted at 5 ps: two
 # of them raised that endpoint by 15.2 ps at FF, timed before routing.
 ulc_top_HOLD_ENV := ECO_HOLD_FLOOR=1 HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_STEP=5 HOLD_DELAY_LIMIT=4
+
+# The scan inputs get the sample and snapshot inputs' 8 ps more of hold
+# margin (INPUT_HOLD_MARGIN, config.mk) in these rounds. On the final
+# netlists after the first hold rounds, flat timing read scan_in[17] to the
+# SI pin of snapshot_data[24] at -0.003 ps in shift and +0.7 ps in func at FF,
+# where the flow read 6.0 ps or more and sign-off did not list it among its
+# five worst paths (6.0 ps and up): flat timing counts the port budgets from
+# a register near the mean clock arrival of the top's and the partitions'
+# registers.
+ulc_top_HOLD_ENV += INPUT_HOLD_PORTS='smp_* snp_valid snp_data* scan_in*'
