@@ -21,7 +21,8 @@ Cycling, Reset and BIST). They pass on the final netlists of release run 2
 commit 9b10aa3) they failed on an unknown value of the crossbar's settled beam
 table (``runs/closure_15.rst``). With the mends of commit d0d7d74 they pass
 on the final netlists of release run 8 (runs part-17 and top-21), recorded in
-``runs/closure_17.rst``.
+``runs/closure_17.rst``, and on those of release run 9 (runs part-17 and
+top-23), recorded in ``runs/closure_18.rst``.
 
 The findings are listed below with the fix and the run that covers each.
 

@@ -75,10 +75,9 @@ with the SPEF of the same run.
 
 A fresh session that reads the written SDC on the hand-off netlist must find
 the worst slacks of the original SDC to within 0.001 ps. The slacks of the
-hand-off made from the final databases of release run 8 (runs part-17 and
-top-21, ``runs/closure_17.rst``) are listed below, in ps at SS. Hold is
-signed off at FF, so the hold column only serves the comparison. At FF the
-top misses hold by 4.4 ps at one endpoint (``runs/closure_17.rst``).
+hand-off made from the final databases of release run 9 (runs part-17 and
+top-23, ``runs/closure_18.rst``), named with commit 1382a4d, are listed
+below, in ps at SS. Hold at FF is signed off as well (top +6.0 ps).
 
 ===============  =======  =========  ==========  =========  ==========
 Level            Mode     Setup      Setup       Hold       Hold
@@ -86,9 +85,9 @@ Level            Mode     Setup      Setup       Hold       Hold
 ===============  =======  =========  ==========  =========  ==========
 ``ulc_part``     func     27.12      27.12       27.43      27.43
 ``ulc_part``     shift    3,635.38   3,635.38    27.43      27.43
-``ulc_top``      func     86.83      86.83       6.01       6.01
-``ulc_top``      trkoff   86.83      86.83       6.01       6.01
-``ulc_top``      shift    755.08     755.08      6.01       6.01
+``ulc_top``      func     86.53      86.53       5.70       5.70
+``ulc_top``      trkoff   86.53      86.53       5.70       5.70
+``ulc_top``      shift    753.39     753.39      5.70       5.70
 ===============  =======  =========  ==========  =========  ==========
 
 2.3 Pin Order and Bump Map
@@ -131,10 +130,10 @@ Static drop (section 5.3)  5 mW for each ``fakeram_256x128`` and 2 mW for each
 ``make handoff`` checks the views as listed below. A check that cannot run
 stops it at once. A failed check ends it with an error after the folder and
 its manifest are written. The results are those of the hand-off made from the
-final databases of release run 8 (runs part-17 and top-21).
+final databases of release run 9 (runs part-17 and top-23).
 
 ==========  ============================================  ====================
-Check       Condition                                     release run 8
+Check       Condition                                     release run 9
 ==========  ============================================  ====================
 gds         every cell of the partition GDS is in the     pass
             top GDS with the same geometry, and the

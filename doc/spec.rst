@@ -398,7 +398,7 @@ The hazards between the two are settled as follows.
 The sweep finishes within 1,280 cycles of the start when the snapshots rotate
 the partitions, for any gaps in the first subcarriers and at every accepted
 ``TRK_MULTS``, so a symbol of 160 subcarriers is long enough. The
-measurement bench (``make measure-latency``, release run 8) finds at most
+measurement bench (``make measure-latency``, release runs 8 and 9) finds at most
 1,246 cycles at ``TRK_MULTS = 3``, in the workload, and 1,166 at 4 to 6.
 
 As a result the weight used for a track in symbol ``n + 1`` is computed from the
@@ -665,7 +665,7 @@ of the die width.
 -------------------
 
 The outlines and utilizations of the built design are listed below, from
-release run 8 (runs part-17 and top-21). Utilization counts cells, taps and
+release run 9 (runs part-17 and top-23). Utilization counts cells, taps and
 macros over the core, without fill and decap, and the top's counts the
 partitions as macros.
 

@@ -607,10 +607,10 @@ read in the descending pass. The partition's entries name the item
 
 ``make test`` runs the mutants of the sign-off command on these runs. The
 top's draw changes with the partition's RTL. On the RTL of commit a330d8f,
-in release run 8, it is caught 27 of 30 over all modules and 15 of 20 in
-control logic, against bars of 26 and 14. *reset_core* catches mutant 2 (the
-core reset of the crossbar's settled beam table removed) with the check of
-section 2.2. The sweep collisions of DR-7 (ULC Design Review, DR-7) are
+in release runs 8 and 9, it is caught 27 of 30 over all modules and 15 of
+20 in control logic, against bars of 26 and 14. *reset_core* catches
+mutant 2 (the core reset of the crossbar's settled beam table removed) with
+the check of section 2.2. The sweep collisions of DR-7 (ULC Design Review, DR-7) are
 counted by *tracker* (``bench_sweep_collisions``, 4).
 
 The survivors are listed below. None of them can be caught at the pins of the
@@ -819,9 +819,9 @@ The project's own checks cover what the sign-off command does not. Each
 runs from ``make`` and fails on a missing input, an unreadable report or a
 missed target. Their benches are described in ``tb/gate/ulc_gate_checks.rst``
 and ``tb/measure/README.rst``. The results below come from the final
-netlists and databases of release run 8 (runs part-17 and top-21, a clean
-clone of commit ad0f732 with the commits up to c084afe pulled in), in the
-``make own-checks`` run recorded in ``runs/closure_17.rst``.
+netlists and databases of release run 9 (runs part-17 and top-23, in a clean
+clone of commit 1382a4d), in the ``make own-checks`` run recorded in
+``runs/closure_18.rst``.
 
 ===========================  ==========================  ========================================
 Check                        Target                      Result
@@ -840,12 +840,11 @@ Check                        Target                      Result
                              update 2,000, sweep 1,280   and 18 (workload) at 3, 1,294 and 1,446
                                                          cycles of update, sweep at most 1,246
 ``make measure``             SLVT 25%, channels 10 um,   PASS: utilization 53.92%; SLVT 17.83%
-                             utilization 54%             partition, 12.95% top, 17.07% block;
+                             utilization 54%             partition, 12.94% top, 17.07% block;
                                                          every channel
-``make flat-sta``            no negative slack           FAIL: setup +27.1 ps at SS; hold -4.4 ps
-                                                         at FF in func, trkoff and shift, at
-                                                         ``u_snapshot_path.gen_part[1]``
-                                                         buffer address bit 6
+``make flat-sta``            no negative slack           PASS: setup +27.121 ps at SS; hold
+                                                         +5.986 ps at FF in func, trkoff and
+                                                         shift
 ===========================  ==========================  ========================================
 
 The gate-level bench also fails any cycle in which ``scan_out`` is not 0
@@ -864,7 +863,13 @@ Each check was seen to fail on a bad input: a bypassed result clamp bit
 (power cycle), an inactive ``ctrl_rst_n`` synchronizer and earlier a control
 register without reset (reset), stuck bits in one snapshot buffer and one
 state SRAM, with ``BIST_STATUS`` 0x04020002 (BIST), a cut chain link (scan
-shift), and tightened limits or altered databases (measurements).
+shift), tightened limits or altered databases (measurements), the final
+netlists of run top-21 (flat timing, -4.4 ps) and of run top-22 (flat
+timing, -0.003 ps in shift at FF, which its earlier form, judging the slack
+rounded to 0.1 ps, had passed as -0.0). ``scripts/check_final_hold.py``,
+which the flow runs ahead of every GDS stream, fails on the final logs of
+run top-21 (-4.4 ps in func, shift and trkoff at FF) and on a hold pass
+whose log is missing (``runs/closure_18.rst``, section 2.2).
 
 The unknown-value rule on the top registers starts 24 cycles after the
 initial reset. Before that, the buffer BIST engines and the snapshot read

@@ -11,7 +11,7 @@ of uncertainty. The top ``ulc_top`` is built by ``make top-place`` on the
 partition's abstract and timing views, with the same corners and margins.
 Timing at placement uses ideal clocks. From run part-6 on, ``make part-gds``
 and ``make top-final`` continue through the clock tree, routing, the ECO and
-fill. The runs are listed below in order. Slacks are in ps, utilization
+fill, and from run top-22 on the top's ECO is followed by its hold rounds. The runs are listed below in order. Slacks are in ps, utilization
 counts cells, taps and macros over the core, and overflow is the share of
 global-routing tiles that the placer's congestion estimate marks as
 overflowed (for runs that reached global routing, the router's overflow
@@ -59,6 +59,8 @@ top-19     RTL, 21.5k       ECO, stopped      +106.8  n/a     -10.9   GRT-0116  
 top-20     RTL, 21.5k       ECO, stopped      +106.8  n/a     -11.0   GRT-0116   0      n/a    417.3 x 180.1
 part-17    RTL, 32.9k       GDS, sign-off     +27.1   0       +11.6   0          0      53.9%  99.7 x 123.9
 top-21     RTL, 21.4k       GDS, sign-off     +86.8   0       -4.4    0          0      75.4%  417.3 x 180.1
+top-22     RTL, 21.4k       GDS, hold rounds  +86.7   0       +5.7    0          0      n/a    417.3 x 180.1
+top-23     RTL, 21.4k       GDS, sign-off     +86.5   0       +5.7    0          0      75.4%  417.3 x 180.1
 =========  ===============  ================  ======  ======  ======  =========  =====  =====  ================
 
 Run part-6 is the first routed partition, with scan chains, clock trees,
@@ -141,6 +143,15 @@ ECO's incremental global route allowed congestion. The figures of both are
 those of their sign-off. Run top-21's hold figure is the worst of every mode
 and corner, one endpoint at FF that the ECO's hold repair left.
 
+Runs top-22 and top-23 are release run 9 (``closure_18.rst``): the routed
+database of run top-21 finished by the top's new hold rounds, at commits
+61ad716 and 1382a4d, with the partition of run part-17. Run top-22's figures
+are the flow's, the worst of the hold rounds' last round (setup at SS, hold
+at SS and FF); its sign-off passed slack and was stopped, and flat timing
+read -0.003 ps at a scan input.
+Run top-23, whose hold rounds give the scan inputs 8 ps more, was signed off,
+and its figures are those of its sign-off.
+
 The stand-in netlist had the partition's ports and its three SRAMs and was
 used only to build the floorplan, grid and checks. It is not kept. The RTL
 changed between the runs part-1 to part-4, so their netlists differ. Run
@@ -182,6 +193,7 @@ Record                               Subject
 ``closure_15.rst``                   beam-table takes and symbol starts, release run 6
 ``closure_16.rst``                   four-state mends, partition width, port hold, release run 7
 ``closure_17.rst``                   sweep at the symbol start, ECO congestion, release run 8
+``closure_18.rst``                   hold rounds after the top's ECO, release run 9
 ===================================  ================================================
 
 ``part_synth_cells.txt`` holds the synthesis cell counts and
@@ -191,5 +203,5 @@ orange, lane 1 magenta, gates olive). ``top_place.png`` is the placed top of
 run top-3 (partitions and snapshot buffers grey, staging and crossbar blue,
 snapshot path green, collection orange, control red, gates olive).
 ``part_route.png`` is the routed partition of run part-17 and
-``top_route.png`` the routed top of run top-21 (release run 8), with
+``top_route.png`` the routed top of run top-23 (release run 9), with
 the signal wires coloured by layer (M2 blue, M3 green, M4 orange, M5 magenta, M6 cyan, M7 red).

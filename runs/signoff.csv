@@ -37,17 +37,17 @@ ulc_top,bench_snapshot_readbacks,90
 ulc_top,bench_snapshot_set_cycles,1278
 ulc_top,bench_sweep_collisions,4
 ulc_top,bench_symbol_cycles,26229
-ulc_top,cell_area_um2,3786.08
+ulc_top,cell_area_um2,3786.51
 ulc_top,core_area_um2,75153.7
 ulc_top,die_area_um2,76448.8
 ulc_top,excepted_endpoints,42
 ulc_top,exceptions,14
-ulc_top,hold_slack_ns,-0.004402
+ulc_top,hold_slack_ns,0.005698
 ulc_top,max_delays_ns,1.25
 ulc_top,multicycles,3
 ulc_top,period_ns,1.25
-ulc_top,power_mw,134.845
-ulc_top,setup_slack_ns,0.086831
+ulc_top,power_mw,134.846
+ulc_top,setup_slack_ns,0.086526
 ulc_top,synth_cells,21446
 ulc_top,timed_endpoints,28204
-ulc_top,wire_length_um,340466
+ulc_top,wire_length_um,340469

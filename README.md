@@ -10,61 +10,55 @@ a hardened tracker partition (`ulc_part`) on the switched supply VDD_TRK.
 
 ![Routed ulc_top](runs/top_route.png)
 
-The routed top of release run 8 (top-21) above shows the four partitions in a
+The routed top of release run 9 (top-23) above shows the four partitions in a
 row along the north edge and the band below them, with the signal wires
 coloured by layer.
 
 ## Status
 
-**Neither level is signed off.** The latest build is release run 8
-(`runs/closure_17.rst`): a clean clone of commit ad0f732, laid out from an
-empty build folder, into which the commits up to c084afe (tests, documents,
-the measurement bench and the pending list only) were pulled before the
-sign-off of each level and `make own-checks` ran in it. Every figure below
-comes from that run (runs part-17 and top-21) unless another run is named,
-and `runs/signoff.csv` holds its recorded figures. Later commits change only
-records, documents and the pending list. Timing rests on the SRAMs' typical-only views
-(derated by 10%), so every slack is an estimate.
+**Neither level is signed off.** The latest build is release run 9
+(`runs/closure_18.rst`). The partition is run part-17 of release run 8 (a
+clean clone of commit ad0f732, `runs/closure_17.rst`), whose layout no later
+commit changes. The top is run top-23: the routed top of release run 8, finished by
+the hold rounds of commit 1382a4d, the stage that now follows the top's ECO.
+The top's sign-off, `make own-checks` and `make handoff` ran in a clean clone
+of commit 1382a4d. Every figure below comes from runs part-17 and top-23
+unless another run is named, and `runs/signoff.csv` holds the recorded
+figures of both. Later commits change only records, documents and the
+pending list. Timing rests on the SRAMs' typical-only views (derated by 10%),
+so every slack is an estimate.
 
-- `ulc_part` (run part-17) is OPEN with 28 checks passed: every check passes
-  but mutants, which is pending (24 of 30 caught against 26, five searches
-  for a better test, `doc/verification.rst` section 6). Its utilization is
-  53.92% against 54%.
-- `ulc_top` (run top-21) is FAIL with 28 checks passed. One endpoint misses
-  hold at FF by 4.4 ps in every mode, the address of snapshot buffer 1 from
-  the control-port register `snapshot_address[6]`, which the ECO's hold
-  repair left. The levels check is open with the partition's
-  mutants. The ECO's functional pass at FF, which stopped in release run 7,
-  routed to 0 violations.
-- Own checks: the four-state power_cycle, reset_x and bist runs pass on the
-  final netlists, their faulty copies fail as they must, both levels' scan
-  chains shift, the layout measures and the latencies pass. Flat timing
-  fails on the same hold endpoint (-4.4 ps at FF in func, trkoff and shift).
-  The hand-off (`make handoff`) passes its checks.
+Closed:
 
-The RTL of commit a330d8f swaps the partition's weight banks, counts the
-symbol and restarts the sweep at the symbol start, 12 cycles after its first
-beat, rather than at its first lane beat. A spread first subcarrier then no
-longer delays the sweep behind the estimator's snapshot burst. Every sweep of
-the measurement runs at `TRK_MULTS` 3 to 6 ended before the next start, in
-at most 1,246 cycles. Case `sweep` of the bench fails on the RTL before it and
-passes on it. The RTL of commit 8523efd, before it, made each beam-table
-write settle on its own and classes updates and beam changes by the symbol
-start (cases `takes` and `spread`). For streams without gaps in the first
-subcarrier the block behaves as before, and the latencies and bench figures
-are unchanged.
+- Timing at both levels: setup at SS and hold at SS, TT and FF in every mode.
+  The top's worst hold is +5.7 ps (func at SS) and +6.0 ps at FF.
+- Flat timing across the hierarchy (`make flat-sta`): setup +27.1 ps at SS,
+  hold +6.0 ps at FF in func, trkoff and shift.
+- Every sign-off check of the top but levels (29 passed), and every check of
+  the partition but mutants (28 passed).
+- The own checks: the four-state power_cycle, reset_x and bist runs on the
+  final netlists and their faulty copies, scan shift at both levels, the
+  layout measures, the latencies at `TRK_MULTS` 3 to 6, and the hand-off
+  (`make handoff`), whose files are named with commit 1382a4d.
 
-No ECO script or metal patch was written for these RTL changes; both levels
-were laid out again from their netlists. Release 1.0 stays stated at commit
-fa448e8 with release run 2 (`runs/closure_12.rst`), on the RTL before
-8523efd.
+Open:
+
+- `ulc_part` (run part-17) is OPEN on mutants alone: 24 of 30 caught against
+  a bar of 26, after five searches for a better test
+  (`doc/verification.rst` section 6).
+- `ulc_top` (run top-23) is OPEN on its levels check alone, which waits for
+  the partition's mutants.
+
+The layouts come from the netlists through the flow; no ECO script or metal
+patch stands outside it. Release 1.0 stays stated at commit fa448e8 with
+release run 2 (`runs/closure_12.rst`), on the RTL before 8523efd.
 
 `signoff/pending` lists each open item with its best figure.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +27.1 ps, hold +11.6 ps; top setup +86.8 ps, hold -4.4 ps (FF, one endpoint) | `signoff` | partition met; top missed (estimate) |
-| Flat timing | 1.25 ns | setup +27.1 ps (SS); hold -4.4 ps (FF) in func, trkoff and shift, one endpoint | `scripts/flat_sta.sh` | missed (estimate) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | partition setup +27.1 ps, hold +11.6 ps; top setup +86.5 ps, hold +5.7 ps (+6.0 ps at FF) | `signoff` | met (estimate) |
+| Flat timing | 1.25 ns | setup +27.1 ps (SS); hold +6.0 ps (FF) in func, trkoff and shift | `scripts/flat_sta.sh` | met (estimate) |
 | Symbol throughput | 28,571 cycles | 26,229 cycles | bench workload | met |
 | Combine latency | 30 cycles | 22 cycles | bench workload | met |
 | Weight latency | 24 cycles | 21 cycles (burst case), 18 (workload) at `TRK_MULTS` 3 | `scripts/measure_latency.sh` | met |
@@ -74,11 +68,11 @@ fa448e8 with release run 2 (`runs/closure_12.rst`), on the RTL before
 | Partition outline | 13,100 um2 | 12,842 um2 (101.844 x 126.090 um) | `signoff` | met |
 | Top outline | 76,500 um2 | 76,449 um2 (419.472 x 182.250 um) | `signoff` | met |
 | Partition utilization | 54% | 53.92% routed | `scripts/measure_layout.tcl` | met |
-| SLVT share | 25% of cells | partition 17.83%, top 12.95%, block 17.07% | `scripts/measure_layout.tcl` | met |
+| SLVT share | 25% of cells | partition 17.83%, top 12.94%, block 17.07% | `scripts/measure_layout.tcl` | met |
 | Static IR drop | 0.5% partition, 1.9% top | partition 0.466%, top 1.700% (VDD) | `signoff` | met (estimate) |
 | Full-load power | none | partition 27.25 mW, block 134.8 mW | `signoff` | figure (estimate) |
 | Clock-pin slew at TT | 60 ps | partition 46.5 ps, top 39.2 ps | `signoff` | met |
-| Port skew | 62.5 ps | partition 16.2 ps, top 36.7 ps (FF) | `signoff` | met |
+| Port skew | 62.5 ps | partition 16.2 ps, top 36.5 ps (FF) | `signoff` | met |
 | Slew | 0.32 ns | partition 0.254 ns, top 0.312 ns (SS) | `signoff` | met |
 | Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 15 of 20; partition 24 of 30 and 19 of 20 | `signoff` | partition missed |
 | Line and branch coverage | 90% | top 99.7% and 99.6%, partition 99.7% and 99.6% | `signoff` | met |
